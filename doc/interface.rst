@@ -1,0 +1,213 @@
+=======================
+Dalat-CDR interface
+=======================
+
+This document gives everything that is seen at the ports and registers of
+``cdr_top`` and ``cdr_lane``. The arithmetic behind the data is in the
+*Dalat-CDR specification*. ``n`` runs from 0 to 3.
+
+Top ports
+=========
+
+=====================  =====  ====  ==========  ===============================
+Port                   Dir    Bits  Clock       Notes
+=====================  =====  ====  ==========  ===============================
+``clk_core``           in     1                 1.125 GHz, mid-south edge
+``rst_core_n``         in     1     async       core reset, active low
+``clk_cfg``            in     1                 100 MHz, notch edge
+``rst_cfg_n``          in     1     async       register-port reset, active low
+``rclk{n}``            in     1                 lane n recovered clock, south
+``phy{n}_rst_n``       in     1     async       lane n reset, active low
+``phy{n}_data``        in     192   ``rclk{n}`` 24 samples, sample k at 8k+7:8k
+``phy{n}_valid``       in     1     ``rclk{n}`` word valid
+``phy{n}_phase``       out    8     clk_core    phase code to the interpolator
+``mimo_data``          out    768   clk_core    lane n at 192n+191:192n
+``mimo_valid``         out    1     clk_core    word valid
+``cfg_req``            in     1     clk_cfg     request level
+``cfg_we``             in     1     clk_cfg     1 for a write
+``cfg_addr``           in     10    clk_cfg     word address
+``cfg_wdata``          in     32    clk_cfg     write data
+``cfg_ack``            out    1     clk_cfg     one-cycle acknowledge
+``cfg_rdata``          out    32    clk_cfg     read data, valid with cfg_ack
+``scan_en``            in     1     static      scan shift enable
+``test_mode``          in     1     static      holds resets off, opens gates
+``scan_in``            in     50    per chain   chain inputs
+``scan_out``           out    50    per chain   chain outputs
+=====================  =====  ====  ==========  ===============================
+
+The input budgets are 400 ps on the PHY samples and 5 ns on the register
+port. The output budgets are 450 ps on the phase codes, 310 ps on the MIMO
+bus and 5 ns on the register port. All count from the mean clock arrival at
+the port registers.
+
+Lane ports
+==========
+
+=====================  =====  ====  ==========  ===============================
+Port                   Dir    Bits  Clock       Notes
+=====================  =====  ====  ==========  ===============================
+``rclk``               in     1                 south edge
+``phy_rst_n``          in     1     async       south edge
+``phy_data``           in     192   rclk        south edge
+``phy_valid``          in     1     rclk        south edge
+``phy_phase``          out    8     clk_core    south edge
+``clk_core``           in     1                 north edge
+``core_rst_n``         in     1     async       north edge
+``lane_word``          out    264   clk_core    elastic-buffer word
+``lane_valid``         out    1     clk_core    one word per high cycle
+``lane_up``            out    1     clk_core    lane streaming to the top
+``lane_status``        out    2     clk_core    event toggles, below
+``lane_ctrl_ack``      out    1     clk_core    acknowledge toggle
+``phase_code``         in     8     clk_core    from the top's loop filter
+``lane_ctrl``          in     9     clk_core    control fields, below
+``lane_ctrl_toggle``   in     1     clk_core    qualifies ``lane_ctrl``
+``scan_en``            in     1     static
+``test_mode``          in     1     static
+``scan_in``            in     10    per chain   chains 0-7 ``rclk``, 8-9 core
+``scan_out``           out    10    per chain
+=====================  =====  ====  ==========  ===============================
+
+Every lane output toward the top is a ``clk_core`` register in the lane, and
+every lane input from the top is a ``clk_core`` register in the top. The lane
+budgets are derived in the specification's floorplan section.
+
+``lane_ctrl`` fields
+--------------------
+
+======  ===============  =======  ========================================
+Bits    Field            Default  Meaning
+======  ===============  =======  ========================================
+4:0     ``rotation``     0        rotation in samples, 0 to 23
+7:5     ``level_step``   2        level accumulator step is 1 << value
+8       ``enable``       1        0 holds the lane in restart
+======  ===============  =======  ========================================
+
+``lane_status`` bits
+--------------------
+
+Each bit is a toggle that flips once for each event on ``rclk``, synchronized
+into ``clk_core``. The top turns a flip into a sticky flag.
+
+====  =============================================================
+Bit   Event
+====  =============================================================
+0     elastic-buffer overflow, a word was dropped
+1     loss: ``phy_valid`` low while streaming
+====  =============================================================
+
+Register port
+=============
+
+Protocol
+--------
+
+A request is a level. The controller raises ``cfg_req`` with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high
+for one ``clk_cfg`` cycle. For a read, ``cfg_rdata`` is valid in that cycle
+and holds its value until the next acknowledge. The controller then drops
+``cfg_req`` for at least one cycle. A new request is taken only after
+``cfg_req`` has been seen low, so a request still high in the cycle after
+``cfg_ack`` is not served twice. A write takes effect in the registers before
+``cfg_ack`` rises. An access takes about eight ``clk_cfg`` cycles.
+
+Resets at the port
+------------------
+
+==================================  ==========================================
+Case                                Outcome
+==================================  ==========================================
+``rst_core_n`` low                  No request is taken and ``cfg_ack`` stays
+                                    low. The registers return to defaults.
+request taken, then core reset      The request is taken again after the reset
+before its acknowledge              and served once, against the defaults.
+                                    Its ``cfg_ack`` comes after the reset.
+``rst_cfg_n`` low                   The port clears on both sides, ``cfg_ack``
+                                    is low, and the registers keep their
+                                    values. A write that had reached the
+                                    registers stays done.
+request in the first cycle after    Taken and served normally.
+either reset ends
+==================================  ==========================================
+
+Register map
+============
+
+Addresses are word addresses. An address not listed reads 0 and ignores
+writes, and is acknowledged like any other. Fields not listed read 0.
+
+=======  =================  ======  ===========================================
+Address  Name               Access  Fields
+=======  =================  ======  ===========================================
+0x000    ``ID``             RO      32'h4344_5201
+0x001    ``CONTROL``        RW      [0] correction enable (1), [1] coefficient
+                                    adaptation enable (1), [2] loop filter
+                                    enable (1), [3] loop restart (write 1,
+                                    reads 0)
+0x002    ``STATUS``         RO      [3:0] ``lane_up``, [7:4] loop set, [8]
+                                    ``mimo_valid`` state, [9] lags stale,
+                                    [10] delays stale
+0x003    ``STICKY``         W1C     [3:0] lane overflow, [7:4] lane loss,
+                                    [8] delay lines restarted, [9] delay-line
+                                    overflow
+0x004    ``LOOP_STARTS``    RO      [15:0] loop start count
+0x005    ``DESKEW_STARTS``  RO      [15:0] deskew start count
+0x006    ``LAG_COMMIT``     WO      [15:0] clears the lag stale mark if equal
+                                    to ``LOOP_STARTS``
+0x007    ``DELAY_COMMIT``   WO      [15:0] clears the delay stale mark if
+                                    equal to ``DESKEW_STARTS``
+0x008    ``LOOP_GAIN``      RW      [3:0] ``kp_c`` (6), [7:4] ``ki_c`` (12),
+                                    [11:8] ``kp_l`` (6), [15:12] ``ki_l`` (12)
+0x010+n  ``LANE_CTRL[n]``   RW      [8:0] as ``lane_ctrl`` (9'h140)
+0x014+n  ``DELAY[n]``       RW      [5:0] D(n), 0 to 58 (0); a larger value
+                                    is stored as 58
+0x018+p  ``LAG[p]``         RW      [5:0] signed lag of pair p = (p, p+1),
+                                    -24 to +24 (0); values beyond are
+                                    stored at the nearer end; p = 0 to 2
+0x020+q  ``COEF[q]``        RW      [9:0] signed coefficient, sign-extended
+                                    on read; q = 0 to 5 for (0,1), (1,0),
+                                    (1,2), (2,1), (2,3), (3,2)
+0x028+n  ``PHASE[n]``       RO      [7:0] phase code of lane n
+=======  =================  ======  ===========================================
+
+Where requests meet
+-------------------
+
+===========================================  ==================================
+Case                                         Outcome
+===========================================  ==================================
+write to ``LANE_CTRL[n]`` while the last      The new value waits. The top sends
+change has not been acknowledged by the      the latest value once the lane
+lane                                         acknowledges, so back-to-back
+                                             writes end in the last value and
+                                             none is lost.
+``lane_up`` rises on lane n                  The top sends ``LANE_CTRL[n]``
+                                             again, after any change in flight.
+``LANE_CTRL[n]`` write that changes the      The lane restarts, ``lane_up``
+rotation or clears the enable                falls, and the deskew restarts.
+write to ``DELAY`` or ``LAG``                Marks the delays or the lags
+                                             stale until the next commit.
+commit with an old start count               Ignored. The stale mark stays.
+start in the same cycle as a commit          The start wins and the mark stays.
+write to ``COEF[q]`` in a cycle where the    The write wins.
+coefficient adapts
+``STICKY`` W1C in the cycle a flag is set    The flag stays set.
+===========================================  ==================================
+
+SRAM delay lines
+================
+
+The deskew never reads an address in the cycle it is written. The model of
+``fakeregfile_64x64`` returns X for such a read, so a testbench sees any
+violation of the rule.
+
+MIMO bus
+========
+
+``mimo_data`` holds lane ``n``'s sample ``k`` in bits ``192n+8k+7`` to
+``192n+8k``. Sample 0 of each lane is the earliest in time. This is the
+canceller's bit order. ``mimo_valid`` is high on about 98% of cycles once the
+delays are committed, because the core clock outruns the lane word rate.
+
+The pins leave on the west edge between y = 82 um and 130 um, in bit order
+from south to north, ``mimo_valid`` first, then ``mimo_data[0]`` to
+``mimo_data[767]``. Even bits take M4 and odd bits M6.

@@ -1,0 +1,484 @@
+===========================
+Dalat-CDR specification
+===========================
+
+Dalat-CDR recovers timing and removes skew for the four receive lanes of a
+200G PAM4 module DSP. Each lane arrives from the PHY on its own recovered clock
+as 24 eight-bit samples per cycle. A lane partition (``cdr_lane``) rotates the
+samples to the symbol boundary, slices them to PAM4 decisions, forms a
+Mueller-Muller timing error and hands 264-bit words to the core clock through
+an eight-entry elastic buffer. The top (``cdr_top``) corrects each lane's
+timing error for crosstalk from its neighbors, filters the errors into four
+8-bit phase codes that go back to the PHY, and aligns the lanes in SRAM delay
+lines before the MIMO canceller.
+
+The target library is ASAP7 and the core clock runs at 1.125 GHz. Ports,
+registers and the behaviour seen at them are in the interface document
+(*Dalat-CDR interface*). This document covers the plan, the arithmetic that the
+reference model and the RTL share, and the floorplan and clocking.
+
+Levels and parameters
+=====================
+
+There are two levels. ``cdr_lane`` is hardened once and placed four times.
+``cdr_top`` holds the four lanes, the top logic and the twelve SRAMs. The lane
+is instantiated with no parameter override, so it carries no lane number.
+
+The package ``cdr_pkg`` holds the sizing parameter and the derived widths.
+
+==================  =======  ==================================================
+Name                Value    Meaning
+==================  =======  ==================================================
+``PD_SYMBOLS``      16       symbol pairs per word that feed the detector and
+                             the cross terms (8 to 24 allowed)
+``SAMPLES``         24       samples per lane word
+``WORD_BITS``       264      elastic-buffer word: 192 + 48 + 16 + 8
+``EB_DEPTH``        8        elastic-buffer entries
+``DL_DEPTH``        64       delay-line words per lane
+``DELAY_MAX``       58       largest deskew delay D(i)
+``LAG_MAX``         24       largest crosstalk lag, in symbols, either sign
+==================  =======  ==================================================
+
+``PD_SYMBOLS`` is set at trial synthesis (see *Size* below).
+
+Clocks and modes
+================
+
+=============  ==================  ==========  ===============================
+Clock          Source port         Period      Drives
+=============  ==================  ==========  ===============================
+``clk_core``   ``clk_core``        0.8889 ns   top logic, SRAMs, the read side
+                                               of each elastic buffer, the
+                                               lane phase-code registers
+``rclk0..3``   ``rclk0..3``        0.9032 ns   one lane each (``rclk`` inside
+                                               the lane)
+``clk_cfg``    ``clk_cfg``         10 ns       the clk_cfg side of the
+                                               register port
+=============  ==================  ==========  ===============================
+
+The recovered clocks are 1.1068 GHz from the PHY and may sit 300 ppm from
+nominal, so they are constrained at the fast end (0.9032 ns). All clocks are
+asynchronous to each other. The modes are ``func`` and ``shift``. In ``shift``
+every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are 1, every
+asynchronous reset is held inactive by ``test_mode``, and each clock gate
+passes its clock through its test pin. No scan chain crosses a clock domain,
+so no lockup latches are needed.
+
+Data formats
+============
+
+Samples and symbols
+-------------------
+
+A lane word holds 24 signed 8-bit samples. Sample ``k`` sits in bits
+``8k+7:8k`` and sample 0 is the earliest in time. A decision is two bits,
+coded as below, and its value ``v = 2*code - 3``.
+
+======  =====
+Code    Level
+======  =====
+2'b00   -3
+2'b01   -1
+2'b10   +1
+2'b11   +3
+======  =====
+
+Elastic-buffer word
+-------------------
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+191:0      rotated samples ``y(0..23)``
+239:192    decisions ``d(0..23)``, two bits each, ``d(k)`` at
+           ``192+2k+1:192+2k``
+255:240    timing error ``e``, signed 16-bit
+263:256    level estimate ``A`` used to slice this word
+=========  ======================================================
+
+Lane partition
+==============
+
+The lane pipeline runs on ``rclk``. Every stage register carries a valid bit
+and the pipeline never stalls. Words are counted only when valid.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+1      input registers for ``phy_data`` and ``phy_valid``
+2      rotation over the window of this and the previous valid word
+3      slicing against the level estimate, and the Mueller-Muller terms
+4      adder tree of the terms into the 16-bit timing error
+5      elastic-buffer write
+=====  ==================================================================
+
+Rotation
+--------
+
+Let ``prev`` and ``cur`` be the previous and the current valid input word and
+``r`` the rotation (0 to 23). The window is ``w[0..23] = prev`` and
+``w[24..47] = cur``, and the rotated word is ``y(k) = w[24 - r + k]``. With
+``r = 0`` the word passes unchanged. With ``r > 0`` the last ``r`` samples of
+each input word leave with the next word, one word later, and the first
+rotated word after a restart uses a zero ``prev``.
+
+The rotation is a register. A phase-code wrap never moves it, because the
+PHY's recovered clock follows its interpolator and slips no sample. A change
+of the rotation restarts the lane (see *Lane start and loss*).
+
+Slicer and level adaptation
+---------------------------
+
+The level estimate ``A`` (8 bits, unsigned) tracks the inner PAM4 level. It is
+the top eight bits of a 12-bit accumulator ``acc``, so ``A = acc[11:4]``. The
+three thresholds are ``-2A``, ``0`` and ``+2A``:
+
+====================  ========
+Sample ``y``          Decision
+====================  ========
+``y >= 2A``           +3
+``0 <= y < 2A``       +1
+``-2A <= y < 0``      -1
+``y < -2A``           -3
+====================  ========
+
+For each symbol the slicer also forms the sign of ``|y| - T``, where ``T`` is
+``A`` for an inner decision and ``3A`` for an outer one. Over the word,
+``net = (count of positive signs) - (count of negative signs)``; zero
+differences count neither way. The accumulator moves by sign-sign LMS,
+``acc += step`` when ``net > 0`` and ``acc -= step`` when ``net < 0``, with
+``step = 1 << level_step``, and saturates to ``0x040..0x7FF`` (``A`` from 4 to
+127). The reset value of ``acc`` is ``0x200`` (``A = 32``).
+
+The update of word ``n`` is applied when word ``n+1`` is sliced, so word ``n``
+is always sliced with the estimate after words ``0..n-2``. This holds whether
+or not the valid words are back to back, which keeps the model free of cycle
+timing.
+
+Timing error
+------------
+
+The Mueller-Muller detector uses the ``PD_SYMBOLS`` latest pairs of the
+rotated word, ``k = 24 - PD_SYMBOLS .. 23``:
+
+``e = sum over k of ( y(k) * d(k-1) - y(k-1) * d(k) )``
+
+Here ``d`` is the decision value (-3 to +3). For ``PD_SYMBOLS = 24`` the pair
+``k = 0`` takes ``y(-1)`` and ``d(-1)`` from symbol 23 of the previous valid
+rotated word (zero after a restart). The sum fits 16 bits for any setting and
+is never saturated.
+
+Elastic buffer
+--------------
+
+The buffer has eight entries of 264 flops, each entry behind its own clock
+gate. The write pointer (``rclk``) and the read pointer (``clk_core``) are
+4-bit Gray counts, and each crosses through a two-flop synchronizer. The read
+side reads whenever the synchronized write pointer differs from its own and
+registers the entry into ``lane_word`` with ``lane_valid``. The write side
+drops a word when the buffer is full, sets an overflow event and restarts the
+lane.
+
+Both sides share a restart protocol, so that a reset or restart of either side
+clears both pointers and no stale word is read:
+
+- The write side holds ``wr_hold`` (an ``rclk`` register, set asynchronously
+  by the lane's ``rclk`` reset) while it is in reset or restarting.
+- The read side synchronizes ``wr_hold`` into ``clk_core`` and, while it is
+  high or while ``clk_core`` is in reset, clears its read pointer, its copy of
+  the write pointer and ``lane_up``, synchronously. It shows this state as
+  ``rd_hold``.
+- The write side synchronizes ``rd_hold`` into ``rclk``. A restart holds
+  ``wr_hold`` until ``rd_hold`` has been seen high, and the write side writes
+  nothing until ``rd_hold`` has been seen low again.
+
+A foreign reset therefore only ever acts synchronously in a running domain.
+
+Lane start and loss
+-------------------
+
+After the write side leaves its hold, it writes every valid word. Once it has
+written one, the lane is *streaming*. A restart happens on any of:
+
+- a change of the rotation or a clear of the lane enable in ``lane_ctrl``;
+- a cycle with ``phy_valid`` low while streaming (a lost word cannot be made
+  up, since the PHY sends exactly one word per ``rclk`` cycle, so the lane
+  would otherwise misalign silently);
+- an elastic-buffer overflow.
+
+A restart clears the pipeline, the level accumulator and the pointers, keeps
+``lane_ctrl``, and toggles a loss or overflow event. ``lane_up`` rises on the
+core side with the first word read after the hold ends and falls with
+``rd_hold``. While the lane enable is clear the lane stays in restart.
+
+``lane_ctrl`` crossing
+----------------------
+
+``lane_ctrl`` (rotation, level step, enable) is held stable by the top and
+qualified by ``lane_ctrl_toggle``. The lane synchronizes the toggle into
+``rclk``. When the synchronized toggle differs from the lane's copy, the lane
+captures ``lane_ctrl``, updates its copy and flips its acknowledge toggle. The
+acknowledge is synchronized into ``clk_core`` and drives ``lane_ctrl_ack``.
+The top changes ``lane_ctrl`` again only when ``lane_ctrl_ack`` equals its own
+toggle, and sends the control again each time ``lane_up`` rises, because a
+lane reset returns the lane's copy to its defaults. Since the lane's copy and
+its acknowledge always change together, the acknowledge returns to the top's
+toggle after any mix of resets.
+
+Phase code
+----------
+
+``phase_code`` from the top is registered on ``clk_core`` in the lane and
+drives ``phy_phase``. A core reset sets it to ``8'h00``.
+
+Top
+===
+
+Word numbering and the two starts
+---------------------------------
+
+The top has two starts, each a ``clk_core`` cycle.
+
+- The *loop start* serves the crosstalk stage and the loop filter. The *loop
+  set* is the lanes whose ``lane_up`` is high. A loop start is taken in the
+  first cycle in which the loop set is not empty, differs from the set of the
+  previous loop start (or a restart was requested), and every lane in it
+  delivers a word.
+- The *deskew start* serves the delay lines. It is taken in the first cycle
+  in which all four lanes are up and all four deliver a word at the
+  deskew's input, after the lines have been restarted.
+
+At a start each lane's word delivered in that cycle is its word 0, and later
+words are counted. Taking the start in a cycle where every lane delivers keeps
+the lanes' word numbers matched in receive time to within two words.
+
+Each start increments its 16-bit start counter and marks its settings stale:
+the lags at a loop start and the delays at a deskew start. The controller
+reads the counter, measures the offsets, writes the lags or delays, and then
+writes the counter value to the matching commit register. The commit clears
+the stale mark only if the value equals the current count, so settings made
+for an earlier start are never taken as valid.
+
+Crosstalk correction
+--------------------
+
+The stage works on word ``n`` of every lane in the loop set once the last of
+them has delivered word ``n + 1``. For lane ``i`` it uses its own error
+``e_i`` and decisions ``d_i`` of word ``n``, so that both come from the same
+symbols. Each neighbor's decisions are taken from its words ``n-1`` to
+``n+1`` (72 symbols), shifted by a signed lag so that they were received at
+the same time as lane ``i``'s.
+
+The neighbors are the lanes beside each other in the row, so there are six
+ordered pairs: (0,1), (1,0), (1,2), (2,1), (2,3), (3,2). Each adjacent pair
+``p = (i, i+1)`` has a signed lag ``s_p`` from -24 to +24. For the ordered
+pair (i, j) the lag is ``s = s_p`` when ``j = i+1`` and ``s = -s_p`` when
+``j = i-1``. Lane ``j``'s symbol at the receive time of lane ``i``'s symbol
+``k`` of word ``n`` is ``dj(24n + k + s)`` in lane ``j``'s own symbol count.
+
+The cross term, over the same pairs as the detector (``P`` =
+``24-PD_SYMBOLS .. 23``):
+
+``x_ij = sum over k in P of ( dj(24n+k+s) * di(k-1) - dj(24n+k-1+s) * di(k) )``
+
+A neighbor symbol outside the 72-symbol window (possible only with
+``PD_SYMBOLS = 24`` and a lag of -24) counts as zero, and for
+``PD_SYMBOLS = 24`` the own ``di(-1)`` is symbol 23 of lane ``i``'s word
+``n-1``. ``x_ij`` fits 10 bits. Each ordered pair has a signed 10-bit coefficient
+``c_ij``. The corrected error is
+
+``e'_i = sat16( e_i - sum over j of ( (c_ij * x_ij) >>> 4 ) )``
+
+where ``>>>`` is an arithmetic shift and ``sat16`` saturates to the signed
+16-bit range. After the correction, each coefficient moves by sign-sign LMS,
+``c_ij += sign(e'_i) * sign(x_ij)``, saturating at -511 and +511.
+
+The correction is applied only when both lanes of the pair are in the loop
+set, correction is enabled, and the lags are not stale. Otherwise the term
+counts as zero. Coefficients adapt only under the same conditions and with
+adaptation enabled.
+
+Loop filter
+-----------
+
+The loop filter runs once for every crosstalk word. Let ``U`` be the loop set
+and ``N`` its size.
+
+- mean ``m = (sum over i in U of e'_i) * R(N) >>> 16``, with ``R(1..4)`` =
+  65536, 32768, 21845, 16384
+- common path: ``Ic = sat24(Ic + (m >>> ki_c))`` and ``pc = (m >>> kp_c) + Ic``
+- per-lane path for ``i`` in ``U``: ``di = e'_i - m``,
+  ``Ii = sat24(Ii + (di >>> ki_l))`` and ``pi = (di >>> kp_l) + Ii``
+- phase for ``i`` in ``U``: ``phase_i = (phase_i + pc + pi) mod 2^24`` and
+  the phase code is ``phase_i[23:16]``
+
+``Ic`` and ``Ii`` are signed 24-bit and saturate. The shifts come from the
+loop-gain register. A lane outside ``U`` keeps its ``Ii`` and ``phase_i``
+unchanged. A core reset clears ``Ic``, every ``Ii`` and every ``phase_i``.
+The phase code is modulo 256 over one UI.
+
+Deskew
+------
+
+Each lane's 192 samples are written into a 64-word delay line of three
+``fakeregfile_64x64`` macros, one word for each valid lane word, counted from
+the deskew start. Lanes 2 and 3 reach the deskew through one more pipeline
+register, in the strip under the notch. A common read of word ``n`` happens
+when every lane has written word ``n``, and lane ``i`` reads word
+``n - D(i)`` at address ``(n - D(i)) mod 64``. ``mimo_valid`` is high for a
+read only when ``n >= max D(i)`` and the delays are not stale, so no unwritten
+word leaves. The read data is registered into the MIMO output registers.
+
+The lines restart together, stop the common reads and clear ``mimo_valid``,
+and a sticky flag is set, when a lane drops ``lane_up`` or when a write would
+reach a word that has not been read (lane ``i``'s write count reaching
+``n - D(i) + 64``). The design therefore never reads an address in the cycle
+it is written. A lane-to-lane rate difference shows as repeated restarts.
+
+``D(i)`` runs from 0 to 58. Arrival spread between the lanes takes up to five
+entries: the lane 2 and 3 pipeline register, two cycles of synchronizer
+spread, the recovered clocks' phases and the read after the last write. With
+the fixed pipeline this gives 4 to 64 core cycles of delay.
+
+SRAM model
+----------
+
+The kit's simulation model of ``fakeregfile_64x64`` is single-port and ORs
+each write into the old word, while its LEF and Liberty are two-port. The SRAM
+wrapper therefore comes with the project's own two-port model, written from the
+Liberty view's pins. It writes ``wdata_in`` under ``wmask_in`` (tied high) at
+``wclk`` when ``wen_in`` is high, returns the addressed word on ``rdata_out``
+one cycle after ``ren_in`` at ``rclk``, and returns X for a read of the address
+being written in the same cycle.
+
+Register port
+-------------
+
+The register file runs on ``clk_core``. The ``clk_cfg`` side passes a request
+to ``clk_core`` by a toggle and gets an acknowledge toggle back, each through
+a two-flop synchronizer, with the address, direction and write data qualified
+by the request toggle and the read data by the acknowledge toggle. A request
+is a level on ``cfg_req`` held with its fields until ``cfg_ack``, which is high
+for one ``clk_cfg`` cycle. A new request is taken only after ``cfg_req`` has
+been seen low.
+
+Each side's reset reaches the other side through a two-flop synchronizer and
+clears that side's toggle, synchronously. While ``clk_core`` is in reset the
+``clk_cfg`` side takes no request and holds ``cfg_ack`` low. A request that was
+taken but not acknowledged when the core reset came is taken again after it
+ends, so it is served once, against the default registers.
+
+Timing-loop latency
+===================
+
+The bound is 22 ``clk_core`` cycles from a sample at a lane's port to the
+phase-code change that it causes. One ``rclk`` cycle counts as 1.02 core
+cycles at the slowest lane.
+
+===========================================================  ======
+Part                                                         Cycles
+===========================================================  ======
+lane stages 1 to 5 on ``rclk``                               5.1
+rotation hold-back of the last samples of a word             1.0
+write pointer through the synchronizer (0.6 ns and up to     4.7
+three edges), the read compare and the read register
+top input register                                           1
+lane's next word, for the neighbors' later symbols           1
+wait for the last lane's word                                up to 3
+lag selection and cross terms                                1
+coefficient multiply                                         1
+subtraction and mean                                         1
+loop filter paths                                            1
+phase accumulator and code register                          1
+lane phase-code register to ``phy_phase``                    1
+worst case                                                   21.8
+===========================================================  ======
+
+Any stage added later must fit the 0.2 cycles left. The testbench measures the
+latency and prints it as ``FIGURE loop_latency_cycles``.
+
+Crossings and resets
+====================
+
+Each crossing is constrained in both modes by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold`` on its named registers,
+never by clock groups.
+
+==============================  ================  =========  ==============
+Crossing                        Scheme            Bound      Where
+==============================  ================  =========  ==============
+elastic-buffer write pointer    Gray, 2 flops     0.6 ns     lane
+elastic-buffer read pointer     Gray, 2 flops     0.6 ns     lane
+elastic-buffer words            qualified         0.8889 ns  lane
+``wr_hold``, ``rd_hold``        2 flops           0.8889 ns  lane
+overflow and loss events        toggle, 2 flops   0.8889 ns  lane
+``lane_ctrl_toggle``, fields    toggle, qualified 0.8889 ns  lane
+``lane_ctrl`` acknowledge       toggle, 2 flops   0.8889 ns  lane
+register request, fields        toggle, qualified 0.8889 ns  top
+register acknowledge, rdata     toggle, qualified 0.8889 ns  top
+port-reset states               2 flops           0.8889 ns  top
+asynchronous reset inputs       reset synchronizer 0.8889 ns both
+==============================  ================  =========  ==============
+
+Every domain has an asynchronous-assert, synchronous-release reset
+synchronizer. What a reset of one domain alone does:
+
+=================  =====================================================
+Reset              Effect
+=================  =====================================================
+``phy{n}_rst_n``   The lane's ``rclk`` side resets, ``lane_ctrl`` copy
+                   included, and its read side clears through the
+                   restart protocol. ``phy_valid`` is ignored until the
+                   reset ends. ``lane_up`` falls, so the lane leaves the
+                   loop set (its filter path and phase code freeze) and
+                   the delay lines restart.
+``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
+                   registers return to their defaults and ``phy_phase``
+                   to ``8'h00``. Each lane's write side holds through the
+                   restart protocol. The register port takes no request.
+``rst_cfg_n``      The register port clears on both sides. The registers
+                   keep their values.
+=================  =====================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+=========
+
+The die is an L: a wide rectangle whose north-east corner is cut out for the
+management controller. The lanes sit in a row on the south edge facing the
+PHY. The first cut below comes from estimates and is redrawn from the trial
+synthesis.
+
+=====================  ============  ==========  ============================
+Region                 x (um)        y (um)      Holds
+=====================  ============  ==========  ============================
+south strip            0 to 290      0 to 4      port buffers for the lane
+                                                 pins, the ``clk_core`` buffer
+lanes 0 to 3           4, 76, 148,   4 to 82     four ``cdr_lane``
+                       220; 66 wide
+west block             0 to 145      82 to 130   SRAM row, deskew, MIMO
+                                                 registers, register file
+strip under the notch  145 to 290    82 to 112   crosstalk and loop filter,
+                                                 lane 2 and 3 buses
+notch                  145 to 290    112 to 130  outside the block
+=====================  ============  ==========  ============================
+
+Power grid
+==========
+
+Both levels use M1 rails. A lane has M5 and M6 straps and its supply pins on
+M6. The top adds M7 straps that land on the lanes' M6 and on its own M5 and
+M6, and M5 straps cross the SRAMs' M4 supply pins. The 3% static-drop limit is
+split into 1% for a lane and 2% for the top, and each SRAM counts 2 mW.
+
+Scan
+====
+
+Every flip-flop but the synchronizer stages is on a chain. No chain is longer
+than 600 flops and none crosses a domain. A lane has ten chains (eight on
+``rclk``, two on ``clk_core``) and the top ten of its own (nine on
+``clk_core``, one on ``clk_cfg``), so the top has 50 scan inputs and outputs.
+Lane ``n``'s chains use top bits ``10n+9:10n`` and the top's own use bits 49
+to 40. ASAP7's scan flop has only an inverted output and no asynchronous
+reset, so chains invert, and flops with an asynchronous reset take a scan mux.
