@@ -86,7 +86,10 @@ Bits    Field            Default  Meaning
 --------------------
 
 Each bit is a toggle that flips once for each event on ``rclk``, synchronized
-into ``clk_core``. The top turns a flip into a sticky flag.
+into ``clk_core``. The top turns a flip into a sticky flag. A core reset
+restarts the synchronizer at 0 while the ``rclk`` toggle may stand at 1, so the
+top takes the first value after its reset as the reference and flags only
+later flips.
 
 ====  =============================================================
 Bit   Event

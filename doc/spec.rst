@@ -193,12 +193,24 @@ clears both pointers and no stale word is read:
   nothing until ``rd_hold`` has been seen low again.
 
 A foreign reset therefore only ever acts synchronously in a running domain.
+Both Gray pointers are cleared synchronously inside this protocol and carry no
+asynchronous reset, because a reset jump of a pointer could be caught half-way
+by the other side.
+
+A core reset erases the read side's state, so no handshake can tell it whether
+the write side has already stopped. ``rd_hold`` therefore stays high for 15
+``clk_core`` cycles after the lane's core reset is released (about 13 ns),
+which covers the write side's reaction of at most three ``rclk`` cycles through
+the synchronizer plus its own hold. The read side also reads nothing while the
+synchronized ``wr_hold`` is high, so ``lane_valid`` never comes without
+``lane_up``.
 
 Lane start and loss
 -------------------
 
 After the write side leaves its hold, it writes every valid word. Once it has
-written one, the lane is *streaming*. A restart happens on any of:
+written one into the elastic buffer, the lane is *streaming*, and loss is
+judged on the stage 1 copy of ``phy_valid``. A restart happens on any of:
 
 - a change of the rotation or a clear of the lane enable in ``lane_ctrl``;
 - a cycle with ``phy_valid`` low while streaming (a lost word cannot be made
