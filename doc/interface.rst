@@ -167,8 +167,8 @@ Address  Name               Access  Fields
                                     -24 to +24 (0); values beyond are
                                     stored at the nearer end; p = 0 to 2
 0x020+q  ``COEF[q]``        RW      [9:0] signed coefficient, sign-extended
-                                    on read; q = 0 to 5 for (0,1), (1,0),
-                                    (1,2), (2,1), (2,3), (3,2)
+                                    on read (0); q = 0 to 5 for (0,1),
+                                    (1,0), (1,2), (2,1), (2,3), (3,2)
 0x028+n  ``PHASE[n]``       RO      [7:0] phase code of lane n
 =======  =================  ======  ===========================================
 

@@ -305,6 +305,14 @@ where ``>>>`` is an arithmetic shift and ``sat16`` saturates to the signed
 16-bit range. After the correction, each coefficient moves by sign-sign LMS,
 ``c_ij += sign(e'_i) * sign(x_ij)``, saturating at -511 and +511.
 
+Each lane in the loop set has a four-word queue ahead of the stage. A lane
+that runs more than four words ahead of the others would overflow it, so its
+word is dropped and a new loop start is taken. Word 0 after a start has no
+neighbor word -1, so it is neither corrected nor used for adaptation, and
+neither is any word while its lags are stale. A change of the loop set is
+remembered until the next start is taken, so a lane that drops and returns
+still restarts the count.
+
 The correction is applied only when both lanes of the pair are in the loop
 set, correction is enabled, and the lags are not stale. Otherwise the term
 counts as zero. Coefficients adapt only under the same conditions and with

@@ -49,4 +49,50 @@ package cdr_pkg;
   localparam int TOP_CHAINS = 10;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
 
+  // detector error tree, split between stages 3 and 4
+  localparam int PRODUCT_BITS = 10;
+  localparam int NEGATION_BITS = 2;
+  localparam int PRODUCT_TERMS = 2 * PD_SYMBOLS;
+  localparam int SLICER_LEVELS = 3;
+
+  // Rows of weight 2**offset left after so many levels of 3:2 compressors,
+  // started from PRODUCT_TERMS rows of weight 1. Each level compresses the
+  // rows of one weight among themselves, so every row stays PRODUCT_BITS wide.
+  function automatic int product_rows(int levels, int offset);
+    int rows [32];
+    int next [32];
+    int count;
+    for (int weight = 0; weight < 32; weight++) begin
+      rows[weight] = (weight == 0) ? PRODUCT_TERMS : 0;
+    end
+    for (int level = 0; level < levels; level++) begin
+      for (int weight = 0; weight < 32; weight++) begin
+        next[weight] = rows[weight] / 3 + rows[weight] % 3;
+        if (weight > 0) begin
+          next[weight] += rows[weight-1] / 3;
+        end
+      end
+      rows = next;
+    end
+    count = 0;
+    for (int weight = 0; weight < 32; weight++) begin
+      if (weight == offset) begin
+        count = rows[weight];
+      end
+    end
+    return count;
+  endfunction
+
+  // index of the first row of a weight, rows being ordered by weight
+  function automatic int product_row_base(int levels, int offset);
+    int base;
+    base = 0;
+    for (int weight = 0; weight < offset; weight++) begin
+      base += product_rows(levels, weight);
+    end
+    return base;
+  endfunction
+
+  localparam int SLICED_ROWS = product_row_base(SLICER_LEVELS, SLICER_LEVELS + 1);
+
 endpackage

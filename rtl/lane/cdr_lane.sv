@@ -26,9 +26,6 @@ module cdr_lane
   output logic [LANE_CHAINS-1:0] scan_out
 );
 
-  localparam int PRODUCT_BITS = 10;
-  localparam int NEGATION_BITS = 6;
-
   logic rclk_rst_n;
   logic core_reset_n;
 
@@ -55,7 +52,7 @@ module cdr_lane
   logic [DATA_BITS-1:0] sliced_samples;
   logic [DECISION_BITS-1:0] sliced_decisions;
   logic [LEVEL_BITS-1:0] sliced_level;
-  logic [2*PD_SYMBOLS*PRODUCT_BITS-1:0] sliced_products;
+  logic [SLICED_ROWS*PRODUCT_BITS-1:0] sliced_rows;
   logic [NEGATION_BITS-1:0] sliced_negations;
   logic word_valid;
   logic [WORD_BITS-1:0] word;
@@ -175,7 +172,7 @@ module cdr_lane
     .out_samples(sliced_samples),
     .out_decisions(sliced_decisions),
     .out_level(sliced_level),
-    .out_products(sliced_products),
+    .out_rows(sliced_rows),
     .out_negations(sliced_negations)
   );
 
@@ -187,7 +184,7 @@ module cdr_lane
     .in_samples(sliced_samples),
     .in_decisions(sliced_decisions),
     .in_level(sliced_level),
-    .in_products(sliced_products),
+    .in_rows(sliced_rows),
     .in_negations(sliced_negations),
     .out_valid(word_valid),
     .out_word(word)

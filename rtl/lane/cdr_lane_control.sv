@@ -26,6 +26,7 @@ module cdr_lane_control
 );
 
   logic [CTRL_BITS-1:0] ctrl;
+  logic [4:0] rotation_limited;
   logic capture;
   logic ctrl_restart;
   logic enable;
@@ -39,15 +40,18 @@ module cdr_lane_control
   // lane_ctrl copy, held stable by the top while the toggles differ
   assign capture = ctrl_toggle != ctrl_ack;
 
+  // The top sends rotations of 0 to 23 only, and a larger value is taken as 23.
+  assign rotation_limited = (lane_ctrl[4:0] > 5'(SAMPLES - 1)) ? 5'(SAMPLES - 1) : lane_ctrl[4:0];
+
   always_ff @(posedge rclk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= CTRL_DEFAULT;
       ctrl_ack <= 1'b0;
       ctrl_restart <= 1'b0;
     end else begin
-      ctrl_restart <= capture && ((lane_ctrl[4:0] != ctrl[4:0]) || !lane_ctrl[8]);
+      ctrl_restart <= capture && ((rotation_limited != ctrl[4:0]) || !lane_ctrl[8]);
       if (capture) begin
-        ctrl <= lane_ctrl;
+        ctrl <= {lane_ctrl[CTRL_BITS-1:5], rotation_limited};
         ctrl_ack <= ctrl_toggle;
       end
     end

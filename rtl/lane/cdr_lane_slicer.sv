@@ -1,15 +1,13 @@
-// Stage 3: PAM4 slicing and the Mueller-Muller products.
-// Each symbol is sliced against -2A, 0 and +2A and votes on the level by the
-// sign of |y| - T. The products y(k)d(k-1) and -y(k-1)d(k) of the detector
-// pairs leave in ones' complement with the count of negated products beside
-// them, so the negation carries are added once in the stage 4 tree.
+// Stage 3: PAM4 slicing, the level votes and the Mueller-Muller products.
+// Each symbol is compared by its ones' complement magnitude u, which is |y|
+// for y >= 0 and |y| - 1 below and needs no carry. A symbol is outer when
+// u >= 2A, and a negative one votes against thresholds lowered by one. The
+// products y(k)d(k-1) and -y(k-1)d(k) are formed in ones' complement with
+// the MSB flipped, so they add as unsigned rows, and the first compressor
+// levels of the error sum run here; stage 4 adds the negation count.
 module cdr_lane_slicer
   import cdr_pkg::*;
-#(
-  parameter int DETECTOR_PAIRS = PD_SYMBOLS,
-  localparam int PRODUCT_BITS = 10,
-  localparam int NEGATION_BITS = 6
-) (
+(
   input  logic                                 rclk,
   input  logic                                 flush,
   input  logic [2:0]                           level_step,
@@ -19,23 +17,26 @@ module cdr_lane_slicer
   output logic [DATA_BITS-1:0]                 out_samples,
   output logic [DECISION_BITS-1:0]             out_decisions,
   output logic [LEVEL_BITS-1:0]                out_level,
-  output logic [2*DETECTOR_PAIRS*PRODUCT_BITS-1:0]      out_products,
+  output logic [SLICED_ROWS*PRODUCT_BITS-1:0]  out_rows,
   output logic [NEGATION_BITS-1:0]             out_negations
 );
 
-  localparam int FIRST = SAMPLES - DETECTOR_PAIRS;
+  localparam int FIRST = SAMPLES - PD_SYMBOLS;
   localparam int VOTE_GROUPS = SAMPLES / 3;
+  localparam logic [PRODUCT_BITS-1:0] OFFSET = PRODUCT_BITS'(1) << (PRODUCT_BITS - 1);
 
   logic [LEVEL_BITS-1:0] level;
-  logic [8:0] level_single;
+  logic [LEVEL_BITS-1:0] level_low;
   logic [8:0] level_double;
   logic [8:0] level_triple;
+  logic [8:0] triple_low;
   logic [SAMPLES-1:0] above;
   logic [SAMPLES-1:0] below;
   logic [3*VOTE_GROUPS-1:0] votes;
   logic [3*VOTE_GROUPS-1:0] votes_q;
   logic [DECISION_BITS-1:0] decisions;
-  logic [2*DETECTOR_PAIRS*PRODUCT_BITS-1:0] products;
+  logic [PRODUCT_TERMS*PRODUCT_BITS-1:0] products;
+  logic [SLICED_ROWS*PRODUCT_BITS-1:0] rows;
   logic [NEGATION_BITS-1:0] negations;
 
   // symbol j is y(j-1), so j = 0 is symbol 23 of the previous valid word
@@ -44,26 +45,27 @@ module cdr_lane_slicer
   logic [SAMPLES:0][PRODUCT_BITS-1:0] single;
   logic [SAMPLES:0][PRODUCT_BITS-1:0] triple;
 
-  assign level_single = {1'b0, level};
   assign level_double = {level, 1'b0};
 
   // slicing and level votes
   for (genvar k = 0; k < SAMPLES; k++) begin : g_symbol
     logic [SAMPLE_BITS-1:0] sample;
-    logic [SAMPLE_BITS-1:0] magnitude;
-    logic [8:0] magnitude_wide;
+    logic [8:0] magnitude;
+    logic [8:0] inner_threshold;
+    logic [8:0] outer_threshold;
 
     assign sample = in_samples[SAMPLE_BITS*k +: SAMPLE_BITS];
-    assign magnitude = sample[SAMPLE_BITS-1] ? (~sample + 1'b1) : sample;
-    assign magnitude_wide = {1'b0, magnitude};
+    assign magnitude = {2'b00, sample[SAMPLE_BITS-2:0] ^ {(SAMPLE_BITS-1){sample[SAMPLE_BITS-1]}}};
+    assign inner_threshold = {1'b0, sample[SAMPLE_BITS-1] ? level_low : level};
+    assign outer_threshold = sample[SAMPLE_BITS-1] ? triple_low : level_triple;
 
     // y = -2A slices to -1 and y = +2A to +3
     assign negative[k+1] = sample[SAMPLE_BITS-1];
-    assign outer[k+1] = (magnitude_wide > level_double) || (!negative[k+1] && (magnitude_wide == level_double));
+    assign outer[k+1] = magnitude >= level_double;
     assign decisions[2*k+1] = !negative[k+1];
     assign decisions[2*k] = outer[k+1] ^ negative[k+1];
-    assign above[k] = outer[k+1] ? (magnitude_wide > level_triple) : (magnitude_wide > level_single);
-    assign below[k] = outer[k+1] ? (magnitude_wide < level_triple) : (magnitude_wide < level_single);
+    assign above[k] = outer[k+1] ? (magnitude > outer_threshold) : (magnitude > inner_threshold);
+    assign below[k] = outer[k+1] ? (magnitude < outer_threshold) : (magnitude < inner_threshold);
 
     assign single[k+1] = {{2{sample[SAMPLE_BITS-1]}}, sample};
     assign triple[k+1] = {{2{sample[SAMPLE_BITS-1]}}, sample} + {sample[SAMPLE_BITS-1], sample, 1'b0};
@@ -81,7 +83,7 @@ module cdr_lane_slicer
   end
 
   // symbol 23 of the previous valid word, used only with 24 pairs
-  if (DETECTOR_PAIRS == SAMPLES) begin : g_previous
+  if (PD_SYMBOLS == SAMPLES) begin : g_previous
     logic [SAMPLE_BITS-1:0] last_sample;
     logic [1:0] last_decision;
     logic last_present;
@@ -113,12 +115,14 @@ module cdr_lane_slicer
   end
 
   // detector products for pairs k = FIRST..23
-  for (genvar i = 0; i < DETECTOR_PAIRS; i++) begin : g_pair
+  for (genvar i = 0; i < PD_SYMBOLS; i++) begin : g_pair
     localparam int K = FIRST + i;
 
     logic present;
     logic [PRODUCT_BITS-1:0] current_scaled;
     logic [PRODUCT_BITS-1:0] previous_scaled;
+    logic [PRODUCT_BITS-1:0] current_product;
+    logic [PRODUCT_BITS-1:0] previous_product;
     logic negate_current;
     logic negate_previous;
 
@@ -133,18 +137,26 @@ module cdr_lane_slicer
     assign previous_scaled = outer[K+1] ? triple[K] : single[K];
     assign negate_current = negative[K];
     assign negate_previous = !negative[K+1];
-    assign products[(2*i)*PRODUCT_BITS +: PRODUCT_BITS] = present ? (current_scaled ^ {PRODUCT_BITS{negate_current}}) : '0;
-    assign products[(2*i+1)*PRODUCT_BITS +: PRODUCT_BITS] = present ? (previous_scaled ^ {PRODUCT_BITS{negate_previous}}) : '0;
+    assign current_product = present ? (current_scaled ^ {PRODUCT_BITS{negate_current}}) : '0;
+    assign previous_product = present ? (previous_scaled ^ {PRODUCT_BITS{negate_previous}}) : '0;
+    assign products[(2*i)*PRODUCT_BITS +: PRODUCT_BITS] = current_product ^ OFFSET;
+    assign products[(2*i+1)*PRODUCT_BITS +: PRODUCT_BITS] = previous_product ^ OFFSET;
   end
 
-  // The negation count telescopes: over the pairs it is DETECTOR_PAIRS plus the sign of
-  // y(FIRST-1) less the sign of y(23), both read as 1 for negative.
+  cdr_product_compressor u_products (
+    .products(products),
+    .rows(rows)
+  );
+
+  // The negation count telescopes to PD_SYMBOLS plus the sign of y(FIRST-1)
+  // less the sign of y(23), both read as 1 for negative. Only its part above
+  // PD_SYMBOLS - 2 is registered; stage 4 adds the rest as a constant.
   if (FIRST == 0) begin : g_count_edge
     assign negations = g_previous.last_present
-                     ? NEGATION_BITS'(DETECTOR_PAIRS) + NEGATION_BITS'(negative[0]) - NEGATION_BITS'(negative[SAMPLES])
-                     : NEGATION_BITS'(DETECTOR_PAIRS - 1) + NEGATION_BITS'(negative[1]) - NEGATION_BITS'(negative[SAMPLES]);
+                     ? NEGATION_BITS'(2) + NEGATION_BITS'(negative[0]) - NEGATION_BITS'(negative[SAMPLES])
+                     : NEGATION_BITS'(1) + NEGATION_BITS'(negative[1]) - NEGATION_BITS'(negative[SAMPLES]);
   end else begin : g_count_inside
-    assign negations = NEGATION_BITS'(DETECTOR_PAIRS) + NEGATION_BITS'(negative[FIRST]) - NEGATION_BITS'(negative[SAMPLES]);
+    assign negations = NEGATION_BITS'(2) + NEGATION_BITS'(negative[FIRST]) - NEGATION_BITS'(negative[SAMPLES]);
   end
 
   // level estimate
@@ -156,7 +168,9 @@ module cdr_lane_slicer
     .votes(votes_q),
     .level_step(level_step),
     .level(level),
-    .level_triple(level_triple)
+    .level_low(level_low),
+    .level_triple(level_triple),
+    .triple_low(triple_low)
   );
 
   // stage 3 registers
@@ -165,7 +179,7 @@ module cdr_lane_slicer
     out_samples <= in_samples;
     out_decisions <= decisions;
     out_level <= level;
-    out_products <= products;
+    out_rows <= rows;
     out_negations <= negations;
     votes_q <= votes;
   end

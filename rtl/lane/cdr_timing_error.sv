@@ -1,37 +1,42 @@
-// Stage 4: adder tree of the detector products into the 16-bit timing error
+// Stage 4: the rest of the adder tree into the 16-bit timing error
 module cdr_timing_error
   import cdr_pkg::*;
-#(
-  parameter int DETECTOR_PAIRS = PD_SYMBOLS,
-  localparam int PRODUCT_BITS = 10,
-  localparam int NEGATION_BITS = 6
-) (
-  input  logic                            rclk,
-  input  logic                            flush,
-  input  logic                            in_valid,
-  input  logic [DATA_BITS-1:0]            in_samples,
-  input  logic [DECISION_BITS-1:0]        in_decisions,
-  input  logic [LEVEL_BITS-1:0]           in_level,
-  input  logic [2*DETECTOR_PAIRS*PRODUCT_BITS-1:0] in_products,
-  input  logic [NEGATION_BITS-1:0]        in_negations,
-  output logic                            out_valid,
-  output logic [WORD_BITS-1:0]            out_word
+(
+  input  logic                                 rclk,
+  input  logic                                 flush,
+  input  logic                                 in_valid,
+  input  logic [DATA_BITS-1:0]                 in_samples,
+  input  logic [DECISION_BITS-1:0]             in_decisions,
+  input  logic [LEVEL_BITS-1:0]                in_level,
+  input  logic [SLICED_ROWS*PRODUCT_BITS-1:0]  in_rows,
+  input  logic [NEGATION_BITS-1:0]             in_negations,
+  output logic                                 out_valid,
+  output logic [WORD_BITS-1:0]                 out_word
 );
 
-  localparam int OPERANDS = 2 * DETECTOR_PAIRS + 1;
+  localparam int OPERANDS = SLICED_ROWS + 2;
+
+  // Each product row carries an offset of 2**(PRODUCT_BITS-1), and the
+  // registered negation count lacks PD_SYMBOLS - 2; both go into one constant.
+  localparam logic [ERROR_BITS-1:0] CORRECTION = ERROR_BITS'(PD_SYMBOLS - 2 - PRODUCT_TERMS * 2 ** (PRODUCT_BITS - 1));
 
   logic [OPERANDS*ERROR_BITS-1:0] operands;
   logic [ERROR_BITS-1:0] error;
 
-  // products sign-extended, then the negation count
-  for (genvar i = 0; i < 2 * DETECTOR_PAIRS; i++) begin : g_operand
-    logic [PRODUCT_BITS-1:0] product;
+  // rows at their weights
+  for (genvar weight = 0; weight <= SLICER_LEVELS; weight++) begin : g_weight
+    localparam int BASE = product_row_base(SLICER_LEVELS, weight);
 
-    assign product = in_products[i*PRODUCT_BITS +: PRODUCT_BITS];
-    assign operands[i*ERROR_BITS +: ERROR_BITS] = {{(ERROR_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+    for (genvar row = 0; row < product_rows(SLICER_LEVELS, weight); row++) begin : g_row
+      logic [PRODUCT_BITS-1:0] value;
+
+      assign value = in_rows[(BASE+row)*PRODUCT_BITS +: PRODUCT_BITS];
+      assign operands[(BASE+row)*ERROR_BITS +: ERROR_BITS] = ERROR_BITS'(value) << weight;
+    end
   end
 
-  assign operands[2*DETECTOR_PAIRS*ERROR_BITS +: ERROR_BITS] = {{(ERROR_BITS-NEGATION_BITS){1'b0}}, in_negations};
+  assign operands[SLICED_ROWS*ERROR_BITS +: ERROR_BITS] = ERROR_BITS'(in_negations);
+  assign operands[(SLICED_ROWS+1)*ERROR_BITS +: ERROR_BITS] = CORRECTION;
 
   cdr_carry_save_sum #(
     .OPERANDS(OPERANDS),
