@@ -1,0 +1,47 @@
+# Top level, with the four lanes and the twelve deskew SRAMs as macros
+#
+# The Makefile at the repository root gives the netlist, constraints, work
+# folder, lane views, Vt flavours and barred cells on the command line.
+
+export DESIGN_NAME = cdr_top
+export DESIGN_NICKNAME = cdr_top
+export PLATFORM = asap7
+FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))../scripts)
+
+# macros
+export ADDITIONAL_LEFS = $(LANE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(SRAM_LIB)
+
+# floorplan, in microns
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export TOP_UTILIZATION = 52
+export TOP_PLACE_GROWTH = 1.14
+export TOP_SIDE_MARGIN = 4
+export TOP_LANE_CHANNEL = 6
+export TOP_SOUTH_STRIP = 4
+export TOP_STRIP_HEIGHT = 30
+export TOP_WEST_EDGE = 48
+export TOP_SRAM_PIN_CHANNEL = 6
+export TOP_SRAM_ROW_WEST = 20
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+# Rows are cut a channel's width beside each macro, so that no row piece (nor
+# its taps) is left in the kept-out channels and margins, and a row pair above
+# and below, so that no rail runs along a lane's edge.
+export MACRO_ROWS_HALO_X = 6.05
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+export TNS_END_PERCENT = 100

@@ -1,0 +1,88 @@
+# Top macros and keep-outs, then the scan swap
+#
+# Lanes stand in index order from west to east on the south strip. The SRAMs
+# stand along the north edge of the west block in lane order, three to a lane,
+# in face-to-face pairs: the west one of a pair is mirrored (MY) so that both
+# rows of M4 pins face the shared channel between them.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+proc keep_out {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# lanes
+set lanes {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "cdr_lane"} {
+    lappend lanes $inst
+  } elseif {[$master isBlock]} {
+    lappend srams $inst
+  }
+}
+set lanes [lsort -command {apply {{a b} {
+  regexp {(\d+)$} [$a getName] -> first
+  regexp {(\d+)$} [$b getName] -> second
+  expr {$first - $second}
+}}} $lanes]
+foreach lane $lanes x $::env(TOP_LANE_X) {
+  place_macro -macro_name [$lane getName] -location [list $x $::env(TOP_LANE_Y)] -orientation R0 -exact
+  $lane setPlacementStatus FIRM
+}
+
+# SRAMs by lane and by macro within the lane
+proc sram_rank {inst} {
+  if {[regexp {g_line\\?\[(\d+)\\?\].*g_ram\\?\[(\d+)\\?\]} [$inst getName] -> line ram]} {
+    return [expr {$line * 16 + $ram}]
+  }
+  return 0
+}
+set srams [lsort -command {apply {{a b} {expr {[sram_rank $a] - [sram_rank $b]}}}} $srams]
+lassign $::env(TOP_SRAM_ROW) x sram_y
+set pin_channel $::env(TOP_SRAM_PIN_CHANNEL)
+foreach {west east} $srams {
+  set sram_width [microns [[$west getMaster] getWidth]]
+  set sram_height [microns [[$west getMaster] getHeight]]
+  place_macro -macro_name [$west getName] -location [list $x $sram_y] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width + $pin_channel}] $sram_y] \
+    -orientation R0 -exact
+  $west setPlacementStatus FIRM
+  $east setPlacementStatus FIRM
+  keep_out [expr {$x + $sram_width}] $sram_y [expr {$x + $sram_width + $pin_channel}] [expr {$sram_y + $sram_height}]
+  set x [expr {$x + 2 * $sram_width + $pin_channel}]
+}
+
+# side margins and channels beside the lanes
+set die [$block getDieArea]
+set width [microns [$die xMax]]
+set lane_y $::env(TOP_LANE_Y)
+set lanes_top $::env(TOP_LANES_TOP)
+set edges [list 0]
+foreach lane $lanes {
+  set box [$lane getBBox]
+  lappend edges [microns [$box xMin]] [microns [$box xMax]]
+}
+lappend edges $width
+foreach {x0 x1} $edges {
+  keep_out $x0 $lane_y $x1 $lanes_top
+}
+
+# notch: outside the die, and closed to cells and wires all the same
+lassign $::env(TOP_NOTCH) notch_x notch_y
+set height [microns [$die yMax]]
+keep_out $notch_x $notch_y $width $height
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
+    odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+      [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
+  }
+}
+
+source [file join [file dirname [info script]] scan_swap.tcl]
