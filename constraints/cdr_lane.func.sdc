@@ -1,0 +1,118 @@
+# cdr_lane, functional mode (ps, fF)
+
+# clocks
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+create_clock -name rclk -period 903.2 [get_ports rclk]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+set_clock_uncertainty -setup 27.1 [get_clocks rclk]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core rclk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PHY samples on rclk, south edge
+# The top's 400 ps plus 30 ps for its port buffer and the 4 um south strip.
+set rclk_mean [at_mean_arrival rclk]
+set phy_inputs [get_ports {phy_data phy_valid}]
+set_input_delay {*}$rclk_mean -max 430 $phy_inputs
+set_input_delay {*}$rclk_mean -min 0 $phy_inputs
+
+# phase code on clk_core, south edge
+# The top's 450 ps plus 30 ps of south strip.
+set core_mean [at_mean_arrival clk_core]
+set_output_delay {*}$core_mean -max 480 [get_ports phy_phase]
+set_output_delay {*}$core_mean -min 0 [get_ports phy_phase]
+
+# top interface on clk_core, north edge
+# Of the 862.2 ps between a lane register and a top register the top takes 560 ps for
+# its longer wires, and the lane keeps 302.2 ps. For hold, the other level's register may
+# be clocked 50 ps from the common mean, less 10 ps of its clock-to-output or wire.
+set top_inputs [get_ports {phase_code lane_ctrl lane_ctrl_toggle}]
+set_input_delay {*}$core_mean -max 560 $top_inputs
+set_input_delay {*}$core_mean -min -40 $top_inputs
+set top_outputs [get_ports {lane_word lane_valid lane_up lane_status lane_ctrl_ack}]
+set_output_delay {*}$core_mean -max 560 $top_outputs
+set_output_delay {*}$core_mean -min -40 $top_outputs
+
+# scan chains, 0 to 7 on rclk and 8 to 9 on clk_core, static in functional mode
+set rclk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set rclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$rclk_mean -max 100 $rclk_scan_in
+set_input_delay {*}$rclk_mean -min 0 $rclk_scan_in
+set_output_delay {*}$rclk_mean -max 100 $rclk_scan_out
+set_output_delay {*}$rclk_mean -min 0 $rclk_scan_out
+set_input_delay {*}$core_mean -max 100 [get_ports {scan_in[8] scan_in[9]}]
+set_input_delay {*}$core_mean -min 0 [get_ports {scan_in[8] scan_in[9]}]
+set_output_delay {*}$core_mean -max 100 [get_ports {scan_out[8] scan_out[9]}]
+set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[8] scan_out[9]}]
+
+# test controls
+# scan_en and test_mode are left free here, so that the flow also repairs the shift
+# paths. Both are static in functional use and change only between shift and capture,
+# with the clocks held, so they are bounded to one core period with no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# asynchronous resets
+# Both resets are asynchronous and go only to their reset synchronizers. The top takes
+# 488.9 ps of the core period to the lane's pin, which leaves 400 ps here.
+set_max_delay 400 -ignore_clock_latency -from [get_ports phy_rst_n] -to [get_cells u_rst_rclk.stage*]
+set_false_path -hold -from [get_ports phy_rst_n] -to [get_cells u_rst_rclk.stage*]
+set_max_delay 400 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_rst_core.stage*]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_rst_core.stage*]
+
+# elastic buffer, rclk to clk_core
+# Gray write pointer: one bit changes per word, so its bits must arrive well inside a
+# core period of each other.
+set_max_delay 600 -ignore_clock_latency -from [get_cells u_eb.wr_ptr_gray*] -to [get_cells u_eb.u_sync_wr_ptr.stage1*]
+set_false_path -hold -from [get_cells u_eb.wr_ptr_gray*] -to [get_cells u_eb.u_sync_wr_ptr.stage1*]
+
+# An entry is written on the same rclk edge as the write pointer that exposes it, and is
+# read only after that pointer has passed both synchronizer stages, so a bound of one
+# core period lets it settle before the read side can select it.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_eb.g_entry*.entry*] -to [get_cells u_eb.read_word*]
+set_false_path -hold -from [get_cells u_eb.g_entry*.entry*] -to [get_cells u_eb.read_word*]
+
+# wr_hold is a level of the restart protocol, caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_control.wr_hold*] -to [get_cells u_sync_wr_hold.stage1*]
+set_false_path -hold -from [get_cells u_control.wr_hold*] -to [get_cells u_sync_wr_hold.stage1*]
+
+# The overflow and loss events are toggles, caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells {u_control.overflow_event* u_control.loss_event*}] -to [get_cells u_sync_status.stage1*]
+set_false_path -hold -from [get_cells {u_control.overflow_event* u_control.loss_event*}] -to [get_cells u_sync_status.stage1*]
+
+# The lane_ctrl acknowledge is a toggle, caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_control.ctrl_ack*] -to [get_cells u_sync_ctrl_ack.stage1*]
+set_false_path -hold -from [get_cells u_control.ctrl_ack*] -to [get_cells u_sync_ctrl_ack.stage1*]
+
+# elastic buffer, clk_core to rclk
+# Gray read pointer: one bit changes per word, so its bits must arrive well inside a
+# core period of each other.
+set_max_delay 600 -ignore_clock_latency -from [get_cells u_eb.rd_ptr_gray*] -to [get_cells u_eb.u_sync_rd_ptr.stage1*]
+set_false_path -hold -from [get_cells u_eb.rd_ptr_gray*] -to [get_cells u_eb.u_sync_rd_ptr.stage1*]
+
+# rd_hold is a level of the restart protocol, caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_read_control.rd_hold*] -to [get_cells u_sync_rd_hold.stage1*]
+set_false_path -hold -from [get_cells u_read_control.rd_hold*] -to [get_cells u_sync_rd_hold.stage1*]
+
+# lane_ctrl from the top, clk_core to rclk
+# The toggle comes from a top register on clk_core and is caught by a two-flop
+# synchronizer. The bound counts from the top's register, so the 560 ps input delay is
+# part of it.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports lane_ctrl_toggle] -to [get_cells u_sync_ctrl_toggle.stage1*]
+set_false_path -hold -from [get_ports lane_ctrl_toggle] -to [get_cells u_sync_ctrl_toggle.stage1*]
+
+# The top changes lane_ctrl on the edge that flips the toggle and holds it until the
+# acknowledge returns. The lane takes it only once the synchronized toggle differs from
+# its acknowledge, so a bound of one core period lets it settle first.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports lane_ctrl] -to [get_cells {u_control.ctrl[* u_control.ctrl_restart*}]
+set_false_path -hold -from [get_ports lane_ctrl] -to [get_cells {u_control.ctrl[* u_control.ctrl_restart*}]

@@ -1,0 +1,156 @@
+# cdr_top, functional mode (ps, fF)
+
+# clk_core
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# recovered clocks, 1.1068 GHz plus 300 ppm
+foreach lane {0 1 2 3} {
+  create_clock -name rclk$lane -period 903.2 [get_ports rclk$lane]
+}
+set_clock_uncertainty -setup 27.1 [get_clocks {rclk0 rclk1 rclk2 rclk3}]
+set_clock_uncertainty -hold 10 [get_clocks {rclk0 rclk1 rclk2 rclk3}]
+
+# clk_cfg
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The deskew SRAM has only a typical view, so its own delays take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PHY samples on each lane's recovered clock
+foreach lane {0 1 2 3} {
+  set rclk_mean [at_mean_arrival rclk$lane]
+  set phy_inputs [get_ports "phy${lane}_data phy${lane}_valid"]
+  set_input_delay {*}$rclk_mean -max 400 $phy_inputs
+  set_input_delay {*}$rclk_mean -min 0 $phy_inputs
+}
+
+# phase codes and MIMO bus on clk_core
+set core_mean [at_mean_arrival clk_core]
+set phase_outputs [get_ports {phy0_phase phy1_phase phy2_phase phy3_phase}]
+set_output_delay {*}$core_mean -max 450 $phase_outputs
+set_output_delay {*}$core_mean -min 0 $phase_outputs
+set mimo_outputs [get_ports {mimo_data mimo_valid}]
+set_output_delay {*}$core_mean -max 310 $mimo_outputs
+set_output_delay {*}$core_mean -min 0 $mimo_outputs
+
+# register port on clk_cfg
+set cfg_mean [at_mean_arrival clk_cfg]
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr cfg_wdata}]
+set_input_delay {*}$cfg_mean -max 5000 $cfg_inputs
+set_input_delay {*}$cfg_mean -min 0 $cfg_inputs
+set cfg_outputs [get_ports {cfg_ack cfg_rdata}]
+set_output_delay {*}$cfg_mean -max 5000 $cfg_outputs
+set_output_delay {*}$cfg_mean -min 0 $cfg_outputs
+
+# scan chains: lane n on bits 10n to 10n+7 (rclkn) and 10n+8 to 10n+9 (clk_core),
+# the top's own on 40 to 48 (clk_core) and 49 (clk_cfg), at a nominal 100 ps since they are
+# static in functional mode
+proc port_bits {name first last} {
+  set ports {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend ports "$name\[$bit\]"
+  }
+  return [get_ports $ports]
+}
+
+foreach lane {0 1 2 3} {
+  set first [expr {10 * $lane}]
+  set rclk_mean [at_mean_arrival rclk$lane]
+  set_input_delay {*}$rclk_mean -max 100 [port_bits scan_in $first [expr {$first + 7}]]
+  set_input_delay {*}$rclk_mean -min 0 [port_bits scan_in $first [expr {$first + 7}]]
+  set_output_delay {*}$rclk_mean -max 100 [port_bits scan_out $first [expr {$first + 7}]]
+  set_output_delay {*}$rclk_mean -min 0 [port_bits scan_out $first [expr {$first + 7}]]
+  set_input_delay {*}$core_mean -max 100 [port_bits scan_in [expr {$first + 8}] [expr {$first + 9}]]
+  set_input_delay {*}$core_mean -min 0 [port_bits scan_in [expr {$first + 8}] [expr {$first + 9}]]
+  set_output_delay {*}$core_mean -max 100 [port_bits scan_out [expr {$first + 8}] [expr {$first + 9}]]
+  set_output_delay {*}$core_mean -min 0 [port_bits scan_out [expr {$first + 8}] [expr {$first + 9}]]
+}
+set_input_delay {*}$core_mean -max 100 [port_bits scan_in 40 48]
+set_input_delay {*}$core_mean -min 0 [port_bits scan_in 40 48]
+set_output_delay {*}$core_mean -max 100 [port_bits scan_out 40 48]
+set_output_delay {*}$core_mean -min 0 [port_bits scan_out 40 48]
+set_input_delay {*}$cfg_mean -max 100 [get_ports {scan_in[49]}]
+set_input_delay {*}$cfg_mean -min 0 [get_ports {scan_in[49]}]
+set_output_delay {*}$cfg_mean -max 100 [get_ports {scan_out[49]}]
+set_output_delay {*}$cfg_mean -min 0 [get_ports {scan_out[49]}]
+
+# test controls
+# scan_en and test_mode are left free here, so that the flow also repairs the shift
+# paths. Both are static in functional use and change only between shift and capture,
+# with the clocks held, so they are bounded to one core period with no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# asynchronous resets
+# rst_core_n is asynchronous. It gets one core period into the top's reset synchronizer,
+# and into each lane's through the lane's timing model, which checks core_rst_n against
+# clk_core. The lane holds its own part to 400 ps.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_rst_core.stage*]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_rst_core.stage*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
+
+# rst_cfg_n is asynchronous and goes only to its reset synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells u_rst_cfg.stage*]
+set_false_path -hold -from [get_ports rst_cfg_n] -to [get_cells u_rst_cfg.stage*]
+
+# Each PHY reset is asynchronous and goes straight to its lane, which synchronizes it.
+# The lane's timing model checks phy_rst_n against rclk, so the bound of one core period
+# runs through the model to the lane's synchronizer. The lane holds its own part to 400 ps.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
+set_false_path -hold -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
+
+# lane control, clk_core to each lane's rclk
+# The top changes lane_ctrl on the edge that flips lane_ctrl_toggle and holds it until
+# the lane's acknowledge returns. The lane catches the toggle in a two-flop synchronizer
+# and then takes the fields. The lane's timing model checks these pins against rclk, so
+# the bound of one core period runs through the model to the lane's first rclk register.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells {u_regfile.lane_ctrl[* u_regfile.lane_ctrl_toggle*}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
+set_false_path -hold -from [get_cells {u_regfile.lane_ctrl[* u_regfile.lane_ctrl_toggle*}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
+
+# register port, clk_cfg to clk_core
+# The request toggle flips once per access and is caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_cfg_port.req_toggle*] -to [get_cells u_regfile.u_sync_req.stage1*]
+set_false_path -hold -from [get_cells u_cfg_port.req_toggle*] -to [get_cells u_regfile.u_sync_req.stage1*]
+
+# Address, direction and write data change on the edge that flips the request toggle and
+# hold until the acknowledge. The core side takes them only after the synchronized toggle,
+# so a bound of one core period lets them settle first.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells {u_cfg_port.req_addr* u_cfg_port.req_we* u_cfg_port.req_wdata*}] -to [get_cells {u_regfile.access_addr* u_regfile.access_we* u_regfile.access_wdata*}]
+set_false_path -hold -from [get_cells {u_cfg_port.req_addr* u_cfg_port.req_we* u_cfg_port.req_wdata*}] -to [get_cells {u_regfile.access_addr* u_regfile.access_we* u_regfile.access_wdata*}]
+
+# The clk_cfg side's reset state is a level, caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_cfg_port.cfg_state*] -to [get_cells u_regfile.u_sync_cfg_state.stage1*]
+set_false_path -hold -from [get_cells u_cfg_port.cfg_state*] -to [get_cells u_regfile.u_sync_cfg_state.stage1*]
+
+# register port, clk_core to clk_cfg
+# The acknowledge toggle flips once per access and is caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_regfile.ack_toggle*] -to [get_cells u_cfg_port.u_sync_ack.stage1*]
+set_false_path -hold -from [get_cells u_regfile.ack_toggle*] -to [get_cells u_cfg_port.u_sync_ack.stage1*]
+
+# Read data changes on the edge that flips the acknowledge toggle and holds until the next
+# access. The clk_cfg side takes it only after the synchronized toggle, so a bound of one
+# core period lets it settle first.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_regfile.ack_rdata*] -to [get_cells u_cfg_port.cfg_rdata*]
+set_false_path -hold -from [get_cells u_regfile.ack_rdata*] -to [get_cells u_cfg_port.cfg_rdata*]
+
+# The core side's reset state is a level, caught by a two-flop synchronizer.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_regfile.core_state*] -to [get_cells u_cfg_port.u_sync_core_state.stage1*]
+set_false_path -hold -from [get_cells u_regfile.core_state*] -to [get_cells u_cfg_port.u_sync_core_state.stage1*]

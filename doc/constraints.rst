@@ -1,0 +1,197 @@
+=====================
+Dalat-CDR constraints
+=====================
+
+Each level has one SDC file per mode in ``constraints/``: ``cdr_lane.func.sdc``,
+``cdr_lane.shift.sdc``, ``cdr_top.func.sdc`` and ``cdr_top.shift.sdc``. Times
+are in ps and loads in fF, as the ASAP7 libraries use. The same files serve
+synthesis, the layout flow and sign-off. Sign-off reads the layout flat, so the
+exceptions name flat register instances such as ``u_eb.wr_ptr_gray[0]``.
+
+Clocks and modes
+================
+
+All clocks are asynchronous to each other in both modes. No clock groups are
+declared, so every path between two clocks is either bounded by an exception
+below or timed as an ordinary path, and nothing is left out by accident.
+
+======================  ======================  ============  =======================  =============
+Clock                   Port                    Period, func  Setup uncertainty, func  Period, shift
+======================  ======================  ============  =======================  =============
+``clk_core``            ``clk_core``            888.9         26.7                     10000
+``rclk0`` to ``rclk3``  ``rclk0`` to ``rclk3``  903.2         27.1                     10000
+``rclk`` (lane)         ``rclk``                903.2         27.1                     10000
+``clk_cfg``             ``clk_cfg``             10000         300                      10000
+======================  ======================  ============  =======================  =============
+
+Setup uncertainty in shift is 300 ps on every clock, and hold uncertainty is
+10 ps everywhere. Both modes derate cell and net delays by 5% early and late.
+The deskew SRAM (``fakeregfile_64x64``) has only a typical view, so its own
+delays take 10% instead.
+
+===============  =========================  ========================================
+Setting          ``func``                   ``shift``
+===============  =========================  ========================================
+``scan_en``      free, bounded to 888.9 ps  held at 1
+``test_mode``    free, bounded to 888.9 ps  held at 1
+port budgets     as below                   the same values
+reset bounds     every reset input          only ``rst_core_n`` and ``phy{n}_rst_n``
+                                            to the lane pins at the top
+crossing bounds  every crossing             the same
+===============  =========================  ========================================
+
+The functional files leave ``scan_en`` and ``test_mode`` free, because the
+flow reads them too and must repair hold on the shift paths as well. Both
+inputs are static in use and change only between shift and capture with the
+clocks held, so they are bounded to one core period at every register and
+clock gate, with no hold check. In shift, ``test_mode`` holds every reset
+synchronizer off, so the reset inputs reach no register inside a level and a
+bound there would match no path. At the top, ``rst_core_n`` and
+``phy{n}_rst_n`` still reach the lane pins as plain wires, and keep their
+bounds.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF,
+clocks and scan ports included.
+
+Top port budgets
+================
+
+The budgets count from the mean clock arrival at the port registers, which
+the sign-off command's ``at_mean_arrival`` procedure gives once the clock tree
+is built.
+
+====================================================  ============  ==============  ========
+Ports                                                 Clock         Max (ps)        Min (ps)
+====================================================  ============  ==============  ========
+``phy{n}_data``, ``phy{n}_valid``                     ``rclk{n}``   400 in          0
+``phy{n}_phase``                                      ``clk_core``  450 out         0
+``mimo_data``, ``mimo_valid``                         ``clk_core``  310 out         0
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``  ``clk_cfg``   5000 in         0
+``cfg_ack``, ``cfg_rdata``                            ``clk_cfg``   5000 out        0
+``scan_in``, ``scan_out``                             per chain     100 in and out  0
+====================================================  ============  ==============  ========
+
+Scan bits 10n to 10n+7 belong to lane n's ``rclk`` chains, and bits 10n+8 and
+10n+9 to its ``clk_core`` chains. The top's own chains take bits 40 to 48 on
+``clk_core`` and bit 49 on ``clk_cfg``. The scan ports are static in functional
+mode, and 100 ps keeps them timed there without steering repair.
+
+Lane port budgets
+=================
+
+The lane is timed alone against budgets that we derive from the top's and from
+the floorplan. Its south pins face the top's 4 um south strip, and its north
+pins face the strip under the notch and the west block.
+
+*PHY samples.* The top gives ``phy{n}_data`` 400 ps of input delay on
+``rclk{n}``. Between the top's pin and the lane's south pin the samples pass a
+port buffer and 4 um of wire, which we count as 30 ps. ``rclk{n}`` crosses the
+same strip to the lane's ``rclk`` pin with no more delay than that and earns no
+credit, so the lane sees 430 ps. The minimum stays at 0 ps, since the samples
+never reach the lane's pins ahead of ``rclk``.
+
+*Phase code.* The top gives ``phy{n}_phase`` 450 ps of output delay. The code
+leaves the lane's south pin through the same 30 ps of strip, so the lane's
+output delay is 480 ps. That leaves 888.9 - 26.7 - 480 = 382.2 ps from the
+lane's mean ``clk_core`` arrival to its pin. The lane's mean and the top's mean
+coincide, because the top's tree reaches each lane's ``clk_core`` pin earlier
+by the lane's own insertion delay.
+
+*Top interface.* Every signal between a lane and the top is registered on
+``clk_core`` at both ends, so one path has 888.9 - 26.7 = 862.2 ps. The lane
+takes 302.2 ps (clock-to-output, up to 78 um to its north edge and a port
+buffer) and the top 560 ps. The top's share is larger because its wires are
+longer. For example, lane 3's north edge (x = 220 to 286 um) lies about 100 um
+from the crosstalk stage at the west end of the strip, and lane 0's words
+travel into the west block. Both directions therefore carry 560 ps of port
+delay at the lane. For hold, each side assumes that the other level's register
+may be clocked up to 50 ps away from the common mean, half of the 100 ps
+``clk_core`` skew target, and credits 10 ps of the other side's
+clock-to-output or wire. That gives a minimum of -40 ps.
+
+*Resets.* A reset bound is at most one core period from the top's reset pin to
+the synchronizer. Of that, the top takes up to 488.9 ps to the lane's
+``phy_rst_n`` and ``core_rst_n`` pins, and the lane 400 ps from its pin to its
+synchronizers.
+
+The lane's timing model checks ``lane_ctrl``, ``lane_ctrl_toggle`` and
+``phy_rst_n`` against ``rclk``, and ``core_rst_n`` against ``clk_core``. At
+the top these pins therefore carry the whole bound of one core period, from
+the top's register or reset pin through the model to the lane's first
+register, and the lane's own SDC holds the lane's part.
+
+==============================================================================  ============  ========================  ========
+Lane ports                                                                      Clock         Max (ps)                  Min (ps)
+==============================================================================  ============  ========================  ========
+``phy_data``, ``phy_valid``                                                     ``rclk``      430 in                    0
+``phy_phase``                                                                   ``clk_core``  480 out                   0
+``phase_code``, ``lane_ctrl``, ``lane_ctrl_toggle``                             ``clk_core``  560 in                    -40
+``lane_word``, ``lane_valid``, ``lane_up``, ``lane_status``, ``lane_ctrl_ack``  ``clk_core``  560 out                   -40
+``scan_in``, ``scan_out``                                                       per chain     100 in and out            0
+``phy_rst_n``, ``core_rst_n``                                                   none          400 to the synchronizers  none
+==============================================================================  ============  ========================  ========
+
+``lane_ctrl`` and ``lane_ctrl_toggle`` cross into ``rclk`` inside the lane.
+Their bound counts from the top's register, so it includes the 560 ps of input
+delay and leaves the lane 328.9 ps to its ``rclk`` capture registers.
+
+Crossing exceptions
+===================
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has
+its hold check removed by ``set_false_path -hold``, both from the source
+registers to the first register of the other domain. The bound is 600 ps for
+the Gray pointers and one core period (888.9 ps) for everything else. A
+project script reports each Gray bit and the bit-to-bit spread at both
+corners.
+
+=====  ================================  =======================================  ==========  ========================================
+Level  From                              To                                       Bound (ps)  Reason
+=====  ================================  =======================================  ==========  ========================================
+both   ports ``scan_en``, ``test_mode``  every register and clock gate            888.9       static test controls, functional mode
+                                                                                              only
+lane   ``u_eb.wr_ptr_gray``              ``u_eb.u_sync_wr_ptr.stage1``            600         Gray pointer, one bit changes per word
+lane   ``u_eb.rd_ptr_gray``              ``u_eb.u_sync_rd_ptr.stage1``            600         Gray pointer, one bit changes per word
+lane   ``u_eb.g_entry*.entry``           ``u_eb.read_word``                       888.9       an entry is written on the edge that
+                                                                                              moves the write pointer, and read after
+                                                                                              that pointer has passed its synchronizer
+lane   ``u_control.wr_hold``             ``u_sync_wr_hold.stage1``                888.9       restart level into a two-flop
+                                                                                              synchronizer
+lane   ``u_read_control.rd_hold``        ``u_sync_rd_hold.stage1``                888.9       restart level into a two-flop
+                                                                                              synchronizer
+lane   ``u_control.overflow_event``,     ``u_sync_status.stage1``                 888.9       event toggles into a two-flop
+       ``u_control.loss_event``                                                               synchronizer
+lane   ``u_control.ctrl_ack``            ``u_sync_ctrl_ack.stage1``               888.9       acknowledge toggle into a two-flop
+                                                                                              synchronizer
+lane   port ``lane_ctrl_toggle``         ``u_sync_ctrl_toggle.stage1``            888.9       toggle from a top register into a
+                                                                                              two-flop synchronizer
+lane   port ``lane_ctrl``                ``u_control.ctrl``,                      888.9       changed with the toggle and held until
+                                         ``u_control.ctrl_restart``                           acknowledged, and taken only after the
+                                                                                              synchronized toggle
+lane   ports ``phy_rst_n``,              ``u_rst_rclk.stage*``,                   400         asynchronous reset into its synchronizer
+       ``core_rst_n``                    ``u_rst_core.stage*``
+top    ``u_cfg_port.req_toggle``         ``u_regfile.u_sync_req.stage1``          888.9       request toggle into a two-flop
+                                                                                              synchronizer
+top    ``u_cfg_port.req_addr``,          ``u_regfile.access_addr``,               888.9       changed with the toggle and held until
+       ``req_we``, ``req_wdata``         ``access_we``, ``access_wdata``                      the acknowledge, and taken only after
+                                                                                              the synchronized toggle
+top    ``u_cfg_port.cfg_state``          ``u_regfile.u_sync_cfg_state.stage1``    888.9       reset state level into a two-flop
+                                                                                              synchronizer
+top    ``u_regfile.ack_toggle``          ``u_cfg_port.u_sync_ack.stage1``         888.9       acknowledge toggle into a two-flop
+                                                                                              synchronizer
+top    ``u_regfile.ack_rdata``           ``u_cfg_port.cfg_rdata``                 888.9       changed with the toggle and held until
+                                                                                              the next access, and taken only after
+                                                                                              the synchronized toggle
+top    ``u_regfile.core_state``          ``u_cfg_port.u_sync_core_state.stage1``  888.9       reset state level into a two-flop
+                                                                                              synchronizer
+top    ports ``rst_core_n``,             ``u_rst_core.stage*``,                   888.9       asynchronous reset into its synchronizer
+       ``rst_cfg_n``                     ``u_rst_cfg.stage*``
+top    ports ``rst_core_n``,             lane pins ``core_rst_n``, ``phy_rst_n``  888.9       asynchronous reset, through the lane's
+       ``phy{n}_rst_n``                                                                       timing model to its synchronizer
+top    ``u_regfile.lane_ctrl``,          lane pins ``lane_ctrl``,                 888.9       toggle and the fields that change with
+       ``u_regfile.lane_ctrl_toggle``    ``lane_ctrl_toggle``                                 it, through the lane's timing model to
+                                                                                              its first ``rclk`` register
+=====  ================================  =======================================  ==========  ========================================
+
+There are no other exceptions: no false paths between clocks, no clock groups,
+no multicycle paths and no disabled arcs.

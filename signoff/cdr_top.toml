@@ -1,0 +1,121 @@
+include = "signoff/cdr_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/cdr_top/synth/cdr_top.v"
+def = "build/cdr_top/cdr_top.final.def"
+gds = "build/cdr_top/cdr_top.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cdr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdr_top.shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "cdr_lane"
+lef = "build/cdr_lane/cdr_lane.lef"
+gds = "build/cdr_lane/cdr_lane.gds"
+lib = { slow = "build/cdr_lane/cdr_lane_slow.lib", typical = "build/cdr_lane/cdr_lane_typical.lib", fast = "build/cdr_lane/cdr_lane_fast.lib" }
+
+# drivers and loads of the remaining ports, and the scan ports' budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 0.100]
+
+# shift keeps the functional port budgets
+[[timing.port]]
+name = "phy*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "phy*_valid"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "phy*_phase*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "mimo_*"
+modes = ["shift"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_toggle", "u_regfile.ack_toggle"]
+reason = "register-port request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.req_addr", "u_cfg_port.req_we", "u_cfg_port.req_wdata"]
+to = ["u_regfile.access_addr", "u_regfile.access_we", "u_regfile.access_wdata"]
+reason = "request fields, changed with the request toggle and held until the acknowledge, and taken only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.ack_rdata"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "read data, changed with the acknowledge toggle and held until the next access, and taken only after the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_state", "u_regfile.core_state"]
+reason = "each port side's reset state, a level, into the other side"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regfile.lane_ctrl", "u_regfile.lane_ctrl_toggle"]
+to = ["u_lane*.lane_ctrl", "u_lane*.lane_ctrl_toggle"]
+reason = "lane control and its toggle into each lane, whose own sign-off checks the toggle's synchronizer and the qualified capture on rclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "phy*_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.phy_rst_n"]
+reason = "asynchronous resets into each lane, whose own sign-off checks its reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "asynchronous core and register-port resets, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls, held for the whole of functional use and changed only between shift and capture with the clocks held"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
