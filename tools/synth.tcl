@@ -36,7 +36,8 @@ set_layout_estimate -figures {derate 0.05 aim 0.95}
 # instantiated clock gates stay, the always-enabled ones included
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+# the inner stages, written beside the netlist, guide the equivalence check
+synthesize -stages [file join [file dirname $netlist] stages]
 
 report_results
 report_cell_usage

@@ -19,3 +19,11 @@ LAYOUT_THREADS ?= 8
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
               OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS)
 LAYOUT_SCRIPT = $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# commands that CI needs
+REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK)
+
+# flow log lines that fail CI
+FLOW_LOG_FAULTS = tools/flow_log_faults.txt
+
+include tools/eq.mk
