@@ -5,7 +5,8 @@
 
 include tools/tools.mk
 
-.PHONY: all synth-lane place-lane views-lane check-lane synth-top place-top check-top pictures clean FORCE
+.PHONY: all synth-lane place-lane views-lane check-lane synth-top place-top check-top pictures clean FORCE \
+        eq-lane check-logs-lane check-logs-top ci ci-tools ci-lock ci-bench-lane ci-bench-top ci-early-lane ci-early-top
 .DELETE_ON_ERROR:
 
 BUILD = build
@@ -24,6 +25,7 @@ LIB_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_21112
 corner_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(ASAP7_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group))))
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
+TYPICAL_LIBS = $(call corner_libs,TT)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
@@ -83,22 +85,42 @@ $(LANE)/cdr_lane.place.def: $(LANE)/place.sig
 	grep -E '^(wns|tns|worst|worst path)' $(LANE)/place_timing.rpt
 
 # abstract and timing views of the placed lane, one corner a session
-views-lane: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_fast.lib
+views-lane: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 
 $(LANE)/cdr_lane.views.sdc: $(LANE)/cdr_lane.place.def
 	grep -v set_driving_cell $(LANE)/cdr_lane.place.sdc > $@
 
-$(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_fast.lib &: $(LANE)/cdr_lane.views.sdc
+$(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib &: $(LANE)/cdr_lane.views.sdc
 	VIEW_CORNER=slow TIMING_LIBS="$(SLOW_LIBS)" PLACED_DB=$(LANE)/cdr_lane.place.odb VIEW_SDC=$< \
 	  VIEW_LIB=$(LANE)/cdr_lane_slow.lib VIEW_LEF=$(LANE)/cdr_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_slow.log 2>&1
 	VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" PLACED_DB=$(LANE)/cdr_lane.place.odb VIEW_SDC=$< \
 	  VIEW_LIB=$(LANE)/cdr_lane_fast.lib VIEW_LEF= PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_fast.log 2>&1
+	VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" PLACED_DB=$(LANE)/cdr_lane.place.odb VIEW_SDC=$< \
+	  VIEW_LIB=$(LANE)/cdr_lane_typical.lib VIEW_LEF= PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_typical.log 2>&1
 
 check-lane: $(LANE)/cdr_lane.place.def
 	CHECK_DESIGN=$(LANE)/cdr_lane.place.odb CHECK_CONFIG=flow/cdr_lane/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+check-logs-lane: $(LANE)/cdr_lane.place.def
+	scripts/check_flow_logs.sh $(FLOW_LOG_FAULTS) $(LANE)/synth/synth.log $(LANE)/place.log
+
+# placed netlist, and its copy against the RTL
+LANE_EQ = $(LANE)/eq
+LANE_SCAN_OUTPUTS = scan_out
+
+$(LANE)/cdr_lane.place.v $(LANE_EQ)/inputs/cdr_lane.v &: $(LANE)/cdr_lane.place.def
+	mkdir -p $(LANE_EQ)/inputs
+	PLACED_DB=$(LANE)/cdr_lane.place.odb PLACED_NETLIST=$(LANE)/cdr_lane.place.v \
+	  EQUIVALENCE_NETLIST=$(LANE_EQ)/inputs/cdr_lane.v REMOVED_PORTS="$(LANE_SCAN_OUTPUTS)" \
+	  $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl > $(LANE)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(LANE)/placed_netlist.log; false; }
+
+eq-lane: $(LANE_EQ)/inputs/cdr_lane.v
+	$(EQUIVALENCE_LANE)
 
 # ---------------------------------------------------------------------------
 # top, with the lane as a macro
@@ -145,6 +167,52 @@ $(TOP)/cdr_top.place.def: $(TOP)/place.sig
 check-top: $(TOP)/cdr_top.place.def
 	CHECK_DESIGN=$(TOP)/cdr_top.place.odb CHECK_CONFIG=flow/cdr_top/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+check-logs-top: $(TOP)/cdr_top.place.def
+	scripts/check_flow_logs.sh $(FLOW_LOG_FAULTS) $(TOP)/synth/synth.log $(TOP)/place.log
+
+# ---------------------------------------------------------------------------
+# continuous integration
+#
+# Every step runs even after one has failed, so that a single pass shows all
+# failures, and make still exits with an error if any step failed.
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT = $(BUILD)/signoff
+
+CI_STEPS = ci-lock ci-bench-lane ci-bench-top \
+           place-lane check-logs-lane eq-lane ci-early-lane \
+           place-top check-logs-top ci-early-top \
+           check-lane check-top
+
+ci:
+	$(MAKE) --no-print-directory -k $(CI_STEPS)
+
+CI_TOOLS = $(REQUIRED_TOOLS) yosys $(SIGNOFF)
+
+ci-tools:
+	@absent=0; \
+	for tool in $(CI_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "FAIL: $$tool is not installed"; absent=1; }; \
+	done; \
+	test -f $(FLOW_HOME)/Makefile || { echo "FAIL: no OpenROAD-flow-scripts in $(FLOW_HOME)"; absent=1; }; \
+	exit $$absent
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-bench-lane:
+	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+
+ci-early-lane: $(LANE)/cdr_lane.place.def
+	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_lane_early
+
+ci-early-top: $(TOP)/cdr_top.place.def
+	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_early
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
