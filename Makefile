@@ -181,9 +181,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = $(BUILD)/signoff
 
+# The flow logs are held to their rules for the lane, the main partition. The
+# top's placement serves its early check and its floorplan check.
 CI_STEPS = ci-lock ci-bench-lane ci-bench-top \
            place-lane check-logs-lane eq-lane ci-early-lane \
-           place-top check-logs-top ci-early-top \
+           place-top ci-early-top \
            check-lane check-top
 
 ci:

@@ -56,11 +56,15 @@ set_output_delay {*}$core_mean -max 100 [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[8] scan_out[9]}]
 
 # test controls
-# scan_en and test_mode are left free here, so that the flow also repairs the shift
-# paths. Both are static in functional use and change only between shift and capture,
-# with the clocks held, so they are bounded to one core period with no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# test_mode is 0 in functional use. Held here, it leaves the clock gates' test
+# pins constant, which otherwise end in the gating check with no clock behind them.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is left free, so that the flow also repairs the shift paths. It is static
+# in functional use and changes only between shift and capture, with the clocks
+# held, so it is bounded to one core period with no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # asynchronous resets
 # Both resets are asynchronous and go only to their reset synchronizers. The top takes

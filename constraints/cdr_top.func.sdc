@@ -92,11 +92,15 @@ set_output_delay {*}$cfg_mean -max 100 [get_ports {scan_out[49]}]
 set_output_delay {*}$cfg_mean -min 0 [get_ports {scan_out[49]}]
 
 # test controls
-# scan_en and test_mode are left free here, so that the flow also repairs the shift
-# paths. Both are static in functional use and change only between shift and capture,
-# with the clocks held, so they are bounded to one core period with no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# test_mode is 0 in functional use. Held here, it leaves the clock gates' test
+# pins constant, which otherwise end in the gating check with no clock behind them.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is left free, so that the flow also repairs the shift paths. It is static
+# in functional use and changes only between shift and capture, with the clocks
+# held, so it is bounded to one core period with no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # asynchronous resets
 # rst_core_n is asynchronous. It gets one core period into the top's reset synchronizer,

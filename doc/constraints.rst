@@ -33,19 +33,20 @@ delays take 10% instead.
 Setting          ``func``                   ``shift``
 ===============  =========================  ========================================
 ``scan_en``      free, bounded to 888.9 ps  held at 1
-``test_mode``    free, bounded to 888.9 ps  held at 1
+``test_mode``    held at 0                  held at 1
 port budgets     as below                   the same values
 reset bounds     every reset input          only ``rst_core_n`` and ``phy{n}_rst_n``
                                             to the lane pins at the top
 crossing bounds  every crossing             the same
 ===============  =========================  ========================================
 
-The functional files leave ``scan_en`` and ``test_mode`` free, because the
-flow reads them too and must repair hold on the shift paths as well. Both
-inputs are static in use and change only between shift and capture with the
-clocks held, so they are bounded to one core period at every register and
-clock gate, with no hold check. In shift, ``test_mode`` holds every reset
-synchronizer off, so the reset inputs reach no register inside a level and a
+The functional files leave ``scan_en`` free, because the flow reads them too
+and must repair hold on the shift paths as well. It is static in use and
+changes only between shift and capture with the clocks held, so it is bounded
+to one core period at every register, with no hold check. ``test_mode`` is 0 in
+functional use and is held there, which also leaves the clock gates' test pins
+constant. Left free, they would end in a gating check that no clock launches.
+In shift, ``test_mode`` holds every reset synchronizer off, so the reset inputs reach no register inside a level and a
 bound there would match no path. At the top, ``rst_core_n`` and
 ``phy{n}_rst_n`` still reach the lane pins as plain wires, and keep their
 bounds.
@@ -148,7 +149,7 @@ corners.
 =====  ================================  =======================================  ==========  ========================================
 Level  From                              To                                       Bound (ps)  Reason
 =====  ================================  =======================================  ==========  ========================================
-both   ports ``scan_en``, ``test_mode``  every register and clock gate            888.9       static test controls, functional mode
+both   port ``scan_en``                  every register                           888.9       static test control, functional mode
                                                                                               only
 lane   ``u_eb.wr_ptr_gray``              ``u_eb.u_sync_wr_ptr.stage1``            600         Gray pointer, one bit changes per word
 lane   ``u_eb.rd_ptr_gray``              ``u_eb.u_sync_rd_ptr.stage1``            600         Gray pointer, one bit changes per word
