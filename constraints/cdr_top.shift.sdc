@@ -65,7 +65,7 @@ set_output_delay {*}$cfg_mean -max 5000 $cfg_outputs
 set_output_delay {*}$cfg_mean -min 0 $cfg_outputs
 
 # scan chains: lane n on bits 10n to 10n+7 (rclkn) and 10n+8 to 10n+9 (clk_core),
-# the top's own on 40 to 48 (clk_core) and 49 (clk_cfg), at a nominal 100 ps since they are
+# the top's own on 40 to 50 (clk_core) and 51 (clk_cfg), at a nominal 100 ps since they are
 # static in functional mode
 proc port_bits {name first last} {
   set ports {}
@@ -87,14 +87,14 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$core_mean -max 100 [port_bits scan_out [expr {$first + 8}] [expr {$first + 9}]]
   set_output_delay {*}$core_mean -min 0 [port_bits scan_out [expr {$first + 8}] [expr {$first + 9}]]
 }
-set_input_delay {*}$core_mean -max 100 [port_bits scan_in 40 48]
-set_input_delay {*}$core_mean -min 0 [port_bits scan_in 40 48]
-set_output_delay {*}$core_mean -max 100 [port_bits scan_out 40 48]
-set_output_delay {*}$core_mean -min 0 [port_bits scan_out 40 48]
-set_input_delay {*}$cfg_mean -max 100 [get_ports {scan_in[49]}]
-set_input_delay {*}$cfg_mean -min 0 [get_ports {scan_in[49]}]
-set_output_delay {*}$cfg_mean -max 100 [get_ports {scan_out[49]}]
-set_output_delay {*}$cfg_mean -min 0 [get_ports {scan_out[49]}]
+set_input_delay {*}$core_mean -max 100 [port_bits scan_in 40 50]
+set_input_delay {*}$core_mean -min 0 [port_bits scan_in 40 50]
+set_output_delay {*}$core_mean -max 100 [port_bits scan_out 40 50]
+set_output_delay {*}$core_mean -min 0 [port_bits scan_out 40 50]
+set_input_delay {*}$cfg_mean -max 100 [get_ports {scan_in[51]}]
+set_input_delay {*}$cfg_mean -min 0 [get_ports {scan_in[51]}]
+set_output_delay {*}$cfg_mean -max 100 [get_ports {scan_out[51]}]
+set_output_delay {*}$cfg_mean -min 0 [get_ports {scan_out[51]}]
 
 # asynchronous resets
 # test_mode holds the top's own reset synchronizers off, but rst_core_n still reaches each

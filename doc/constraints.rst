@@ -73,8 +73,8 @@ Ports                                                 Clock         Max (ps)    
 ====================================================  ============  ==============  ========
 
 Scan bits 10n to 10n+7 belong to lane n's ``rclk`` chains, and bits 10n+8 and
-10n+9 to its ``clk_core`` chains. The top's own chains take bits 40 to 48 on
-``clk_core`` and bit 49 on ``clk_cfg``. The scan ports are static in functional
+10n+9 to its ``clk_core`` chains. The top's own chains take bits 40 to 50 on
+``clk_core`` and bit 51 on ``clk_cfg``. The scan ports are static in functional
 mode, and 100 ps keeps them timed there without steering repair.
 
 Lane port budgets

@@ -9,31 +9,31 @@ This document gives everything that is seen at the ports and registers of
 Top ports
 =========
 
-=====================  =====  ====  ==========  ===============================
-Port                   Dir    Bits  Clock       Notes
-=====================  =====  ====  ==========  ===============================
-``clk_core``           in     1                 1.125 GHz, mid-south edge
-``rst_core_n``         in     1     async       core reset, active low
-``clk_cfg``            in     1                 100 MHz, notch edge
-``rst_cfg_n``          in     1     async       register-port reset, active low
-``rclk{n}``            in     1                 lane n recovered clock, south
-``phy{n}_rst_n``       in     1     async       lane n reset, active low
-``phy{n}_data``        in     192   ``rclk{n}`` 24 samples, sample k at 8k+7:8k
-``phy{n}_valid``       in     1     ``rclk{n}`` word valid
-``phy{n}_phase``       out    8     clk_core    phase code to the interpolator
-``mimo_data``          out    768   clk_core    lane n at 192n+191:192n
-``mimo_valid``         out    1     clk_core    word valid
-``cfg_req``            in     1     clk_cfg     request level
-``cfg_we``             in     1     clk_cfg     1 for a write
-``cfg_addr``           in     10    clk_cfg     word address
-``cfg_wdata``          in     32    clk_cfg     write data
-``cfg_ack``            out    1     clk_cfg     one-cycle acknowledge
-``cfg_rdata``          out    32    clk_cfg     read data, valid with cfg_ack
-``scan_en``            in     1     static      scan shift enable
-``test_mode``          in     1     static      holds resets off, opens gates
-``scan_in``            in     50    per chain   chain inputs
-``scan_out``           out    50    per chain   chain outputs
-=====================  =====  ====  ==========  ===============================
+=====================  =====  ====  ============  ===============================
+Port                   Dir    Bits  Clock         Notes
+=====================  =====  ====  ============  ===============================
+``clk_core``           in     1                   1.125 GHz, mid-south edge
+``rst_core_n``         in     1     async         core reset, active low
+``clk_cfg``            in     1                   100 MHz, notch edge
+``rst_cfg_n``          in     1     async         register-port reset, active low
+``rclk{n}``            in     1                   lane n recovered clock, south
+``phy{n}_rst_n``       in     1     async         lane n reset, active low
+``phy{n}_data``        in     192   ``rclk{n}``   24 samples, sample k at 8k+7:8k
+``phy{n}_valid``       in     1     ``rclk{n}``   word valid
+``phy{n}_phase``       out    8     clk_core      phase code to the interpolator
+``mimo_data``          out    768   clk_core      lane n at 192n+191:192n
+``mimo_valid``         out    1     clk_core      word valid
+``cfg_req``            in     1     clk_cfg       request level
+``cfg_we``             in     1     clk_cfg       1 for a write
+``cfg_addr``           in     10    clk_cfg       word address
+``cfg_wdata``          in     32    clk_cfg       write data
+``cfg_ack``            out    1     clk_cfg       one-cycle acknowledge
+``cfg_rdata``          out    32    clk_cfg       read data, valid with cfg_ack
+``scan_en``            in     1     static        scan shift enable
+``test_mode``          in     1     static        holds resets off, opens gates
+``scan_in``            in     52    per chain     chain inputs
+``scan_out``           out    52    per chain     chain outputs
+=====================  =====  ====  ============  ===============================
 
 The input budgets are 400 ps on the PHY samples and 5 ns on the register
 port. The output budgets are 450 ps on the phase codes, 310 ps on the MIMO
@@ -86,10 +86,10 @@ Bits    Field            Default  Meaning
 --------------------
 
 Each bit is a toggle that flips once for each event on ``rclk``, synchronized
-into ``clk_core``. The top turns a flip into a sticky flag. A core reset
-restarts the synchronizer at 0 while the ``rclk`` toggle may stand at 1, so the
-top takes the first value after its reset as the reference and flags only
-later flips.
+into ``clk_core``. The top turns a flip into a sticky flag. A reset of lane
+n returns its toggles to 0, and a core reset restarts their synchronizers at 0,
+so either reset can set lane n's overflow or loss flag once. Software clears
+``STICKY`` after a reset before it trusts these flags.
 
 ====  =============================================================
 Bit   Event
@@ -119,8 +119,12 @@ Resets at the port
 ==================================  ==========================================
 Case                                Outcome
 ==================================  ==========================================
-``rst_core_n`` low                  No request is taken and ``cfg_ack`` stays
-                                    low. The registers return to defaults.
+``rst_core_n`` low                  From three ``clk_cfg`` cycles after
+                                    ``rst_core_n`` falls, no request is taken
+                                    and ``cfg_ack`` stays low. An access that
+                                    the core finished just before can still
+                                    be acknowledged inside those three cycles.
+                                    The registers return to defaults.
 request taken, then core reset      The request is taken again after the reset
 before its acknowledge              and served once, against the defaults.
                                     Its ``cfg_ack`` comes after the reset.

@@ -424,21 +424,21 @@ Each crossing is constrained in both modes by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold`` on its named registers,
 never by clock groups.
 
-==============================  ================  =========  ==============
-Crossing                        Scheme            Bound      Where
-==============================  ================  =========  ==============
-elastic-buffer write pointer    Gray, 2 flops     0.6 ns     lane
-elastic-buffer read pointer     Gray, 2 flops     0.6 ns     lane
-elastic-buffer words            qualified         0.8889 ns  lane
-``wr_hold``, ``rd_hold``        2 flops           0.8889 ns  lane
-overflow and loss events        toggle, 2 flops   0.8889 ns  lane
-``lane_ctrl_toggle``, fields    toggle, qualified 0.8889 ns  lane
-``lane_ctrl`` acknowledge       toggle, 2 flops   0.8889 ns  lane
-register request, fields        toggle, qualified 0.8889 ns  top
-register acknowledge, rdata     toggle, qualified 0.8889 ns  top
-port-reset states               2 flops           0.8889 ns  top
-asynchronous reset inputs       reset synchronizer 0.8889 ns both
-==============================  ================  =========  ==============
+==============================  ===================  =========  ==============
+Crossing                        Scheme               Bound      Where
+==============================  ===================  =========  ==============
+elastic-buffer write pointer    Gray, 2 flops        0.6 ns     lane
+elastic-buffer read pointer     Gray, 2 flops        0.6 ns     lane
+elastic-buffer words            qualified            0.8889 ns  lane
+``wr_hold``, ``rd_hold``        2 flops              0.8889 ns  lane
+overflow and loss events        toggle, 2 flops      0.8889 ns  lane
+``lane_ctrl_toggle``, fields    toggle, qualified    0.8889 ns  lane
+``lane_ctrl`` acknowledge       toggle, 2 flops      0.8889 ns  lane
+register request, fields        toggle, qualified    0.8889 ns  top
+register acknowledge, rdata     toggle, qualified    0.8889 ns  top
+port-reset states               2 flops              0.8889 ns  top
+asynchronous reset inputs       reset synchronizer   0.8889 ns  both
+==============================  ===================  =========  ==============
 
 Every domain has an asynchronous-assert, synchronous-release reset
 synchronizer. What a reset of one domain alone does:
@@ -467,22 +467,47 @@ Floorplan
 
 The die is an L: a wide rectangle whose north-east corner is cut out for the
 management controller. The lanes sit in a row on the south edge facing the
-PHY. The first cut below comes from estimates and is redrawn from the trial
-synthesis.
+PHY. The floorplan scripts derive every size below from the synthesized area,
+so the figures are those of the trial synthesis (run 02 in runs/).
 
-=====================  ============  ==========  ============================
-Region                 x (um)        y (um)      Holds
-=====================  ============  ==========  ============================
-south strip            0 to 290      0 to 4      port buffers for the lane
-                                                 pins, the ``clk_core`` buffer
-lanes 0 to 3           4, 76, 148,   4 to 82     four ``cdr_lane``
-                       220; 66 wide
-west block             0 to 145      82 to 130   SRAM row, deskew, MIMO
-                                                 registers, register file
-strip under the notch  145 to 290    82 to 112   crosstalk and loop filter,
-                                                 lane 2 and 3 buses
-notch                  145 to 290    112 to 130  outside the block
-=====================  ============  ==========  ============================
+The lane's outline holds its cells at 56% after a 6% allowance for placement
+growth (2,174 um2 of cells, 2,304 um2 with growth), which gives a core of
+59.02 by 70.20 um in a die of 60.10 by 71.28 um. Its sample, valid, reset,
+``rclk`` and phase-code pins are on the south edge, and its top-facing pins
+and ``clk_core`` on the north edge.
+
+==========================  ===================  ================  ==========================
+Region                      x (um)               y (um)            Holds
+==========================  ===================  ================  ==========================
+south strip                 0 to 266.65          0 to 4.32         port buffers for the lane
+                                                                   pins, the ``clk_core``
+                                                                   port buffer
+lanes 0 to 3                from 4.05, 70.20,    4.32 to 75.60     four ``cdr_lane``
+                            136.35, 202.50;
+                            60.10 wide
+west block                  0 to 156.38          75.60 to 164.70   SRAM row, deskew, MIMO
+                                                                   registers, register file
+strip under the notch       156.38 to 266.65     75.60 to 105.84   crosstalk and loop filter,
+                                                                   lane 2 and 3 buses
+notch                       156.38 to 266.65     105.84 to 164.70  outside the block
+==========================  ===================  ================  ==========================
+
+The channels between the lanes are 6.05 um and hold no cells, nor do the 4 um
+side margins and the 6 um pin channels of the SRAM pairs. The twelve SRAMs
+stand in one row along the north of the west block from x = 20 um, in six
+face-to-face pairs (MY then R0) around a shared pin channel, so that their M4
+pins are reached along the preferred direction.
+
+Top utilization is counted as top cells and SRAMs over the area where the top
+can place: the L-shaped core less the four lane outlines and the cell-free
+channels, margins and SRAM pin channels. The top's cells came to 5,296 um2 at
+synthesis (6,037 um2 with a 14% allowance for growth) and the SRAMs to 2,809
+um2. With the strip under the notch held at 30 um for the crossing nets, the
+notch's west edge and the height of the west block were set so that the
+placeable area is 17,025 um2 and the top sits at 52%. The top came out at
+about twice its planned cell count, so the west block is 89.1 um tall, not
+the 48 um that the MIMO pins alone need. The MIMO pins take the west edge from
+y = 75.6 um upward in bit order.
 
 Power grid
 ==========
@@ -497,8 +522,37 @@ Scan
 
 Every flip-flop but the synchronizer stages is on a chain. No chain is longer
 than 600 flops and none crosses a domain. A lane has ten chains (eight on
-``rclk``, two on ``clk_core``) and the top ten of its own (nine on
-``clk_core``, one on ``clk_cfg``), so the top has 50 scan inputs and outputs.
-Lane ``n``'s chains use top bits ``10n+9:10n`` and the top's own use bits 49
-to 40. ASAP7's scan flop has only an inverted output and no asynchronous
-reset, so chains invert, and flops with an asynchronous reset take a scan mux.
+``rclk``, two on ``clk_core``) and the top twelve of its own (eleven on
+``clk_core``, one on ``clk_cfg``), so the top has 52 scan inputs and outputs.
+Lane ``n``'s chains use top bits ``10n+9:10n`` and the top's own use bits 51
+to 40. The top's 5,411 ``clk_core`` flops at the first synthesis did not fit
+nine chains of 600, which set the count at eleven. ASAP7's scan flop has only
+an inverted output and no asynchronous reset, so chains invert, and flops with an asynchronous reset take a scan mux.
+
+Size
+====
+
+The counts below are from the trial synthesis and placement at
+``PD_SYMBOLS = 16`` (run 02 in runs/). Placed counts include the buffers that
+placement and its timing repair add, and leave out tap cells.
+
+==============================  =============  ==========  ============  =============
+Level                           Synthesized    Registers   Placed cells  Placed area
+==============================  =============  ==========  ============  =============
+``cdr_lane`` (each of four)     10,986         3,725       12,060        2,273 um2
+``cdr_top`` (own logic)         35,983         5,523       45,320        5,896 um2
+whole design                                               93,560
+==============================  =============  ==========  ============  =============
+
+The crosstalk stage is most of the top: about 23,000 cells at synthesis, of
+which each of the six ordered pairs' cross terms takes about 2,300, each
+lane's queue about 800 and each lane's correction about 1,100. The loop filter
+takes about 4,500. The plan had estimated 9,000 and 2,000, and a lane at
+20,000, so the top is about 2.7 times and a lane 0.6 times its estimate.
+
+The whole design comes to 93,560 cells as placed, before the clock trees and
+the hold buffers of the routed design. ``PD_SYMBOLS`` moves the detectors, the
+cross terms and their trees, about 2,300 cells a symbol over the whole design.
+With the hold and clock buffers still to come (the top's SRAM inputs already
+took 342 hold buffers at placement), 16 symbols comes nearest 97,000 cells, so
+the setting stays at 16.

@@ -46,7 +46,7 @@ package cdr_pkg;
 
   // scan
   localparam int LANE_CHAINS = 10;
-  localparam int TOP_CHAINS = 10;
+  localparam int TOP_CHAINS = 12;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
 
   // detector error tree, split between stages 3 and 4
