@@ -32,6 +32,9 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which placement swaps for SDFH
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# the flow's placement steps, timing repair included
+PLACE_STEPS = place place_repair_timing
+
 LAYOUT_SETTINGS = ASAP7_USE_VT="$(VT_FLAVOURS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # Writes the stage's signature: the content hashes of files $(1) and the words $(2).
@@ -70,14 +73,14 @@ $(LANE)/synth/cdr_lane.v: $(LANE)/synth.sig
 place-lane: $(LANE)/cdr_lane.place.def
 
 $(LANE)/place.sig: $(LANE)/synth/cdr_lane.v FORCE
-	$(call signature,$< $(LANE_SDC) $(call layout_scripts,cdr_lane),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS))
+	$(call signature,$< $(LANE_SDC) $(call layout_scripts,cdr_lane),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(PLACE_STEPS))
 
 $(LANE)/cdr_lane.place.def: $(LANE)/place.sig
 	rm -rf $(LANE)/flow
 	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE)/flow \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth/cdr_lane.v SDC_FILE=$(CURDIR)/$(LANE_SDC) \
-	  $(LAYOUT_SETTINGS) place > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; false; }
-	cp $(LANE_RESULTS)/3_place.odb $(LANE)/cdr_lane.place.odb
+	  $(LAYOUT_SETTINGS) $(PLACE_STEPS) > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; false; }
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE)/cdr_lane.place.odb
 	cp $(LANE_RESULTS)/3_place.sdc $(LANE)/cdr_lane.place.sdc
 	TIMING_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DB=$(LANE)/cdr_lane.place.odb \
 	  PLACED_SDC=$(LANE)/cdr_lane.place.sdc PLACED_DEF=$@ \
@@ -150,14 +153,14 @@ TOP_MACRO_VIEWS = LANE_LEF=$(CURDIR)/$(LANE)/cdr_lane.lef LANE_SLOW_LIB=$(CURDIR
 
 $(TOP)/place.sig: $(TOP)/synth/cdr_top.v FORCE
 	$(call signature,$< $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_fast.lib \
-	  $(call layout_scripts,cdr_top),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS))
+	  $(call layout_scripts,cdr_top),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(PLACE_STEPS))
 
 $(TOP)/cdr_top.place.def: $(TOP)/place.sig
 	rm -rf $(TOP)/flow
 	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP)/flow \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth/cdr_top.v SDC_FILE=$(CURDIR)/$(TOP_SDC) \
-	  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) place > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
-	cp $(TOP_RESULTS)/3_place.odb $(TOP)/cdr_top.place.odb
+	  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) $(PLACE_STEPS) > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP)/cdr_top.place.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/cdr_top.place.sdc
 	TIMING_LIBS="$(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PLACED_DB=$(TOP)/cdr_top.place.odb PLACED_SDC=$(TOP)/cdr_top.place.sdc PLACED_DEF=$@ \

@@ -371,7 +371,7 @@ proc data_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         return [data_driver [[$inst findITerm A] getNet]]
       }
       return [$inst getName]

@@ -81,6 +81,10 @@ foreach inst $insts {
     [$mux findITerm B1] connect [output_net $inst]
     [$mux findITerm B2] connect $scan_enable
     [$mux findITerm Y] connect $muxed_net
+
+    # timing repair rebuilds logic cones, and would merge the mux into the
+    # function in front of it, so the chain could no longer be stitched to it
+    $mux setDoNotTouch 1
     incr muxed
   }
 }
