@@ -540,8 +540,8 @@ placement and its timing repair add, and leave out tap cells.
 Level                           Synthesized    Registers   Placed cells  Placed area
 ==============================  =============  ==========  ============  =============
 ``cdr_lane`` (each of four)     10,986         3,725       12,060        2,273 um2
-``cdr_top`` (own logic)         35,983         5,523       45,320        5,896 um2
-whole design                                               93,560
+``cdr_top`` (own logic)         35,451         5,523       45,432        5,880 um2
+whole design                                               93,672
 ==============================  =============  ==========  ============  =============
 
 The crosstalk stage is most of the top: about 23,000 cells at synthesis, of
@@ -550,7 +550,7 @@ lane's queue about 800 and each lane's correction about 1,100. The loop filter
 takes about 4,500. The plan had estimated 9,000 and 2,000, and a lane at
 20,000, so the top is about 2.7 times and a lane 0.6 times its estimate.
 
-The whole design comes to 93,560 cells as placed, before the clock trees and
+The whole design comes to 93,672 cells as placed, before the clock trees and
 the hold buffers of the routed design. ``PD_SYMBOLS`` moves the detectors, the
 cross terms and their trees, about 2,300 cells a symbol over the whole design.
 With the hold and clock buffers still to come (the top's SRAM inputs already
