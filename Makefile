@@ -184,6 +184,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = $(BUILD)/signoff
 
+# Mutants are drawn over the whole RTL, the lanes' included, by the top's run,
+# which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
 CI_STEPS = ci-lock ci-bench-lane ci-bench-top \
@@ -211,7 +213,7 @@ ci-bench-lane:
 	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
 
 ci-early-lane: $(LANE)/cdr_lane.place.def
 	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_lane_early
