@@ -38,6 +38,14 @@ top         0           0           +11.4       45,432         51.3%
 The worst paths left are the slicer rows in the lane (14 cells) and the
 coefficient step into the corrected error in the top (25 cells). Hold before
 the clock tree reads -8.9 ps in the lane and is left to the clock-tree stage.
+The floorplan check measures the top's utilization as the plan counts it (the
+review's finding DR-10): top cells and SRAMs over the L-shaped core less the
+lane outlines, channels, margins and SRAM pin channels. It was seen to fail on
+bad inputs, once on a copy of the top's DEF with an SRAM turned to R90 and once
+on a copy of the top's settings with a 60% target::
+
+  FAIL: utilization 51.3% (cells 5880 um2, SRAMs 2809 um2, placeable 16941 um2), target 60% +/- 2
+
 The placed lane is proved equal to its RTL by the equivalence tool (301
 points, none open). Not run here: clock trees, routing, parasitic extraction
 and the sign-off timing, which are the next stage.
