@@ -27,3 +27,5 @@ REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK)
 FLOW_LOG_FAULTS = tools/flow_log_faults.txt
 
 include tools/eq.mk
+include tools/lane_layout.mk
+include tools/top_layout.mk

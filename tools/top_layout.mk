@@ -1,0 +1,9 @@
+# Top layout: the router's own options, included by tools.mk
+
+# The tree builder spends skew on timing unless -max_skew bounds it. 40 ps
+# leaves the rest of clk_core's 100 ps to the lanes' trees and their balance
+# against the top. Clock pins must stay under 60 ps of slew at the typical
+# corner. The top's hook adds the nets to build on.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 55
+
+TOP_TOOL_SETTINGS = CTS_ARGS="$(TOP_CTS_ARGS)"
