@@ -1,11 +1,12 @@
-# Dalat-CDR build: synthesis and placement of the lane partition and the top
+# Dalat-CDR build: the lane partition to GDS and hand-off views, and the top to GDS
 #
 # Every stage keeps a signature of its inputs' content in build/<level>/, and
 # runs again only when that signature changes, so touching a file redoes nothing.
 
 include tools/tools.mk
 
-.PHONY: all synth-lane place-lane views-lane check-lane synth-top place-top check-top pictures clean FORCE \
+.PHONY: all synth-lane place-lane route-lane views-lane handoff-lane check-lane check-lane-final synth-top place-top check-top \
+        grt-top route-top check-top-final pictures clean FORCE \
         eq-lane check-logs-lane check-logs-top ci ci-tools ci-lock ci-bench-lane ci-bench-top ci-early-lane ci-early-top
 .DELETE_ON_ERROR:
 
@@ -15,8 +16,9 @@ TOP = $(BUILD)/cdr_top
 PICTURES = $(BUILD)/pictures
 
 # default: as far as the RTL goes
-all: $(if $(wildcard rtl/lane/cdr_lane.sv),place-lane check-lane) \
-     $(if $(wildcard rtl/top/cdr_top.sv),place-top check-top)
+all: $(if $(wildcard rtl/lane/cdr_lane.sv),place-lane check-lane handoff-lane) \
+     $(if $(wildcard rtl/top/cdr_top.sv),place-top check-top route-top check-top-final) \
+     $(if $(wildcard rtl/lane/cdr_lane.sv),check-lane-final)
 
 # libraries and cells shared by synthesis and layout
 VT_FLAVOURS = RVT LVT
@@ -87,22 +89,65 @@ $(LANE)/cdr_lane.place.def: $(LANE)/place.sig
 	  $(LAYOUT_SCRIPT) flow/scripts/place_report.tcl > $(LANE)/place_timing.rpt 2>&1
 	grep -E '^(wns|tns|worst|worst path)' $(LANE)/place_timing.rpt
 
-# abstract and timing views of the placed lane, one corner a session
+# clock trees, routing, fill and GDS, from the repaired placement
+route-lane: $(LANE)/cdr_lane.final.def
+
+LANE_ROUTE_STAGES = do-cts do-route do-finish do-gds
+LANE_ROUTE_SCRIPTS = flow/scripts/lane_final_report.tcl flow/scripts/lane_clock_report.tcl
+
+$(LANE)/route.sig: $(LANE)/cdr_lane.place.def FORCE
+	$(call signature,$(LANE)/cdr_lane.place.odb $(LANE_SDC) $(call layout_scripts,cdr_lane) $(LANE_ROUTE_SCRIPTS),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(LANE_TOOL_SETTINGS) $(LANE_ROUTE_STAGES))
+
+$(LANE)/cdr_lane.final.def: $(LANE)/route.sig
+	cp $(LANE)/cdr_lane.place.odb $(LANE_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE)/flow \
+	  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth/cdr_lane.v SDC_FILE=$(CURDIR)/$(LANE_SDC) \
+	  LANE_CONSTRAINTS=$(CURDIR)/$(LANE_SDC) $(LAYOUT_SETTINGS) $(LANE_TOOL_SETTINGS) \
+	  $(LANE_ROUTE_STAGES) > $(LANE)/route.log 2>&1 || { tail -30 $(LANE)/route.log; false; }
+	cp $(LANE_RESULTS)/6_final.odb $(LANE)/cdr_lane.final.odb
+	cp $(LANE_RESULTS)/6_final.v $(LANE)/cdr_lane.final.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE)/cdr_lane.final.spef
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE)/cdr_lane.final.sdc
+	cp $(LANE_RESULTS)/6_final.gds $(LANE)/cdr_lane.gds
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FINAL_DB=$(LANE)/cdr_lane.final.odb \
+	  FINAL_SDC=$(LANE_SDC) FINAL_SPEF=$(LANE)/cdr_lane.final.spef FLOW_CONFIG=flow/cdr_lane/config.mk \
+	  $(LAYOUT_SCRIPT) flow/scripts/lane_final_report.tcl > $(LANE)/final_timing.rpt 2>&1 \
+	  || { tail -20 $(LANE)/final_timing.rpt; false; }
+	grep -E '^(corner|clock |ok|FAIL)' $(LANE)/final_timing.rpt
+	cp $(LANE_RESULTS)/6_final.def $@
+
+# abstract and timing views of the routed lane, one corner a session, from
+# constraints without the driving cells, whose delay would go into every arc
 views-lane: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 
-$(LANE)/cdr_lane.views.sdc: $(LANE)/cdr_lane.place.def
-	grep -v set_driving_cell $(LANE)/cdr_lane.place.sdc > $@
+$(LANE)/cdr_lane.views.sdc: $(LANE)/cdr_lane.final.def
+	grep -v set_driving_cell $(LANE_SDC) > $@
+
+lane_view = VIEW_CORNER=$(1) TIMING_LIBS="$(2)" FINAL_DB=$(LANE)/cdr_lane.final.odb VIEW_SDC=$(LANE)/cdr_lane.views.sdc \
+  FINAL_SPEF=$(LANE)/cdr_lane.final.spef VIEW_LIB=$(LANE)/cdr_lane_$(1).lib VIEW_LEF=$(3) \
+  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_$(1).log 2>&1 || { tail -20 $(LANE)/views_$(1).log; false; }
 
 $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib &: $(LANE)/cdr_lane.views.sdc
-	VIEW_CORNER=slow TIMING_LIBS="$(SLOW_LIBS)" PLACED_DB=$(LANE)/cdr_lane.place.odb VIEW_SDC=$< \
-	  VIEW_LIB=$(LANE)/cdr_lane_slow.lib VIEW_LEF=$(LANE)/cdr_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_slow.log 2>&1
-	VIEW_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" PLACED_DB=$(LANE)/cdr_lane.place.odb VIEW_SDC=$< \
-	  VIEW_LIB=$(LANE)/cdr_lane_fast.lib VIEW_LEF= PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_fast.log 2>&1
-	VIEW_CORNER=typical TIMING_LIBS="$(TYPICAL_LIBS)" PLACED_DB=$(LANE)/cdr_lane.place.odb VIEW_SDC=$< \
-	  VIEW_LIB=$(LANE)/cdr_lane_typical.lib VIEW_LEF= PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_typical.log 2>&1
+	$(call lane_view,slow,$(SLOW_LIBS),$(LANE)/cdr_lane.lef)
+	$(call lane_view,fast,$(FAST_LIBS),)
+	$(call lane_view,typical,$(TYPICAL_LIBS),)
+
+# everything the chip's integration takes: GDS, abstract, Liberty at three
+# corners, netlist, parasitics and the constraints of both modes
+LANE_HANDOFF = $(LANE)/handoff
+
+handoff-lane: views-lane
+	mkdir -p $(LANE_HANDOFF)
+	cp $(LANE)/cdr_lane.gds $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib \
+	  $(LANE)/cdr_lane_fast.lib $(LANE)/cdr_lane.final.v $(LANE)/cdr_lane.final.spef $(LANE_HANDOFF)/
+	cp constraints/cdr_lane.func.sdc constraints/cdr_lane.shift.sdc $(LANE_HANDOFF)/
+	ls -l $(LANE_HANDOFF)
+
+# the routed lane against its floorplan, scan and clock targets
+check-lane-final: $(LANE)/cdr_lane.final.def
+	CHECK_DESIGN=$(LANE)/cdr_lane.final.odb CHECK_CONFIG=flow/cdr_lane/config.mk \
+	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	! grep '^FAIL' $(LANE)/final_timing.rpt
 
 check-lane: $(LANE)/cdr_lane.place.def
 	CHECK_DESIGN=$(LANE)/cdr_lane.place.odb CHECK_CONFIG=flow/cdr_lane/config.mk \
@@ -171,6 +216,63 @@ check-top: $(TOP)/cdr_top.place.def
 	CHECK_DESIGN=$(TOP)/cdr_top.place.odb CHECK_CONFIG=flow/cdr_top/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
+# clock trees and global route, from the repaired placement, with the
+# congestion at the notch edge and above the lanes
+grt-top: $(TOP)/cdr_top.grt.odb
+
+# The PHY inputs need about 50 ps of hold delay at the fast corner ahead of
+# each lane's pin, which plain buffers gave as 5,500 cells that the 4 um south
+# strip could not route. From the clock tree on, the top may use the kit's
+# delay cells (HB*), which the general bar on *xp* cells excludes.
+TOP_ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                     O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP)/flow \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth/cdr_top.v SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+  TOP_CONSTRAINTS=$(CURDIR)/$(TOP_SDC) LANE_GDS=$(CURDIR)/$(LANE)/cdr_lane.gds \
+  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) DONT_USE_CELLS="$(TOP_ROUTE_DONT_USE)" $(TOP_TOOL_SETTINGS)
+TOP_ROUTE_SCRIPTS = flow/scripts/top_final_report.tcl flow/scripts/top_clock_sinks.tcl
+
+$(TOP)/grt.sig: $(TOP)/cdr_top.place.def FORCE
+	$(call signature,$(TOP)/cdr_top.place.odb $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib \
+	  $(LANE)/cdr_lane_fast.lib $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS),$(TOP_LAYOUT) do-cts do-grt)
+
+$(TOP)/cdr_top.grt.odb: $(TOP)/grt.sig
+	cp $(TOP)/cdr_top.place.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_LAYOUT) do-cts do-grt > $(TOP)/grt.log 2>&1 || { tail -30 $(TOP)/grt.log; false; }
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	grep -E '^(Scan stitch|Top clock trunk|SRAM clocks|Lane branch|clk_core slow: top|clk_core fast: top|congestion)' $(TOP)/grt.log
+
+# detailed routing to M7, fill cells, extraction and the GDS with the lanes'
+route-top: $(TOP)/cdr_top.final.def
+
+TOP_ROUTE_STAGES = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+$(TOP)/route.sig: $(TOP)/cdr_top.grt.odb FORCE
+	$(call signature,$< $(LANE)/cdr_lane.gds,$(TOP_LAYOUT) $(TOP_ROUTE_STAGES))
+
+$(TOP)/cdr_top.final.def: $(TOP)/route.sig
+	cp $(TOP)/cdr_top.grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_LAYOUT) $(TOP_ROUTE_STAGES) > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; false; }
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/cdr_top.final.odb
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/cdr_top.final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/cdr_top.final.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/cdr_top.final.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/cdr_top.gds
+	SLOW_LIBS="$(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" FAST_LIBS="$(FAST_LIBS) $(LANE)/cdr_lane_fast.lib $(SRAM_LIB)" \
+	  LANE_SLOW_LIB=$(LANE)/cdr_lane_slow.lib LANE_FAST_LIB=$(LANE)/cdr_lane_fast.lib FINAL_DB=$(TOP)/cdr_top.final.odb \
+	  FINAL_SDC=$(TOP_SDC) FINAL_SPEF=$(TOP)/cdr_top.final.spef DRC_REPORT=$(TOP)/flow/reports/asap7/cdr_top/base/5_route_drc.rpt \
+	  $(LAYOUT_SCRIPT) flow/scripts/top_final_report.tcl > $(TOP)/final_timing.rpt 2>&1 \
+	  || { tail -20 $(TOP)/final_timing.rpt; false; }
+	grep -E '^(corner|clk_core|ok|FAIL|router)' $(TOP)/final_timing.rpt
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# the routed top against its floorplan, scan and clock targets
+check-top-final: $(TOP)/cdr_top.final.def
+	CHECK_DESIGN=$(TOP)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
+	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	! grep '^FAIL' $(TOP)/final_timing.rpt
+
 check-logs-top: $(TOP)/cdr_top.place.def
 	scripts/check_flow_logs.sh $(FLOW_LOG_FAULTS) $(TOP)/synth/synth.log $(TOP)/place.log
 
@@ -224,17 +326,210 @@ ci-early-top: $(TOP)/cdr_top.place.def
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
 
-pictures: $(PICTURES)/cdr_lane_place.png $(if $(wildcard rtl/top/cdr_top.sv),$(PICTURES)/cdr_top_place.png)
+pictures: $(PICTURES)/cdr_lane_place.png $(PICTURES)/cdr_lane_routed.png \
+          $(if $(wildcard rtl/top/cdr_top.sv),$(PICTURES)/cdr_top_place.png $(PICTURES)/cdr_top_routed.png)
 
 $(PICTURES)/cdr_lane_place.png: $(LANE)/cdr_lane.place.def
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)" \
 	  DEF=$< PICTURE=$@ openroad -no_init -exit flow/scripts/picture.tcl > $(@D)/cdr_lane.log 2>&1
 
+# the routed lane, small enough for the README
+$(PICTURES)/cdr_lane_routed.png: $(LANE)/cdr_lane.final.def
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)" \
+	  DEF=$< PICTURE=$@ PICTURE_WIDTH=600 openroad -no_init -exit flow/scripts/picture.tcl > $(@D)/cdr_lane_routed.log 2>&1
+
 $(PICTURES)/cdr_top_place.png: $(TOP)/cdr_top.place.def
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(SRAM_LEF) $(LANE)/cdr_lane.lef" \
 	  DEF=$< PICTURE=$@ openroad -no_init -exit flow/scripts/picture.tcl > $(@D)/cdr_top.log 2>&1
 
+# the routed top, drawn large and scaled down for the README
+$(PICTURES)/cdr_top_routed.png: $(TOP)/cdr_top.final.def
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(SRAM_LEF) $(LANE)/cdr_lane.lef" \
+	  DEF=$< PICTURE=$(@D)/cdr_top_routed_large.png PICTURE_WIDTH=1280 openroad -no_init -exit flow/scripts/picture.tcl > $(@D)/cdr_top_routed.log 2>&1
+	convert $(@D)/cdr_top_routed_large.png -resize 640x $@
+
 clean:
 	rm -rf $(LANE) $(TOP) $(PICTURES)
+
+# ---------------------------------------------------------------------------
+# the project's own reports, for the targets that sign-off does not measure
+#
+# Each reads the newest layout of its level, routed once it exists and placed
+# until then, writes its figures to build/reports/NAME.txt and fails on a miss
+# or on anything it can't read. `make reports` runs them all, even after one
+# has failed.
+
+include tools/reports.mk
+
+.PHONY: reports report-gray report-latency report-vt report-clocks report-flat sim-workload sim-xcheck sim-scan \
+        check-scripts-selftest
+
+REPORTS = $(BUILD)/reports
+REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat sim-xcheck sim-scan
+
+reports:
+	$(MAKE) --no-print-directory -k $(REPORT_STEPS)
+
+# newest layout of a level, and its parasitics once routed
+routed = $(wildcard $(BUILD)/$(1)/$(1).final.odb)
+newest_db = $(or $(call routed,$(1)),$(BUILD)/$(1)/$(1).place.odb)
+newest_def = $(or $(wildcard $(BUILD)/$(1)/$(1).final.def),$(BUILD)/$(1)/$(1).place.def)
+newest_spef = $(if $(call routed,$(1)),$(BUILD)/$(1)/$(1).final.spef)
+
+# one layout session: database, libraries, constraints, corner, parasitics, report, script
+report_session = REPORT_DB=$(1) REPORT_LIBS="$(2)" REPORT_SDC=$(3) REPORT_CORNER=$(4) REPORT_SPEF=$(5) \
+  REPORT_OUT=$(6) PLATFORM_DIR=$(PLATFORM_DIR) $(REPORT_SCRIPT) $(7) > $(basename $(6)).log 2>&1 \
+  || { grep -h '^FAIL' $(basename $(6)).log | tee -a $(6); false; }
+
+# Gray pointers of the lane's elastic buffer, one corner a session
+report-gray:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	$(call report_session,$(call newest_db,cdr_lane),$(SLOW_LIBS),$(LANE_SDC),slow,$(call newest_spef,cdr_lane),$(REPORTS)/gray_slow.txt,scripts/gray_bus.tcl) || status=1; \
+	$(call report_session,$(call newest_db,cdr_lane),$(FAST_LIBS),$(LANE_SDC),fast,$(call newest_spef,cdr_lane),$(REPORTS)/gray_fast.txt,scripts/gray_bus.tcl) || status=1; \
+	cat $(REPORTS)/gray_slow.txt $(REPORTS)/gray_fast.txt > $(REPORTS)/gray.txt; \
+	grep -E '^(design|parasitics|[a-z_]+ +(slow|fast) )|FAIL' $(REPORTS)/gray.txt; exit $$status
+
+# timing-loop latency: the workload's measured figure and the specification's budget
+BENCH = $(REPORTS)/bench
+VERILATOR ?= verilator
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(REPORT_THREADS)
+
+$(BENCH)/obj/cdr_tb: tb/cdr_tb.verilator.f $(shell cat tb/cdr_tb.verilator.f)
+	mkdir -p $(BENCH)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BENCH)/obj --top-module cdr_tb -o cdr_tb -f tb/cdr_tb.verilator.f \
+	  > $(BENCH)/build.log 2>&1 || { tail -20 $(BENCH)/build.log; false; }
+
+sim-workload: $(BENCH)/obj/cdr_tb
+	$< +verilator+seed+1 +test=workload +period_ns=0.8889 > $(BENCH)/workload.log 2>&1 \
+	  || { tail -20 $(BENCH)/workload.log; false; }
+	grep -E '^FIGURE' $(BENCH)/workload.log
+
+report-latency: sim-workload
+	python3 scripts/loop_latency.py --log $(BENCH)/workload.log --spec doc/spec.rst --out $(REPORTS)/latency.txt \
+	  --source "testbench workload on the RTL in Verilator ($(BENCH)/workload.log)"
+
+# SLVT share of each level and of the whole design
+report-vt:
+	@mkdir -p $(REPORTS)
+	python3 scripts/vt_mix.py --lane $(call newest_def,cdr_lane) --top $(call newest_def,cdr_top) --out $(REPORTS)/vt.txt
+
+# clock insertion and skew of each level, from a database with its clock tree
+LANE_CLOCK_LIMITS = rclk 350 80 clk_core 600 100
+TOP_CLOCK_LIMITS = clk_core 600 100
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
+TOP_FAST_LIBS = $(FAST_LIBS) $(LANE)/cdr_lane_fast.lib $(SRAM_LIB)
+
+level_clocks = REPORT_CLOCKS="$(3)" $(call report_session,$(call newest_db,$(1)),$(4),$(2),$(5),$(call newest_spef,$(1)),$(REPORTS)/clocks_$(1)_$(5).txt,scripts/clock_tree.tcl)
+
+report-clocks:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	$(call level_clocks,cdr_lane,$(LANE_SDC),$(LANE_CLOCK_LIMITS),$(SLOW_LIBS),slow) || status=1; \
+	$(call level_clocks,cdr_lane,$(LANE_SDC),$(LANE_CLOCK_LIMITS),$(FAST_LIBS),fast) || status=1; \
+	$(call level_clocks,cdr_top,$(TOP_SDC),$(TOP_CLOCK_LIMITS),$(TOP_SLOW_LIBS),slow) || status=1; \
+	$(call level_clocks,cdr_top,$(TOP_SDC),$(TOP_CLOCK_LIMITS),$(TOP_FAST_LIBS),fast) || status=1; \
+	cat $(REPORTS)/clocks_cdr_lane_slow.txt $(REPORTS)/clocks_cdr_lane_fast.txt \
+	  $(REPORTS)/clocks_cdr_top_slow.txt $(REPORTS)/clocks_cdr_top_fast.txt > $(REPORTS)/clocks.txt; \
+	grep -E '^(design|corner|rclk|clk_core)|FAIL' $(REPORTS)/clocks.txt; exit $$status
+
+# flat clocks, setup and hold across both levels, once both are routed
+FLAT_MODES = func shift
+flat_session = FLAT_LANE_NETLIST=$(LANE)/cdr_lane.final.v FLAT_LANE_SPEF=$(LANE)/cdr_lane.final.spef \
+  FLAT_TOP_NETLIST=$(TOP)/cdr_top.final.v FLAT_TOP_SPEF=$(TOP)/cdr_top.final.spef FLAT_LIBS="$(2)" \
+  FLAT_SDC=constraints/cdr_top.$(3).sdc FLAT_MODE=$(3) FLAT_CORNER=$(1) REPORT_OUT=$(REPORTS)/flat_$(3)_$(1).txt \
+  $(REPORT_SCRIPT) scripts/flat_timing.tcl > $(REPORTS)/flat_$(3)_$(1).log 2>&1 \
+  || { grep -h '^FAIL' $(REPORTS)/flat_$(3)_$(1).log >> $(REPORTS)/flat_$(3)_$(1).txt; false; }
+
+report-flat:
+	@mkdir -p $(REPORTS)
+	@if [ ! -f $(TOP)/cdr_top.final.v ] || [ ! -f $(TOP)/cdr_top.final.spef ]; then \
+	  echo "FAIL: no routed top ($(TOP)/cdr_top.final.v and .spef)" | tee $(REPORTS)/flat.txt; exit 1; fi
+	@status=0; rm -f $(REPORTS)/flat.txt; \
+	for mode in $(FLAT_MODES); do \
+	  { $(call flat_session,slow,$(SLOW_LIBS) $(SRAM_LIB),$$mode); } || status=1; \
+	  { $(call flat_session,fast,$(FAST_LIBS) $(SRAM_LIB),$$mode); } || status=1; \
+	  cat $(REPORTS)/flat_$${mode}_slow.txt $(REPORTS)/flat_$${mode}_fast.txt >> $(REPORTS)/flat.txt; \
+	done; \
+	grep -E '^(mode|corner|rclk|clk_core|setup|hold)|FAIL' $(REPORTS)/flat.txt; exit $$status
+
+# four-state reset check of the top's RTL
+XCHECK = $(REPORTS)/xcheck
+XCHECK_SOURCES = $(LANE_SOURCES) $(filter-out rtl/common/%,$(TOP_SOURCES)) $(wildcard tb/models/*.sv)
+
+sim-xcheck:
+	@mkdir -p $(XCHECK)
+	printf '%s\n' $(XCHECK_SOURCES) tests/xcheck_tb.sv > $(XCHECK)/sources.f
+	$(FOUR_STATE_SIM) -f $(XCHECK)/sources.f --top xcheck_tb --seed 1 > $(XCHECK)/sim.log 2>&1; \
+	  status=$$?; grep -E 'XCHECK|unknown' $(XCHECK)/sim.log | tee $(REPORTS)/xcheck.txt; \
+	  grep -q 'XCHECK PASS' $(XCHECK)/sim.log && exit $$status; echo "FAIL: four-state reset check" | tee -a $(REPORTS)/xcheck.txt; exit 1
+
+# scan shift through every chain of the lane's stitched netlist, with cell models from Liberty
+SCAN = $(REPORTS)/scan
+LANE_STITCH_LOG = $(LANE)/flow/logs/asap7/cdr_lane/base/3_3_place_gp.log
+TOP_STITCH_LOG = $(TOP)/flow/logs/asap7/cdr_top/base/3_3_place_gp.log
+
+scan_netlist = REPORT_DB=$(1) REPORT_NETLIST=$(2) $(REPORT_SCRIPT) scripts/write_netlist.tcl > $(2).log 2>&1 \
+  || { tail -5 $(2).log; false; }
+scan_models = python3 scripts/scan_chains.py models --netlist $(2) --liberty $(TYPICAL_LIBS) --out $(1)/cells.v
+scan_hookup = python3 scripts/scan_chains.py hookup --netlist $(2) --stitch-log $(3) --out $(1)/scan_hookup.svh
+scan_build = $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(1)/obj --top-module scan_shift_tb -o scan_shift -I$(1) \
+  $(1)/cells.v $(2) tests/scan_shift_tb.sv > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; false; }
+scan_run = $(1)/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+1 > $(1)/sim.log 2>&1
+
+sim-scan:
+	@mkdir -p $(SCAN)/lane
+	$(call scan_netlist,$(call newest_db,cdr_lane),$(SCAN)/lane/cdr_lane.v)
+	$(call scan_models,$(SCAN)/lane,$(SCAN)/lane/cdr_lane.v)
+	$(call scan_hookup,$(SCAN)/lane,$(SCAN)/lane/cdr_lane.v,$(LANE_STITCH_LOG))
+	$(call scan_build,$(SCAN)/lane,$(SCAN)/lane/cdr_lane.v)
+	$(call scan_run,$(SCAN)/lane); status=$$?; \
+	  grep -E '^(chain|chains|SCAN)|SCAN FAIL' $(SCAN)/lane/sim.log | tee $(REPORTS)/scan_lane.txt; exit $$status
+	@if [ ! -f $(TOP)/cdr_top.final.odb ]; then \
+	  echo "FAIL: no stitched and routed top ($(TOP)/cdr_top.final.odb)" | tee $(REPORTS)/scan_top.txt; exit 1; fi
+	@mkdir -p $(SCAN)/top
+	$(call scan_netlist,$(TOP)/cdr_top.final.odb,$(SCAN)/top/cdr_top.v)
+	$(call scan_models,$(SCAN)/top,$(SCAN)/top/cdr_top.v)
+	$(call scan_hookup,$(SCAN)/top,$(SCAN)/top/cdr_top.v,$(TOP_STITCH_LOG))
+	$(call scan_build,$(SCAN)/top,$(SCAN)/top/cdr_top.v)
+	$(call scan_run,$(SCAN)/top); status=$$?; \
+	  grep -E '^(chain|chains|SCAN)|SCAN FAIL' $(SCAN)/top/sim.log | tee $(REPORTS)/scan_top.txt; exit $$status
+
+# Each script once on a deliberately broken input, where it must fail and say FAIL.
+SELFTEST = $(REPORTS)/selftest
+LANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+expect_fail = if { $(1); } > $(SELFTEST)/$(2).log 2>&1; then echo "selftest $(2): passed a broken input"; status=1; \
+  elif grep -q FAIL $(SELFTEST)/$(2).log; then echo "selftest $(2): failed as expected: $$(grep -h -m1 FAIL $(SELFTEST)/$(2).log)"; \
+  else echo "selftest $(2): failed without a FAIL line"; status=1; fi
+
+check-scripts-selftest: sim-workload
+	@rm -rf $(SELFTEST); mkdir -p $(SELFTEST)/gray $(SELFTEST)/xcheck/rtl $(SELFTEST)/scan
+	sed 's/u_sync_rd_ptr\.stage1/u_sync_rd_ptr.stage0/g' $(call newest_def,cdr_lane) > $(SELFTEST)/gray/renamed_sync.def
+	sed 's/^FIGURE loop_latency_cycles .*/FIGURE loop_latency_cycles 23/' $(BENCH)/workload.log > $(SELFTEST)/late_workload.log
+	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(call newest_def,cdr_lane) > $(SELFTEST)/all_slvt.def
+	cp -r rtl/common rtl/lane rtl/top $(SELFTEST)/xcheck/rtl/
+	sed "s/assign scan_out\[SCAN_CHAINS-1:TOP_CHAIN_LSB\] = '0;/assign scan_out[SCAN_CHAINS-1:TOP_CHAIN_LSB] = 'x;/" \
+	  rtl/top/cdr_top.sv > $(SELFTEST)/xcheck/rtl/top/cdr_top.sv
+	! cmp -s rtl/top/cdr_top.sv $(SELFTEST)/xcheck/rtl/top/cdr_top.sv
+	printf '%s\n' $(addprefix $(SELFTEST)/xcheck/,$(filter rtl/%,$(XCHECK_SOURCES))) \
+	  $(filter-out rtl/%,$(XCHECK_SOURCES)) tests/xcheck_tb.sv > $(SELFTEST)/xcheck/sources.f
+	$(call scan_netlist,$(call newest_db,cdr_lane),$(SELFTEST)/scan/cdr_lane.v)
+	python3 scripts/scan_chains.py swap --netlist $(SELFTEST)/scan/cdr_lane.v --out $(SELFTEST)/scan/swapped.v
+	$(call scan_models,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v)
+	$(call scan_hookup,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v,$(LANE_STITCH_LOG))
+	$(call scan_build,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v)
+	@status=0; \
+	$(call expect_fail,REPORT_LEFS="$(LANE_LEFS)" $(call report_session,$(SELFTEST)/gray/renamed_sync.def,$(SLOW_LIBS),$(LANE_SDC),slow,,$(SELFTEST)/gray/gray.txt,scripts/gray_bus.tcl),gray); \
+	$(call expect_fail,python3 scripts/loop_latency.py --log $(SELFTEST)/late_workload.log --source selftest --spec doc/spec.rst --out $(SELFTEST)/latency.txt,latency); \
+	$(call expect_fail,python3 scripts/vt_mix.py --lane $(SELFTEST)/all_slvt.def --top $(call newest_def,cdr_top) --out $(SELFTEST)/vt.txt,vt); \
+	$(call expect_fail,REPORT_CLOCKS="$(LANE_CLOCK_LIMITS)" $(call report_session,$(LANE)/cdr_lane.place.odb,$(SLOW_LIBS),$(LANE_SDC),slow,,$(SELFTEST)/clocks.txt,scripts/clock_tree.tcl),clocks); \
+	$(call expect_fail,FLAT_LANE_NETLIST=$(LANE)/cdr_lane.final.v FLAT_LANE_SPEF=$(SELFTEST)/missing.spef FLAT_TOP_NETLIST=$(TOP)/cdr_top.final.v FLAT_TOP_SPEF=$(SELFTEST)/missing.spef FLAT_SDC=constraints/cdr_top.func.sdc REPORT_OUT=$(SELFTEST)/flat.txt $(REPORT_SCRIPT) scripts/flat_timing.tcl,flat); \
+	$(call expect_fail,$(FOUR_STATE_SIM) -f $(SELFTEST)/xcheck/sources.f --top xcheck_tb --seed 1,xcheck); \
+	$(call expect_fail,$(call scan_run,$(SELFTEST)/scan); cat $(SELFTEST)/scan/sim.log; grep -q 'SCAN PASS' $(SELFTEST)/scan/sim.log,scan); \
+	exit $$status

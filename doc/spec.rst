@@ -517,6 +517,33 @@ M6. The top adds M7 straps that land on the lanes' M6 and on its own M5 and
 M6, and M5 straps cross the SRAMs' M4 supply pins. The 3% static-drop limit is
 split into 1% for a lane and 2% for the top, and each SRAM counts 2 mW.
 
+Clock trees
+===========
+
+Each lane builds its own two trees. ``rclk`` starts at its pin in the middle
+of the south edge and ``clk_core`` at its pin in the middle of the north edge.
+Both are sized with M5's wire values, since the platform's default estimate
+for clock wires is nearly three times too resistive, and the tree builder
+holds each tree's skew to 40 ps. The eight elastic-buffer entry gates on
+``rclk`` each drive 264 flops through a subtree of their own, balanced
+against the ungated flops.
+
+The top balances its ``clk_core`` tree to the lanes, so a lane's ``clk_core``
+insertion is a fixed figure that the top can rely on: 105 ps at the lane's
+registers at SS, from the lane's pin, within 15 ps. Each register counts
+midway between its early and late arrival, as the port budgets' mean arrival
+does. The top must then reach
+each lane's ``clk_core`` pin 105 ps before its own mean register arrival, and
+the flat skew over the top's and all four lanes' registers stays within
+100 ps. A lane rebuild that leaves that window fails the lane's final report.
+
+=============  ==============  ===================  =============
+Clock          Pin             Insertion at SS      Skew at SS
+=============  ==============  ===================  =============
+``rclk``       south, middle   at most 350 ps       at most 80 ps
+``clk_core``   north, middle   105 ps +/- 15 ps     at most 30 ps
+=============  ==============  ===================  =============
+
 Scan
 ====
 
@@ -528,6 +555,30 @@ Lane ``n``'s chains use top bits ``10n+9:10n`` and the top's own use bits 51
 to 40. The top's 5,411 ``clk_core`` flops at the first synthesis did not fit
 nine chains of 600, which set the count at eleven. ASAP7's scan flop has only
 an inverted output and no asynchronous reset, so chains invert, and flops with an asynchronous reset take a scan mux.
+
+The lane's chains are stitched by location after global placement. Each
+domain's flops are cut into vertical stripes of equal count, one a chain,
+and a chain runs down the west half of its stripe and back up the east half,
+so that it starts and ends near its scan pins on the north edge. Every flop
+inverts, as does any inverter pair that timing repair puts on the chain, so a
+chain's ``scan_out`` carries its ``scan_in`` inverted exactly when the count
+of inversions is odd. The floorplan check traces each chain and prints its
+polarity.
+
+=====  ============  =====  ================================
+Chain  Clock         Flops  ``scan_out`` against ``scan_in``
+=====  ============  =====  ================================
+0      ``rclk``      426    true
+1      ``rclk``      426    true
+2      ``rclk``      426    true
+3      ``rclk``      425    inverted
+4      ``rclk``      426    true
+5      ``rclk``      426    true
+6      ``rclk``      425    inverted
+7      ``rclk``      426    true
+8      ``clk_core``  144    true
+9      ``clk_core``  143    inverted
+=====  ============  =====  ================================
 
 Size
 ====

@@ -415,6 +415,167 @@ if {[llength $plain] == 0 && $scan_flops > 0} {
   fail "$message, [llength $plain] flops left out, such as [lrange $plain 0 4]"
 }
 
+# scan chains: traced from each scan_in port to its scan_out through the
+# buffers and delay cells that repair puts in
+proc driver_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+proc clock_port {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  set driver [driver_cell $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [clock_port [[$driver findITerm CLK] getNet]]
+  } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+    return [clock_port [[$driver findITerm A] getNet]]
+  }
+  return ""
+}
+
+# scan inputs and scan_out ports that a net reaches through buffers and the
+# inverter pairs of repair, each with the inverters passed
+proc scan_loads {net {inverters 0}} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port [$bterm getName] $inverters]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend loads [list flop $inst $inverters]
+    } elseif {[string match *_scan_mux [$inst getName]] && $pin eq "B1"} {
+      set flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
+      lappend loads [list flop $flop $inverters]
+    } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+      set loads [concat $loads [scan_loads [[$inst findITerm Y] getNet] $inverters]]
+    } elseif {[string match INV* $master] && $pin eq "A"} {
+      set loads [concat $loads [scan_loads [[$inst findITerm Y] getNet] [expr {$inverters + 1}]]]
+    }
+  }
+  return $loads
+}
+
+# each level's own chains, a lane's eight on rclk and two on clk_core unless
+# the settings name them from SCAN_FIRST_CHAIN on
+set chain_domains {rclk rclk rclk rclk rclk rclk rclk rclk clk_core clk_core}
+set first_chain 0
+if {[dict exists $settings SCAN_CHAIN_DOMAINS]} {
+  set chain_domains [dict get $settings SCAN_CHAIN_DOMAINS]
+  set first_chain [dict get $settings SCAN_FIRST_CHAIN]
+}
+if {[llength $chain_domains] > 0} {
+  set chain_problems {}
+  set on_chain [dict create]
+  set chain_report {}
+  set worst_mean_step 0.0
+  for {set chain $first_chain} {$chain < $first_chain + [llength $chain_domains]} {incr chain} {
+    set domain [lindex $chain_domains [expr {$chain - $first_chain}]]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      lappend chain_problems "no scan_in\[$chain\]"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set inversions 0
+    set previous_place ""
+    set stitched 0.0
+    set ending ""
+    while {1} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend chain_problems "chain $chain splits or stops after $length flops ([llength $loads] scan loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind object inverters
+      incr inversions $inverters
+      if {$kind eq "port"} {
+        set ending $object
+        break
+      }
+      set name [$object getName]
+      if {[dict exists $on_chain $name]} {
+        lappend chain_problems "$name on chains [dict get $on_chain $name] and $chain"
+        break
+      }
+      dict set on_chain $name $chain
+      incr length
+      incr inversions
+      if {[is_synchronizer $name]} {
+        lappend chain_problems "synchronizer stage $name on chain $chain"
+      }
+      set flop_domain [clock_port [[$object findITerm CLK] getNet]]
+      if {$flop_domain ne $domain} {
+        lappend chain_problems "$name on $flop_domain in $domain chain $chain"
+      }
+      set place [box [$object getBBox]]
+      if {$previous_place ne ""} {
+        set stitched [expr {$stitched + abs([lindex $place 0] - [lindex $previous_place 0]) + abs([lindex $place 1] - [lindex $previous_place 1])}]
+      }
+      set previous_place $place
+      set net [[$object findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        lappend chain_problems "chain $chain stops at $name"
+        break
+      }
+    }
+    if {$ending ne "" && $ending ne "scan_out\[$chain\]"} {
+      lappend chain_problems "chain $chain ends at $ending"
+    }
+    if {$length > 1} {
+      set worst_mean_step [expr {max($worst_mean_step, $stitched / ($length - 1))}]
+    }
+    if {$length > 600} {
+      lappend chain_problems "chain $chain holds $length flops"
+    }
+    lappend chain_report "$chain $domain $length [expr {$inversions % 2 ? {inverted} : {true}}]"
+  }
+
+  # every scan flop on a chain
+  set off_chain {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {([string match SDFH* $master] || [$block findInst "${name}_scan_mux"] ne "NULL") && ![dict exists $on_chain $name]} {
+      lappend off_chain $name
+    }
+  }
+  if {[llength $off_chain] > 0} {
+    lappend chain_problems "[llength $off_chain] scan flops on no chain, such as [lrange $off_chain 0 4]"
+  }
+
+  # Stitched by location, neighbours sit a few um apart on average; in any
+  # order, they would sit about a third of the die's half perimeter apart.
+  set step_limit 5.0
+  if {$worst_mean_step > $step_limit} {
+    lappend chain_problems [format "mean step between chain neighbours %.1f um, over %.1f um" $worst_mean_step $step_limit]
+  }
+  set message [format "chains (index, domain, flops, output polarity): %s; worst mean step %.1f um" \
+    [join $chain_report ", "] $worst_mean_step]
+  if {[llength $chain_problems] == 0 && [llength $chain_report] == [llength $chain_domains]} {
+    pass $message
+  } else {
+    fail "$message; [llength $chain_problems] problems, such as [lrange $chain_problems 0 4]"
+  }
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $design failed $failures checks"
   exit 1

@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   regsub {\[\d+\]$} [$bterm getName] {} port
   if {$port in $::env(REMOVED_PORTS)} {
+    # the layout keeps the scan ports' nets as placed
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
   }
 }

@@ -29,3 +29,20 @@ export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Hold inside the lane reads 4 to 6 ps worse in flat timing than alone, and the
+# scan paths between gated entry subtrees are the closest, so hold is repaired
+# to 12 ps.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_post_cts.tcl
+
+# The top balances its clk_core tree to each lane's pin against this mean
+# insertion at the lane's registers (ps, slow corner).
+export LANE_CLK_CORE_INSERTION = 105
+export LANE_CLK_CORE_TOLERANCE = 15

@@ -45,3 +45,25 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
 export TNS_END_PERCENT = 100
+
+# scan chains of the top's own, eleven on clk_core and one on clk_cfg
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 40
+export SCAN_CHAIN_DOMAINS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg
+
+# margins for the repairs
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# clock trees
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_congestion.tcl
+
+# GDS: the lanes' own layout, and none for the SRAMs, whose kit ships no GDS
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -5,7 +5,8 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# about 1,500 pixels across
+# 1,500 pixels across unless PICTURE_WIDTH says otherwise
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1500}]
 set die [[ord::get_db_block] getDieArea]
-set microns_per_pixel [expr {[$die dx] / 1500.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set microns_per_pixel [expr {[$die dx] / double($width) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 save_image -resolution $microns_per_pixel $::env(PICTURE)

@@ -46,6 +46,19 @@ proc sram_rank {inst} {
 }
 set srams [lsort -command {apply {{a b} {expr {[sram_rank $a] - [sram_rank $b]}}}} $srams]
 lassign $::env(TOP_SRAM_ROW) x sram_y
+
+# The SRAMs' pins are 24 nm squares on M4, which the router reaches only on an
+# M4 track, so the row moves down until its pins lie on the track grid.
+set pin_box [[lindex [[[[lindex $srams 0] getMaster] findMTerm {rdata_out[0]}] getMPins] 0] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set row_y [expr {round($sram_y * $dbu)}]
+foreach track [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY] {
+  if {$track - $pin_offset > $row_y} {
+    break
+  }
+  set on_track [expr {$track - $pin_offset}]
+}
+set sram_y [expr {$on_track / double($dbu)}]
 set pin_channel $::env(TOP_SRAM_PIN_CHANNEL)
 foreach {west east} $srams {
   set sram_width [microns [[$west getMaster] getWidth]]
@@ -77,10 +90,13 @@ foreach {x0 x1} $edges {
 # notch: outside the die, and closed to cells and wires all the same
 lassign $::env(TOP_NOTCH) notch_x notch_y
 set height [microns [$die yMax]]
+# The register port's M4 pins end on the notch's edge, so M4 keeps clear of
+# them by one line-end spacing, which no M4 track fits in.
 keep_out $notch_x $notch_y $width $height
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
-    odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    set west [expr {$notch_x + ([$layer getName] eq "M4" ? 0.1 : 0.0)}]
+    odb::dbObstruction_create $block $layer [expr {round($west * $dbu)}] [expr {round($notch_y * $dbu)}] \
       [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
   }
 }

@@ -57,8 +57,11 @@ foreach inst [$block getInsts] {
 }
 
 # fixed sizes
-set margin [snap $::env(TOP_SIDE_MARGIN) $site_width]
-set channel [snap $::env(TOP_LANE_CHANNEL) $site_width]
+# The lanes' pins are M5 wires 24 nm wide, which the router reaches only on
+# the top's M5 tracks, so every lane stands on a whole number of M5 pitches.
+set pin_pitch [microns [[[$db getTech] findLayer M5] getPitch]]
+set margin [snap $::env(TOP_SIDE_MARGIN) $pin_pitch]
+set channel [expr {[snap [expr {$lane_width + $::env(TOP_LANE_CHANNEL)}] $pin_pitch] - $lane_width}]
 set south [snap $::env(TOP_SOUTH_STRIP) $row_pair]
 set strip [snap $::env(TOP_STRIP_HEIGHT) $row_pair]
 set pin_channel $::env(TOP_SRAM_PIN_CHANNEL)

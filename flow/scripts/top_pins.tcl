@@ -85,10 +85,12 @@ foreach port $mimo {
   place_pin -pin_name $port -layer $layer -location [list 0 $track] -force_to_die_boundary
 }
 
-# register port on the notch's west edge, inside the die
+# register port on the notch's west edge, inside the die and below the SRAM
+# row, whose east end reaches the notch's edge
 set register_port [lmap port [get_ports {cfg_* clk_cfg rst_cfg_n}] {get_full_name $port}]
 set grid [[$block findTrackGrid [$tech findLayer M4]] getGridY]
-set step [expr {($top - $notch_y) / ([llength $register_port] + 1)}]
+set port_top [expr {[lindex $::env(TOP_SRAM_ROW) 1] - 1.0}]
+set step [expr {($port_top - $notch_y) / ([llength $register_port] + 1)}]
 set y $notch_y
 foreach port $register_port {
   set y [expr {$y + $step}]
