@@ -1,0 +1,107 @@
+# Flat timing of the top with its four routed lanes, one mode and corner a session
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+foreach name {FLAT_LANE_NETLIST FLAT_LANE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    fail "no [string tolower [string range $name 5 end]] ([expr {[info exists ::env($name)] ? $::env($name) : {unset}}])"
+  }
+}
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design cdr_top
+
+# parasitics of the top, and of each lane under its instance
+set lanes [get_cells -filter "ref_name == cdr_lane" *]
+if {[llength $lanes] != 4} {
+  fail "the top holds [llength $lanes] lanes, expected 4"
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORT_OUT) w]
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+say "mode       $::env(FLAT_MODE)"
+say "corner     $::env(FLAT_CORNER)"
+
+# latest arrival at every register clock pin, across the hierarchy
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] > 0 && [get_property [lindex $outputs 0] is_clock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      fail "no arrival at [get_full_name $pin]"
+    }
+    lappend values $arrival
+  }
+  return $values
+}
+
+set misses 0
+proc judge {label values insertion_limit skew_limit} {
+  if {[llength $values] == 0} {
+    fail "$label reaches no register"
+  }
+  set latest [tcl::mathfunc::max {*}$values]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$values]}]
+  set verdict pass
+  if {$latest > $insertion_limit || $skew > $skew_limit} {
+    set verdict FAIL
+    incr ::misses
+  }
+  say [format "%-26s %6d sinks  insertion %6.1f ps  skew %6.1f ps  limits %s/%s  %s" \
+    $label [llength $values] $latest $skew $insertion_limit $skew_limit $verdict]
+}
+
+if {$::env(FLAT_MODE) eq "func"} {
+  judge "clk_core, top and lanes" [arrivals [all_registers -clock [get_clocks clk_core] -clock_pins]] 600 100
+  for {set lane 0} {$lane < 4} {incr lane} {
+    judge "rclk$lane" [arrivals [all_registers -clock [get_clocks rclk$lane] -clock_pins]] 350 80
+  }
+}
+
+# setup and hold, every path group
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "no $check paths"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if {![string is double -strict $slack]} {
+    fail "unreadable $check slack '$slack'"
+  }
+  set verdict [expr {$slack >= 0 ? "pass" : "FAIL"}]
+  if {$slack < 0} {
+    incr misses
+  }
+  say [format "%-6s worst slack %8.1f ps  %s" $check $slack $verdict]
+}
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+close $report
+if {$misses > 0} {
+  puts "FAIL: $misses flat timing limits missed, $::env(FLAT_MODE) mode, $::env(FLAT_CORNER) corner"
+  exit 1
+}
