@@ -312,10 +312,10 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-bench-lane:
-	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
+	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_lane
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 ci-early-lane: $(LANE)/cdr_lane.place.def
 	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_lane_early

@@ -116,7 +116,8 @@
       "+test=deskew_limits",
       "+test=lane_rate",
       "+test=late_lane",
-      "+test=lane_down"
+      "+test=lane_down",
+      "+test=lane_ahead"
     ]
   },
   "spec": "doc/spec.rst",

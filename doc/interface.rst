@@ -77,7 +77,8 @@ budgets are derived in the specification's floorplan section.
 ======  ===============  =======  ========================================
 Bits    Field            Default  Meaning
 ======  ===============  =======  ========================================
-4:0     ``rotation``     0        rotation in samples, 0 to 23
+4:0     ``rotation``     0        rotation in samples, 0 to 23; the lane
+                                  takes 24 to 31 as 23
 7:5     ``level_step``   2        level accumulator step is 1 << value
 8       ``enable``       1        0 holds the lane in restart
 ======  ===============  =======  ========================================
