@@ -466,7 +466,13 @@ Floorplan
 =========
 
 The die is an L: a wide rectangle whose north-east corner is cut out for the
-management controller. The lanes sit in a row on the south edge facing the
+management controller. Its bounding box is 266.60 by 163.62 um, and the L
+holds 37,253 um2 (the box less the 110.21 by 57.78 um notch). The lanes
+stand on whole M5 pitches, so that their M5 pins lie on the top's tracks,
+and the SRAM row on an M4 track for the same reason. The register port's M4
+pins stand on the notch's west edge below the SRAM row, and each ends two M4
+pitches (96 nm) short of the edge, since the router takes the notch as a wide
+obstruction, from which M4 keeps 72 nm. The lanes sit in a row on the south edge facing the
 PHY. The floorplan scripts derive every size below from the synthesized area,
 so the figures are those of the trial synthesis (run 02 in runs/).
 
@@ -479,20 +485,20 @@ and ``clk_core`` on the north edge.
 ==========================  ===================  ================  ==========================
 Region                      x (um)               y (um)            Holds
 ==========================  ===================  ================  ==========================
-south strip                 0 to 266.65          0 to 4.32         port buffers for the lane
+south strip                 0 to 266.60          0 to 4.32         port buffers for the lane
                                                                    pins, the ``clk_core``
                                                                    port buffer
-lanes 0 to 3                from 4.05, 70.20,    4.32 to 75.60     four ``cdr_lane``
-                            136.35, 202.50;
+lanes 0 to 3                from 4.03, 70.18,    4.32 to 75.60     four ``cdr_lane``
+                            136.32, 202.46;
                             60.10 wide
-west block                  0 to 156.38          75.60 to 164.70   SRAM row, deskew, MIMO
+west block                  0 to 156.38          75.60 to 163.62   SRAM row, deskew, MIMO
                                                                    registers, register file
-strip under the notch       156.38 to 266.65     75.60 to 105.84   crosstalk and loop filter,
+strip under the notch       156.38 to 266.60     75.60 to 105.84   crosstalk and loop filter,
                                                                    lane 2 and 3 buses
-notch                       156.38 to 266.65     105.84 to 164.70  outside the block
+notch                       156.38 to 266.60     105.84 to 163.62  outside the block
 ==========================  ===================  ================  ==========================
 
-The channels between the lanes are 6.05 um and hold no cells, nor do the 4 um
+The channels between the lanes are 6.04 um and hold no cells, nor do the 4 um
 side margins and the 6 um pin channels of the SRAM pairs. The twelve SRAMs
 stand in one row along the north of the west block from x = 20 um, in six
 face-to-face pairs (MY then R0) around a shared pin channel, so that their M4
@@ -505,7 +511,7 @@ synthesis (6,037 um2 with a 14% allowance for growth) and the SRAMs to 2,809
 um2. With the strip under the notch held at 30 um for the crossing nets, the
 notch's west edge and the height of the west block were set so that the
 placeable area is 17,025 um2 and the top sits at 52%. The top came out at
-about twice its planned cell count, so the west block is 89.1 um tall, not
+about twice its planned cell count, so the west block is 88.0 um tall, not
 the 48 um that the MIMO pins alone need. The MIMO pins take the west edge from
 y = 75.6 um upward in bit order.
 

@@ -216,7 +216,8 @@ foreach bterm [$block getBTerms] {
   } elseif {[regexp {^(cfg_.*|clk_cfg|rst_cfg_n)$} $name]} {
     set want notch
     lassign $pin_box x0 y0 x1 y1
-    set on_west_side [expr {abs($x1 - $notch_x) < 0.001 && $y0 >= $notch_y - 0.001}]
+    # a pin on the notch's west edge may end up to two M4 pitches (96 nm) short of it
+    set on_west_side [expr {$x1 <= $notch_x + 0.001 && $notch_x - $x1 < 0.097 && $y0 >= $notch_y - 0.001}]
     set on_south_side [expr {abs($y1 - $notch_y) < 0.001 && $x0 >= $notch_x - 0.001}]
     if {$on_west_side || $on_south_side} {
       set edge notch

@@ -52,8 +52,10 @@ export SCAN_FIRST_CHAIN = 40
 export SCAN_CHAIN_DOMAINS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg
 
 # margins for the repairs
+# With no setup margin the routed top read -0.2 ps at SS in the final report,
+# so setup is repaired to 10 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # clock trees
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl

@@ -93,7 +93,7 @@ set lane_pins [lmap pin $lane_pins {lindex $pin 0}]
 set branch_nets {}
 foreach side {west east} pair [list [lrange $lane_pins 0 1] [lrange $lane_pins 2 3]] {
   set x [expr {([lindex [pin_center [lindex $pair 0]] 0] + [lindex [pin_center [lindex $pair 1]] 0]) / 2.0}]
-  set buffer [clock_buffer clk_core_lanes_$side BUFx12f_ASAP7_75t_R $x $strip_y]
+  set buffer [clock_buffer clk_core_lanes_${side}_buffer BUFx12f_ASAP7_75t_R $x $strip_y]
   lappend branch_nets [list $buffer $pair]
 }
 drive $lane_root clk_core_lanes [lmap branch $branch_nets {[lindex $branch 0] findITerm A}]

@@ -87,6 +87,11 @@ foreach port $mimo {
 
 # register port on the notch's west edge, inside the die and below the SRAM
 # row, whose east end reaches the notch's edge
+# The router takes the notch as a wide obstruction, so a pin that ends on its
+# edge touches it, and one 48 nm short of it breaks the 72 nm that M4 keeps
+# from wide metal. Each pin ends two M4 pitches (96 nm) short of the edge,
+# from which a wire in the notch reaches it.
+set pin_inset [expr {2 * [microns [[$tech findLayer M4] getPitch]]}]
 set register_port [lmap port [get_ports {cfg_* clk_cfg rst_cfg_n}] {get_full_name $port}]
 set grid [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set port_top [expr {[lindex $::env(TOP_SRAM_ROW) 1] - 1.0}]
@@ -100,5 +105,5 @@ foreach port $register_port {
       break
     }
   }
-  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.096}] $track] -pin_size {0.192 0.024}
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - $pin_inset - 0.096}] $track] -pin_size {0.192 0.024}
 }

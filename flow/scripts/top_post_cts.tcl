@@ -44,14 +44,14 @@ set trunk_root [$block findInst clk_core_register_root]
 lassign [$trunk_root getLocation] x y
 set sram_root [clock_buffer clk_core_sram_root BUFx16f_ASAP7_75t_R [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 [$sram_root findITerm A] connect [$block findNet clk_core_trunk]
-set sram_row [clock_buffer clk_core_sram_row BUFx16f_ASAP7_75t_R $row_x $row_y]
+set sram_row [clock_buffer clk_core_sram_row_buffer BUFx16f_ASAP7_75t_R $row_x $row_y]
 drive $sram_root clk_core_srams [list [$sram_row findITerm A]]
 set sram_buffers {}
 foreach sram_name [lsort -unique [lmap entry $::top_sram_clock_pins {lindex $entry 0}]] {
   set sram [$block findInst $sram_name]
   set loads [lmap pin {wclk rclk} {$sram findITerm $pin}]
   set index [llength $sram_buffers]
-  set buffer [clock_buffer clk_core_sram_$index BUFx12f_ASAP7_75t_R [lindex [pin_x [lindex $loads 0]] 0] $row_y]
+  set buffer [clock_buffer clk_core_sram_${index}_buffer BUFx12f_ASAP7_75t_R [lindex [pin_x [lindex $loads 0]] 0] $row_y]
   lappend sram_buffers [$buffer findITerm A]
   drive $buffer clk_core_sram_$index $loads
 }
@@ -89,7 +89,7 @@ foreach {kind root_name lead tolerance} {lanes clk_core_lane_root 0.0 10.0 srams
     }
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $root_name/A] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_core_${kind}_delay -net_name clk_core_${kind}_delay
+      -buffer_name clk_core_${kind}_delay_buffer -net_name clk_core_${kind}_delay
     estimate_parasitics -placement
   }
 }
