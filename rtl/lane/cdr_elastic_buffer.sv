@@ -119,9 +119,11 @@ module cdr_elastic_buffer
     end
   end
 
-  // pointer checks
-  write_not_full: assert property (@(posedge rclk) write |-> !full);
-  write_gray_step: assert property (@(posedge rclk) write |=> $countones(wr_ptr_gray ^ $past(wr_ptr_gray)) == 1);
-  read_gray_step: assert property (@(posedge clk_core) read |=> $countones(rd_ptr_gray ^ $past(rd_ptr_gray)) == 1);
+  // pointer checks, off in reset, where the simulator's start values stand
+  write_not_full: assert property (@(posedge rclk) disable iff (!rclk_rst_n) write |-> !full);
+  write_gray_step: assert property (@(posedge rclk) disable iff (!rclk_rst_n)
+    write |=> $countones(wr_ptr_gray ^ $past(wr_ptr_gray)) == 1);
+  read_gray_step: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    read |=> $countones(rd_ptr_gray ^ $past(rd_ptr_gray)) == 1);
 
 endmodule

@@ -230,6 +230,6 @@ module cdr_lane
 
   assign scan_out = '0;
 
-  lane_up_with_word: assert property (@(posedge clk_core) lane_valid |-> lane_up);
+  lane_up_with_word: assert property (@(posedge clk_core) disable iff (!core_reset_n) lane_valid |-> lane_up);
 
 endmodule
