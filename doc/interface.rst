@@ -141,7 +141,9 @@ Register map
 ============
 
 Addresses are word addresses. An address not listed reads 0 and ignores
-writes, and is acknowledged like any other. Fields not listed read 0.
+writes, and is acknowledged like any other. Fields not listed read 0. No
+writable field lies above bit 15, so bits 31 to 16 of ``cfg_wdata`` are never
+read.
 
 =======  =================  ======  ===========================================
 Address  Name               Access  Fields
