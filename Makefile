@@ -243,17 +243,43 @@ $(TOP)/cdr_top.grt.odb: $(TOP)/grt.sig
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	grep -E '^(Scan stitch|Top clock trunk|SRAM clocks|Lane branch|clk_core slow: top|clk_core fast: top|congestion)' $(TOP)/grt.log
 
-# detailed routing to M7, fill cells, extraction and the GDS with the lanes'
-route-top: $(TOP)/cdr_top.final.def
-
-TOP_ROUTE_STAGES = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+# detailed routing to M7 and fill cells
+TOP_ROUTE_STAGES = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/route.sig: $(TOP)/cdr_top.grt.odb FORCE
-	$(call signature,$< $(LANE)/cdr_lane.gds,$(TOP_LAYOUT) $(TOP_ROUTE_STAGES))
+	$(call signature,$<,$(TOP_LAYOUT) $(TOP_ROUTE_STAGES))
 
-$(TOP)/cdr_top.final.def: $(TOP)/route.sig
+$(TOP)/cdr_top.route.odb: $(TOP)/route.sig
 	cp $(TOP)/cdr_top.grt.odb $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_LAYOUT) $(TOP_ROUTE_STAGES) > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; false; }
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# ECO on the routed database: the electrical misses that routing left
+TOP_ECO = $(TOP)/eco
+TOP_FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(vt))))
+
+$(TOP)/eco.sig: $(TOP)/cdr_top.route.odb FORCE
+	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl,$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP)/cdr_top.eco.odb: $(TOP)/eco.sig
+	mkdir -p $(TOP_ECO)
+	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" ROUTED_DB=$(TOP)/cdr_top.route.odb ECO_SDC=$(TOP_SDC) \
+	  ECO_DIR=$(TOP_ECO) ECO_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(LAYOUT_SCRIPT) flow/scripts/top_eco.tcl > $(TOP_ECO)/eco.log 2>&1 || { tail -30 $(TOP_ECO)/eco.log; false; }
+	grep -E '^ECO' $(TOP_ECO)/eco.log
+
+# extraction, final report and the GDS with the lanes', from the ECO's database
+route-top: $(TOP)/cdr_top.final.def
+
+TOP_FINISH_STAGES = do-finish do-gds
+
+$(TOP)/finish.sig: $(TOP)/cdr_top.eco.odb FORCE
+	$(call signature,$< $(LANE)/cdr_lane.gds,$(TOP_LAYOUT) $(TOP_FINISH_STAGES))
+
+$(TOP)/cdr_top.final.def: $(TOP)/finish.sig
+	cp $(TOP)/cdr_top.eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_LAYOUT) $(TOP_FINISH_STAGES) > $(TOP)/finish.log 2>&1 || { tail -30 $(TOP)/finish.log; false; }
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/cdr_top.final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/cdr_top.final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/cdr_top.final.spef
@@ -261,7 +287,7 @@ $(TOP)/cdr_top.final.def: $(TOP)/route.sig
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/cdr_top.gds
 	SLOW_LIBS="$(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" FAST_LIBS="$(FAST_LIBS) $(LANE)/cdr_lane_fast.lib $(SRAM_LIB)" \
 	  LANE_SLOW_LIB=$(LANE)/cdr_lane_slow.lib LANE_FAST_LIB=$(LANE)/cdr_lane_fast.lib FINAL_DB=$(TOP)/cdr_top.final.odb \
-	  FINAL_SDC=$(TOP_SDC) FINAL_SPEF=$(TOP)/cdr_top.final.spef DRC_REPORT=$(TOP)/flow/reports/asap7/cdr_top/base/5_route_drc.rpt \
+	  FINAL_SDC=$(TOP_SDC) FINAL_SPEF=$(TOP)/cdr_top.final.spef DRC_REPORT=$(TOP_ECO)/eco_drc.rpt \
 	  $(LAYOUT_SCRIPT) flow/scripts/top_final_report.tcl > $(TOP)/final_timing.rpt 2>&1 \
 	  || { tail -20 $(TOP)/final_timing.rpt; false; }
 	grep -E '^(corner|clk_core|ok|FAIL|router)' $(TOP)/final_timing.rpt
@@ -322,6 +348,27 @@ ci-early-lane: $(LANE)/cdr_lane.place.def
 
 ci-early-top: $(TOP)/cdr_top.place.def
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_early
+
+# ---------------------------------------------------------------------------
+# sign-off of every level: both levels to GDS and views, one whole run of the
+# sign-off command on the lane and then on the top, and the project's own
+# reports and checks. Every step runs even after one has failed.
+
+.PHONY: signoff signoff-lane signoff-top
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-lane route-top || status=1; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k reports check-lane-final check-top-final check-scripts-selftest || status=1; \
+	exit $$status
+
+signoff-lane:
+	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cdr_lane
+
+signoff-top:
+	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cdr_top
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
@@ -442,7 +489,7 @@ report-clocks:
 FLAT_MODES = func shift
 flat_session = FLAT_LANE_NETLIST=$(LANE)/cdr_lane.final.v FLAT_LANE_SPEF=$(LANE)/cdr_lane.final.spef \
   FLAT_TOP_NETLIST=$(TOP)/cdr_top.final.v FLAT_TOP_SPEF=$(TOP)/cdr_top.final.spef FLAT_LIBS="$(2)" \
-  FLAT_SDC=constraints/cdr_top.$(3).sdc FLAT_MODE=$(3) FLAT_CORNER=$(1) REPORT_OUT=$(REPORTS)/flat_$(3)_$(1).txt \
+  FLAT_SDC=constraints/cdr_top.$(3).sdc FLAT_LANE_SDC=constraints/cdr_lane.$(3).sdc FLAT_MODE=$(3) FLAT_CORNER=$(1) REPORT_OUT=$(REPORTS)/flat_$(3)_$(1).txt \
   $(REPORT_SCRIPT) scripts/flat_timing.tcl > $(REPORTS)/flat_$(3)_$(1).log 2>&1 \
   || { grep -h '^FAIL' $(REPORTS)/flat_$(3)_$(1).log >> $(REPORTS)/flat_$(3)_$(1).txt; false; }
 
@@ -452,8 +499,8 @@ report-flat:
 	  echo "FAIL: no routed top ($(TOP)/cdr_top.final.v and .spef)" | tee $(REPORTS)/flat.txt; exit 1; fi
 	@status=0; rm -f $(REPORTS)/flat.txt; \
 	for mode in $(FLAT_MODES); do \
-	  { $(call flat_session,slow,$(SLOW_LIBS) $(SRAM_LIB),$$mode); } || status=1; \
-	  { $(call flat_session,fast,$(FAST_LIBS) $(SRAM_LIB),$$mode); } || status=1; \
+	  { $(call flat_session,slow,$(SLOW_LIBS) $(SRAM_LIB),$${mode}); } || status=1; \
+	  { $(call flat_session,fast,$(FAST_LIBS) $(SRAM_LIB),$${mode}); } || status=1; \
 	  cat $(REPORTS)/flat_$${mode}_slow.txt $(REPORTS)/flat_$${mode}_fast.txt >> $(REPORTS)/flat.txt; \
 	done; \
 	grep -E '^(mode|corner|rclk|clk_core|setup|hold)|FAIL' $(REPORTS)/flat.txt; exit $$status
@@ -469,15 +516,17 @@ sim-xcheck:
 	  status=$$?; grep -E 'XCHECK|unknown' $(XCHECK)/sim.log | tee $(REPORTS)/xcheck.txt; \
 	  grep -q 'XCHECK PASS' $(XCHECK)/sim.log && exit $$status; echo "FAIL: four-state reset check" | tee -a $(REPORTS)/xcheck.txt; exit 1
 
-# scan shift through every chain of the lane's stitched netlist, with cell models from Liberty
+# scan shift through every chain of each level's stitched netlist, with cell models from Liberty
+# and, under the top, the routed lane's netlist as the model of each lane
 SCAN = $(REPORTS)/scan
 LANE_STITCH_LOG = $(LANE)/flow/logs/asap7/cdr_lane/base/3_3_place_gp.log
 TOP_STITCH_LOG = $(TOP)/flow/logs/asap7/cdr_top/base/3_3_place_gp.log
 
 scan_netlist = REPORT_DB=$(1) REPORT_NETLIST=$(2) $(REPORT_SCRIPT) scripts/write_netlist.tcl > $(2).log 2>&1 \
   || { tail -5 $(2).log; false; }
-scan_models = python3 scripts/scan_chains.py models --netlist $(2) --liberty $(TYPICAL_LIBS) --out $(1)/cells.v
-scan_hookup = python3 scripts/scan_chains.py hookup --netlist $(2) --stitch-log $(3) --out $(1)/scan_hookup.svh
+scan_models = python3 scripts/scan_chains.py models --netlist $(2) --liberty $(TYPICAL_LIBS) $(SRAM_LIB) --out $(1)/cells.v
+scan_hookup = python3 scripts/scan_chains.py hookup --netlist $(2) --stitch-log $(3) --models $(1)/cells.v \
+  --out $(1)/scan_hookup.svh
 scan_build = $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(1)/obj --top-module scan_shift_tb -o scan_shift -I$(1) \
   $(1)/cells.v $(2) tests/scan_shift_tb.sv > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; false; }
 scan_run = $(1)/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+1 > $(1)/sim.log 2>&1
@@ -494,9 +543,9 @@ sim-scan:
 	  echo "FAIL: no stitched and routed top ($(TOP)/cdr_top.final.odb)" | tee $(REPORTS)/scan_top.txt; exit 1; fi
 	@mkdir -p $(SCAN)/top
 	$(call scan_netlist,$(TOP)/cdr_top.final.odb,$(SCAN)/top/cdr_top.v)
-	$(call scan_models,$(SCAN)/top,$(SCAN)/top/cdr_top.v)
-	$(call scan_hookup,$(SCAN)/top,$(SCAN)/top/cdr_top.v,$(TOP_STITCH_LOG))
-	$(call scan_build,$(SCAN)/top,$(SCAN)/top/cdr_top.v)
+	$(call scan_models,$(SCAN)/top,$(SCAN)/top/cdr_top.v $(SCAN)/lane/cdr_lane.v)
+	$(call scan_hookup,$(SCAN)/top,$(SCAN)/top/cdr_top.v $(SCAN)/lane/cdr_lane.v,$(TOP_STITCH_LOG) $(LANE_STITCH_LOG))
+	$(call scan_build,$(SCAN)/top,$(SCAN)/top/cdr_top.v $(SCAN)/lane/cdr_lane.v)
 	$(call scan_run,$(SCAN)/top); status=$$?; \
 	  grep -E '^(chain|chains|SCAN)|SCAN FAIL' $(SCAN)/top/sim.log | tee $(REPORTS)/scan_top.txt; exit $$status
 

@@ -51,13 +51,14 @@ foreach corner {slow fast} lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST_LIB)
 report_clock_latency -clocks {clk_cfg} -digits 1
 
 # router markers
-set markers 0
 if {[file exists $::env(DRC_REPORT)]} {
   set file [open $::env(DRC_REPORT)]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
+  puts "router markers: $markers"
+} else {
+  puts "FAIL: no router report $::env(DRC_REPORT)"
 }
-puts "router markers: $markers"
 
 report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
