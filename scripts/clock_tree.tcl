@@ -29,6 +29,11 @@ proc sink_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    # A hardened lane is no sink: its pins are listed below, and flat timing
+    # adds its own tree.
+    if {[get_property $cell ref_name] eq "cdr_lane"} {
+      continue
+    }
     set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
     if {[llength $outputs] > 0 && [get_property [lindex $outputs 0] is_clock]} {
       continue

@@ -5,7 +5,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {FLAT_LANE_NETLIST FLAT_LANE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC} {
+foreach name {FLAT_LANE_NETLIST FLAT_LANE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC FLAT_LANE_SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     fail "no [string tolower [string range $name 5 end]] ([expr {[info exists ::env($name)] ? $::env($name) : {unset}}])"
   }
@@ -31,6 +31,40 @@ foreach lane $lanes {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# The lane's own crossing bounds name its registers, which the top's
+# constraints can't, so they are read again under each lane instance. A bound
+# from one of the lane's ports runs through the port's net inside the lane.
+proc lane_port_nets {names} {
+  set nets {}
+  foreach name $names {
+    set found [get_nets -quiet [list $name "$name\[*\]"]]
+    if {[llength $found] == 0} {
+      fail "no net of the lane's port $name"
+    }
+    lappend nets {*}$found
+  }
+  return $nets
+}
+set file [open $::env(FLAT_LANE_SDC)]
+set exceptions {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_(max_delay|false_path) } $line]} {
+    regsub -all {\-from \[get_ports } $line {-through [lane_port_nets } line
+    lappend exceptions $line
+  }
+}
+close $file
+if {[llength $exceptions] == 0} {
+  fail "no crossing exceptions in $::env(FLAT_LANE_SDC)"
+}
+foreach lane $lanes {
+  current_instance [get_full_name $lane]
+  foreach line $exceptions {
+    eval $line
+  }
+  current_instance
+}
 
 set report [open $::env(REPORT_OUT) w]
 proc say {line} {
