@@ -613,3 +613,14 @@ cross terms and their trees, about 2,300 cells a symbol over the whole design.
 With the hold and clock buffers still to come (the top's SRAM inputs already
 took 342 hold buffers at placement), 16 symbols comes nearest 97,000 cells, so
 the setting stays at 16.
+
+As routed, a lane holds 14,952 cells and the top 59,622 of its own, so the
+whole design comes to 119,430 cells with the clock trees, the hold and port
+buffers and the ECO's repairs.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit b45ec8a, at 99.4% line and 99.0% branch
+coverage. A later RTL change needs a reason from a report, a review or a
+failing test, and the commit that makes it names that reason.

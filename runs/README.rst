@@ -4,7 +4,11 @@ Runs
 
 One row for each run that decided something. Slack figures are at SS with 5%
 derates and the locked uncertainties. "Placed" runs use ideal clocks and
-placement parasitics. B runs are testbench runs of the sign-off command.
+placement parasitics. Sign-off runs give sign-off's slack, hold at FF; "GDS,
+flow" rows give the flow's final report with its own extraction. Overflow is
+the final global route's, DRC the detailed router's markers, and area the
+cells' without fill, taps and macros. B runs are testbench runs of the
+sign-off command.
 
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 Run  Commit   Level                     Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -15,6 +19,20 @@ Run  Commit   Level                     Stage reached    WNS (ps)  TNS (ps)  Hol
 02   93977ba  top, before repair        placement        -135.5    -9,540    n/a        n/a       n/a    6,220
 02   41cfbfc  top                       placement        0         0         n/a        n/a       n/a    5,880
 B1   feff48c  top and lanes             testbench        n/a       n/a       n/a        n/a       n/a    n/a
+03a  -        lane                      GDS, sign-off    +14.1     0         +5.4       0         0      2,386
+03b  -        lane                      GDS, sign-off    +11.0     0         +8.3       0         0      2,461
+03c  -        lane                      GDS, sign-off    +14.7     0         +9.0       0         0      2,465
+04a  -        top, first route          GDS, flow        +2.4      0         +4.8       30        158    n/a
+04b  -        top, pins in 48 nm        GDS, flow        -2.4      -5.4      +9.3       n/a       79     n/a
+04c  -        top, pins in 96 nm        GDS, flow        -0.2      -0.2      +9.2       21        0      n/a
+04d  -        top, M4 band, margin      GDS, flow        +5.4      0         +8.0       57        0      n/a
+04e  5e9ed74  top, setup margin         GDS, flow        +1.8      0         +7.9       39        0      n/a
+05   d1119cb  lane                      sign-off, whole  +14.7     0         +9.0       0         0      2,465
+06   5e9ed74  top (04e, no ECO)         sign-off, whole  +6.6      0         +7.8       39        0      7,026
+07   a2ff0df  top (04e and ECO)         sign-off, whole  +6.6      0         +7.8       39        0      7,027
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
-Records: 01-first-synthesis.rst, 02-trial-placement.rst.
+Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
+04-top-routed.rst, 05-signoff.rst. Runs 03a to 03c and 04a to 04d were made on
+trees that were not committed as such; the lane's changes landed in 54a63a8
+and the top's in 5e9ed74.
