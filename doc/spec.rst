@@ -586,6 +586,18 @@ Chain  Clock         Flops  ``scan_out`` against ``scan_in``
 9      ``clk_core``  143    inverted
 =====  ============  =====  ================================
 
+The scan shift simulation runs every chain of each level from its routed
+netlist. At the top each lane is the routed lane's own netlist, so the lane
+chains shift through the lane's gates. A chain is expected to have the length
+and polarity of its stitching record. A lane chain at the top takes its lane's
+record, and its polarity turns over once for each inverter that the top puts
+between the port and the lane pin. That path may hold only buffers and
+inverters and must reach the lane pin of the same chain, or the simulation
+does not start. The chains of one clock shift while every other clock is
+stopped, with ``scan_en`` and ``test_mode`` at 1. A chain fails when its
+pattern comes out after the wrong number of cycles or with the other polarity,
+or when its output moves while its own clock is stopped.
+
 Size
 ====
 
