@@ -89,3 +89,39 @@ The project's flat timing (run R1) times both levels together: it meets
 hold everywhere and setup everywhere but on the PHY data inputs at SS, where
 it misses by 115.4 ps (signoff/pending, ``flat_timing``). The figures for
 paths that touch an SRAM rest on its typical view.
+
+Runs R1 and R2: the project's own reports
+=========================================
+
+R1 ran the reports at a2ff0df on the layout of run 07, one corner a session.
+Flat timing reads both routed netlists with each lane's parasitics under its
+instance, the top's constraints and the lane's own crossing bounds::
+
+  clk_core, top and lanes      6683 sinks  insertion  286.2 ps  skew   40.5 ps  limits 600/100  pass
+  rclk1                        3420 sinks  insertion  278.3 ps  skew   13.1 ps  limits 350/80  pass
+  setup  worst slack   -115.4 ps  FAIL      (func, SS)
+  hold   worst slack      7.9 ps  pass      (func, FF)
+  rd_ptr_gray  slow   worst bit  160.9 ps  spread   42.0 ps  pass
+  whole (4 lanes + top)    84259   35171       0  119430    0.0%  pass
+  XCHECK PASS: no unknown control output in 600 clk_core cycles after reset, 3 reads, ID 43445201
+
+The setup miss is on the PHY data inputs (``phy0_data[77]`` to
+``u_lane0/u_input.data[77]`` and eleven more). At the top, ``rclk`` reaches no
+top register, so its budgets count from the port, and hold at the lane view's
+pins at FF takes about 170 ps of delay cells on each input. Flat timing counts
+the budget from the lanes' registers, as the specification does, and there
+the same cells cost about 380 ps at SS. Delay cells and plain buffers both
+slow by about 2.2 times from FF to SS, so the choice of cell does not help.
+The miss is open.
+
+R2 is ``make sim-scan`` at 98c8acc on the same layout. All 52 chains of the top
+(20,283 flops, the lanes' gates included) and the lane's own ten shift with
+the expected length and polarity::
+
+  chain 3: 425 flops inverted on rclk0 (u_lane0 chain 3, ...), shifted out after 425 cycles  pass
+  chain 51: 66 flops true on clk_cfg (own flops of cdr_top), shifted out after 66 cycles  pass
+  chains hold all 20283 scan flops of the netlist
+  SCAN PASS
+
+With two flops of the lane swapped, the top's run fails chains 0, 10, 20
+and 30 (``SCAN FAIL: 4 faults``).

@@ -8,7 +8,9 @@ placement parasitics. Sign-off runs give sign-off's slack, hold at FF; "GDS,
 flow" rows give the flow's final report with its own extraction. Overflow is
 the final global route's, DRC the detailed router's markers, and area the
 cells' without fill, taps and macros. B runs are testbench runs of the
-sign-off command.
+sign-off command. R runs are the project's own reports on the layout of run 07
+(R1: flat timing at SS for setup and FF for hold, Gray buses, clocks, SLVT
+share, latency and four-state reset; R2: scan shift through all 52 chains).
 
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 Run  Commit   Level                     Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -30,6 +32,8 @@ B1   feff48c  top and lanes             testbench        n/a       n/a       n/a
 05   d1119cb  lane                      sign-off, whole  +14.7     0         +9.0       0         0      2,465
 06   5e9ed74  top (04e, no ECO)         sign-off, whole  +6.6      0         +7.8       39        0      7,026
 07   a2ff0df  top (04e and ECO)         sign-off, whole  +6.6      0         +7.8       39        0      7,027
+R1   a2ff0df  both, flat and reports    own reports      -115.4    n/a       +7.9       n/a       n/a    n/a
+R2   98c8acc  both, scan shift          own simulation   n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
