@@ -65,46 +65,43 @@ set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[8] scan_out[9]}]
 # elastic buffer, rclk to clk_core
 # Gray write pointer: one bit changes per word, so its bits must arrive well inside a
 # core period of each other.
-set_max_delay 600 -ignore_clock_latency -from [get_cells u_eb.wr_ptr_gray*] -to [get_cells u_eb.u_sync_wr_ptr.stage1*]
-set_false_path -hold -from [get_cells u_eb.wr_ptr_gray*] -to [get_cells u_eb.u_sync_wr_ptr.stage1*]
+set_max_delay 600 -ignore_clock_latency -from [get_pins u_eb.wr_ptr_gray*/CLK] -to [get_pins u_eb.u_sync_wr_ptr.stage1*/D]
+set_false_path -hold -from [get_pins u_eb.wr_ptr_gray*/CLK] -to [get_pins u_eb.u_sync_wr_ptr.stage1*/D]
 
 # An entry is written on the same rclk edge as the write pointer that exposes it, and is
 # read only after that pointer has passed both synchronizer stages, so a bound of one
 # core period lets it settle before the read side can select it.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_eb.g_entry*.entry*] -to [get_cells u_eb.read_word*]
-set_false_path -hold -from [get_cells u_eb.g_entry*.entry*] -to [get_cells u_eb.read_word*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_eb.g_entry*.entry*/CLK] -to [get_pins u_eb.read_word*/D]
+set_false_path -hold -from [get_pins u_eb.g_entry*.entry*/CLK] -to [get_pins u_eb.read_word*/D]
 
 # wr_hold is a level of the restart protocol, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_control.wr_hold*] -to [get_cells u_sync_wr_hold.stage1*]
-set_false_path -hold -from [get_cells u_control.wr_hold*] -to [get_cells u_sync_wr_hold.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_control.wr_hold*/CLK] -to [get_pins u_sync_wr_hold.stage1*/D]
+set_false_path -hold -from [get_pins u_control.wr_hold*/CLK] -to [get_pins u_sync_wr_hold.stage1*/D]
 
 # The overflow and loss events are toggles, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells {u_control.overflow_event* u_control.loss_event*}] -to [get_cells u_sync_status.stage1*]
-set_false_path -hold -from [get_cells {u_control.overflow_event* u_control.loss_event*}] -to [get_cells u_sync_status.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_control.overflow_event*/CLK u_control.loss_event*/CLK}] -to [get_pins u_sync_status.stage1*/D]
+set_false_path -hold -from [get_pins {u_control.overflow_event*/CLK u_control.loss_event*/CLK}] -to [get_pins u_sync_status.stage1*/D]
 
 # The lane_ctrl acknowledge is a toggle, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_control.ctrl_ack*] -to [get_cells u_sync_ctrl_ack.stage1*]
-set_false_path -hold -from [get_cells u_control.ctrl_ack*] -to [get_cells u_sync_ctrl_ack.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_control.ctrl_ack*/CLK] -to [get_pins u_sync_ctrl_ack.stage1*/D]
+set_false_path -hold -from [get_pins u_control.ctrl_ack*/CLK] -to [get_pins u_sync_ctrl_ack.stage1*/D]
 
 # elastic buffer, clk_core to rclk
 # Gray read pointer: one bit changes per word, so its bits must arrive well inside a
 # core period of each other.
-set_max_delay 600 -ignore_clock_latency -from [get_cells u_eb.rd_ptr_gray*] -to [get_cells u_eb.u_sync_rd_ptr.stage1*]
-set_false_path -hold -from [get_cells u_eb.rd_ptr_gray*] -to [get_cells u_eb.u_sync_rd_ptr.stage1*]
+set_max_delay 600 -ignore_clock_latency -from [get_pins u_eb.rd_ptr_gray*/CLK] -to [get_pins u_eb.u_sync_rd_ptr.stage1*/D]
+set_false_path -hold -from [get_pins u_eb.rd_ptr_gray*/CLK] -to [get_pins u_eb.u_sync_rd_ptr.stage1*/D]
 
 # rd_hold is a level of the restart protocol, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_read_control.rd_hold*] -to [get_cells u_sync_rd_hold.stage1*]
-set_false_path -hold -from [get_cells u_read_control.rd_hold*] -to [get_cells u_sync_rd_hold.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_read_control.rd_hold*/CLK] -to [get_pins u_sync_rd_hold.stage1*/D]
+set_false_path -hold -from [get_pins u_read_control.rd_hold*/CLK] -to [get_pins u_sync_rd_hold.stage1*/D]
 
 # lane_ctrl from the top, clk_core to rclk
 # The toggle comes from a top register on clk_core and is caught by a two-flop
 # synchronizer. The bound counts from the top's register, so the 560 ps input delay is
 # part of it.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports lane_ctrl_toggle] -to [get_cells u_sync_ctrl_toggle.stage1*]
-set_false_path -hold -from [get_ports lane_ctrl_toggle] -to [get_cells u_sync_ctrl_toggle.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports lane_ctrl_toggle] -to [get_pins u_sync_ctrl_toggle.stage1*/D]
+set_false_path -hold -from [get_ports lane_ctrl_toggle] -to [get_pins u_sync_ctrl_toggle.stage1*/D]
 
-# The top changes lane_ctrl on the edge that flips the toggle and holds it until the
-# acknowledge returns. The lane takes it only once the synchronized toggle differs from
-# its acknowledge, so a bound of one core period lets it settle first.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports lane_ctrl] -to [get_cells {u_control.ctrl[* u_control.ctrl_restart*}]
-set_false_path -hold -from [get_ports lane_ctrl] -to [get_cells {u_control.ctrl[* u_control.ctrl_restart*}]
+# lane_ctrl needs no bound in shift. Its registers keep their asynchronous reset, so
+# each has a scan mux in front of D, and scan_en at 1 shuts the lane_ctrl side of it.

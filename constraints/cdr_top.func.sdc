@@ -106,14 +106,15 @@ set_false_path -hold -from [get_ports scan_en]
 # rst_core_n is asynchronous. It gets one core period into the top's reset synchronizer,
 # and into each lane's through the lane's timing model, which checks core_rst_n against
 # clk_core. The lane holds its own part to 400 ps.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_rst_core.stage*]
-set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_rst_core.stage*]
+# RESET* is the synchronizer flops' reset pin, RESET before synthesis and RESETN after.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core.stage*/RESET*]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_rst_core.stage*/RESET*]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 
 # rst_cfg_n is asynchronous and goes only to its reset synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells u_rst_cfg.stage*]
-set_false_path -hold -from [get_ports rst_cfg_n] -to [get_cells u_rst_cfg.stage*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]
+set_false_path -hold -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]
 
 # Each PHY reset is asynchronous and goes straight to its lane, which synchronizes it.
 # The lane's timing model checks phy_rst_n against rclk, so the bound of one core period
@@ -126,35 +127,35 @@ set_false_path -hold -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst
 # the lane's acknowledge returns. The lane catches the toggle in a two-flop synchronizer
 # and then takes the fields. The lane's timing model checks these pins against rclk, so
 # the bound of one core period runs through the model to the lane's first rclk register.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells {u_regfile.lane_ctrl[* u_regfile.lane_ctrl_toggle*}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
-set_false_path -hold -from [get_cells {u_regfile.lane_ctrl[* u_regfile.lane_ctrl_toggle*}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
+set_false_path -hold -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
 
 # register port, clk_cfg to clk_core
 # The request toggle flips once per access and is caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_cfg_port.req_toggle*] -to [get_cells u_regfile.u_sync_req.stage1*]
-set_false_path -hold -from [get_cells u_cfg_port.req_toggle*] -to [get_cells u_regfile.u_sync_req.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
+set_false_path -hold -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
 
 # Address, direction and write data change on the edge that flips the request toggle and
 # hold until the acknowledge. The core side takes them only after the synchronized toggle,
 # so a bound of one core period lets them settle first.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells {u_cfg_port.req_addr* u_cfg_port.req_we* u_cfg_port.req_wdata*}] -to [get_cells {u_regfile.access_addr* u_regfile.access_we* u_regfile.access_wdata*}]
-set_false_path -hold -from [get_cells {u_cfg_port.req_addr* u_cfg_port.req_we* u_cfg_port.req_wdata*}] -to [get_cells {u_regfile.access_addr* u_regfile.access_we* u_regfile.access_wdata*}]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
+set_false_path -hold -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
 
 # The clk_cfg side's reset state is a level, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_cfg_port.cfg_state*] -to [get_cells u_regfile.u_sync_cfg_state.stage1*]
-set_false_path -hold -from [get_cells u_cfg_port.cfg_state*] -to [get_cells u_regfile.u_sync_cfg_state.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
+set_false_path -hold -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
 
 # register port, clk_core to clk_cfg
 # The acknowledge toggle flips once per access and is caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_regfile.ack_toggle*] -to [get_cells u_cfg_port.u_sync_ack.stage1*]
-set_false_path -hold -from [get_cells u_regfile.ack_toggle*] -to [get_cells u_cfg_port.u_sync_ack.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
+set_false_path -hold -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
 
 # Read data changes on the edge that flips the acknowledge toggle and holds until the next
 # access. The clk_cfg side takes it only after the synchronized toggle, so a bound of one
 # core period lets it settle first.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_regfile.ack_rdata*] -to [get_cells u_cfg_port.cfg_rdata*]
-set_false_path -hold -from [get_cells u_regfile.ack_rdata*] -to [get_cells u_cfg_port.cfg_rdata*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.ack_rdata*/CLK] -to [get_pins u_cfg_port.cfg_rdata*/D]
+set_false_path -hold -from [get_pins u_regfile.ack_rdata*/CLK] -to [get_pins u_cfg_port.cfg_rdata*/D]
 
 # The core side's reset state is a level, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells u_regfile.core_state*] -to [get_cells u_cfg_port.u_sync_core_state.stage1*]
-set_false_path -hold -from [get_cells u_regfile.core_state*] -to [get_cells u_cfg_port.u_sync_core_state.stage1*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]
+set_false_path -hold -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]

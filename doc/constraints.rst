@@ -37,7 +37,8 @@ Setting          ``func``                   ``shift``
 port budgets     as below                   the same values
 reset bounds     every reset input          only ``rst_core_n`` and ``phy{n}_rst_n``
                                             to the lane pins at the top
-crossing bounds  every crossing             the same
+crossing bounds  every crossing             all but ``lane_ctrl`` in the lane and the
+                                            read data at the top
 ===============  =========================  ========================================
 
 The functional files leave ``scan_en`` free, because the flow reads them too
@@ -146,11 +147,26 @@ the Gray pointers and one core period (888.9 ps) for everything else. A
 project script reports each Gray bit and the bit-to-bit spread at both
 corners.
 
+The exceptions name pins, never whole cells. They start at the clock pin
+(``CLK``) of each source register or at a port, and end at the data pin
+(``D``) of the capture register, at the reset pin of a reset synchronizer, or
+at a lane pin. A cell pattern such as ``u_control.ctrl*`` would also take the
+scan mux in front of each flop with an asynchronous reset and the tie cells
+named after the flop, and on a scan flop (``SDFH``) it would take ``SI`` and
+``SE`` as well. The reset bounds end at ``RESET*``, which matches the reset pin
+both before synthesis (``RESET``) and in the netlist (``RESETN``).
+
+In shift, ``scan_en`` selects the scan input of every scan mux. The lane's
+``u_control.ctrl`` and ``u_control.ctrl_restart`` flops and the top's
+``u_cfg_port.cfg_rdata`` flops keep an asynchronous reset and sit behind
+such a mux, so no path from ``lane_ctrl`` or from ``u_regfile.ack_rdata``
+reaches a register, and the shift files leave those two bounds out.
+
 =====  ================================  =======================================  ==========  ========================================
 Level  From                              To                                       Bound (ps)  Reason
 =====  ================================  =======================================  ==========  ========================================
-both   port ``scan_en``                  every register                           888.9       static test control, functional mode
-                                                                                              only
+both   port ``scan_en``                  every ``SE`` pin and scan mux            888.9       static test control, functional mode
+                                                                                              only (see Clocks and modes)
 lane   ``u_eb.wr_ptr_gray``              ``u_eb.u_sync_wr_ptr.stage1``            600         Gray pointer, one bit changes per word
 lane   ``u_eb.rd_ptr_gray``              ``u_eb.u_sync_rd_ptr.stage1``            600         Gray pointer, one bit changes per word
 lane   ``u_eb.g_entry*.entry``           ``u_eb.read_word``                       888.9       an entry is written on the edge that
@@ -195,4 +211,53 @@ top    ``u_regfile.lane_ctrl``,          lane pins ``lane_ctrl``,               
 =====  ================================  =======================================  ==========  ========================================
 
 There are no other exceptions: no false paths between clocks, no clock groups,
-no multicycle paths and no disabled arcs.
+no multicycle paths and no disabled arcs. No exception lies inside one clock
+domain, so none needs a proof or an assertion.
+
+Endpoints covered
+=================
+
+The table below gives, for each exception, the timing endpoints (pins) that
+its paths reach on the routed layout of its level, and their kind. A bound
+and its hold exception cover the same endpoints and share a row. The
+``scan_en`` rows count every ``SE`` pin and every flop behind a scan mux, and
+at the top also the lanes' ``scan_en`` pins. The top's rows that end at lane
+pins count the pins of all four lanes.
+
+``make report-exceptions`` runs ``scripts/exception_endpoints.tcl`` once for
+each level and mode and writes this table. It fails when an exception names
+a whole cell or a pin that none of its paths reaches, when it matches no path,
+when an endpoint is not a synchronizer's first stage, a qualified capture, a
+reset synchronizer or a scan enable, or when this table differs from the one
+it writes.
+
+.. Written by make report-exceptions (build/reports/exceptions.rst); do not edit by hand.
+
+=====  ========================================================================  ==============================================================================  ===============================  ====  =======
+Level  From                                                                      To                                                                              Kind                             func  shift
+=====  ========================================================================  ==============================================================================  ===============================  ====  =======
+lane   ``scan_en``                                                               any                                                                             scan enable                      3693  not set
+lane   ``phy_rst_n``                                                             ``u_rst_rclk.stage*``                                                           reset synchronizer               2     not set
+lane   ``core_rst_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
+lane   ``u_eb.wr_ptr_gray``                                                      ``u_eb.u_sync_wr_ptr.stage1``                                                   synchronizer                     4     4
+lane   ``u_eb.g_entry.entry``                                                    ``u_eb.read_word``                                                              qualified capture                264   264
+lane   ``u_control.wr_hold``                                                     ``u_sync_wr_hold.stage1``                                                       synchronizer                     1     1
+lane   ``u_control.overflow_event``, ``u_control.loss_event``                    ``u_sync_status.stage1``                                                        synchronizer                     2     2
+lane   ``u_control.ctrl_ack``                                                    ``u_sync_ctrl_ack.stage1``                                                      synchronizer                     1     1
+lane   ``u_eb.rd_ptr_gray``                                                      ``u_eb.u_sync_rd_ptr.stage1``                                                   synchronizer                     4     4
+lane   ``u_read_control.rd_hold``                                                ``u_sync_rd_hold.stage1``                                                       synchronizer                     1     1
+lane   ``lane_ctrl_toggle``                                                      ``u_sync_ctrl_toggle.stage1``                                                   synchronizer                     1     1
+lane   ``lane_ctrl``                                                             ``u_control.ctrl``, ``u_control.ctrl_restart``                                  qualified capture                10    not set
+top    ``scan_en``                                                               any                                                                             scan enable                      5515  not set
+top    ``rst_core_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
+top    ``rst_core_n``                                                            ``u_lane{n}/core_rst_n``                                                        reset synchronizer               4     4
+top    ``rst_cfg_n``                                                             ``u_rst_cfg.stage*``                                                            reset synchronizer               2     not set
+top    ``phy{n}_rst_n``                                                          ``u_lane{n}/phy_rst_n``                                                         reset synchronizer               4     4
+top    ``u_regfile.lane_ctrl``, ``u_regfile.lane_ctrl_toggle``                   ``u_lane{n}/lane_ctrl``, ``u_lane{n}/lane_ctrl_toggle``                         qualified capture, synchronizer  40    40
+top    ``u_cfg_port.req_toggle``                                                 ``u_regfile.u_sync_req.stage1``                                                 synchronizer                     1     1
+top    ``u_cfg_port.req_addr``, ``u_cfg_port.req_we``, ``u_cfg_port.req_wdata``  ``u_regfile.access_addr``, ``u_regfile.access_we``, ``u_regfile.access_wdata``  qualified capture                27    27
+top    ``u_cfg_port.cfg_state``                                                  ``u_regfile.u_sync_cfg_state.stage1``                                           synchronizer                     1     1
+top    ``u_regfile.ack_toggle``                                                  ``u_cfg_port.u_sync_ack.stage1``                                                synchronizer                     1     1
+top    ``u_regfile.ack_rdata``                                                   ``u_cfg_port.cfg_rdata``                                                        qualified capture                32    not set
+top    ``u_regfile.core_state``                                                  ``u_cfg_port.u_sync_core_state.stage1``                                         synchronizer                     1     1
+=====  ========================================================================  ==============================================================================  ===============================  ====  =======
