@@ -5,7 +5,7 @@
 
 include tools/tools.mk
 
-.PHONY: all synth-lane place-lane route-lane views-lane handoff-lane check-lane check-lane-final synth-top place-top check-top \
+.PHONY: all synth-lane place-lane route-lane views-lane handoff handoff-lane handoff-top check-lane check-lane-final synth-top place-top check-top \
         grt-top route-top check-top-final pictures clean FORCE \
         eq-lane check-logs-lane check-logs-top ci ci-tools ci-lock ci-bench-lane ci-bench-top ci-early-lane ci-early-top
 .DELETE_ON_ERROR:
@@ -132,15 +132,35 @@ $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LA
 	$(call lane_view,fast,$(FAST_LIBS),)
 	$(call lane_view,typical,$(TYPICAL_LIBS),)
 
-# everything the chip's integration takes: GDS, abstract, Liberty at three
-# corners, netlist, parasitics and the constraints of both modes
+# everything the chip's integration takes, made afresh in build/LEVEL/handoff:
+# GDS, abstract, Liberty at three corners, netlist, parasitics at both corners,
+# and each mode's constraints at both corners, standing alone
+HANDOFF_MODES = func shift
 LANE_HANDOFF = $(LANE)/handoff
 
+# one mode's constraints at one corner: level, libraries, mode, corner, folder
+handoff_sdc = SDC_NAME=$(1) SDC_LIBS="$(2)" SDC_DB=$(BUILD)/$(1)/$(1).final.odb SDC_SPEF=$(BUILD)/$(1)/$(1).final.spef \
+  SDC_MODE=constraints/$(1).$(3).sdc SDC_MODE_NAME=$(3) SDC_CORNER=$(4) SDC_OUT=$(5)/$(1).$(3).$(4).sdc \
+  $(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_logs/$(3)_$(4).log 2>&1 \
+  || { tail -5 $(BUILD)/$(1)/handoff_logs/$(3)_$(4).log; false; }
+
+# The kit has one set of extraction rules, so the slow and fast parasitics are
+# the same extraction under the two corners' names.
+handoff_spef = cp $(BUILD)/$(1)/$(1).final.spef $(2)/$(1).slow.spef && cp $(BUILD)/$(1)/$(1).final.spef $(2)/$(1).fast.spef
+
+handoff: handoff-lane handoff-top
+
 handoff-lane: views-lane
-	mkdir -p $(LANE_HANDOFF)
+	rm -rf $(LANE_HANDOFF) $(LANE)/handoff_logs
+	mkdir -p $(LANE_HANDOFF) $(LANE)/handoff_logs
 	cp $(LANE)/cdr_lane.gds $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib \
-	  $(LANE)/cdr_lane_fast.lib $(LANE)/cdr_lane.final.v $(LANE)/cdr_lane.final.spef $(LANE_HANDOFF)/
-	cp constraints/cdr_lane.func.sdc constraints/cdr_lane.shift.sdc $(LANE_HANDOFF)/
+	  $(LANE)/cdr_lane_fast.lib $(LANE_HANDOFF)/
+	cp $(LANE)/cdr_lane.final.v $(LANE_HANDOFF)/cdr_lane.v
+	$(call handoff_spef,cdr_lane,$(LANE_HANDOFF))
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc,cdr_lane,$(SLOW_LIBS),$$mode,slow,$(LANE_HANDOFF)) || exit 1; \
+	  $(call handoff_sdc,cdr_lane,$(FAST_LIBS),$$mode,fast,$(LANE_HANDOFF)) || exit 1; \
+	done
 	ls -l $(LANE_HANDOFF)
 
 # the routed lane against its floorplan, scan and clock targets
@@ -302,6 +322,64 @@ check-top-final: $(TOP)/cdr_top.final.def
 check-logs-top: $(TOP)/cdr_top.place.def
 	scripts/check_flow_logs.sh $(FLOW_LOG_FAULTS) $(TOP)/synth/synth.log $(TOP)/place.log
 
+# the top's hand-off: its own views, beside the lane's, and a GDS and netlist
+# that hold the lanes. The abstract's obstructions follow the L of the die and
+# leave the notch and the layers above the top free.
+TOP_HANDOFF = $(TOP)/handoff
+TOP_TYPICAL_LIBS = $(TYPICAL_LIBS) $(LANE)/cdr_lane_typical.lib $(SRAM_LIB)
+TOP_TOP_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/cdr_top/config.mk)
+
+$(TOP)/cdr_top.views.sdc: $(TOP)/cdr_top.final.def
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+top_view = VIEW_LIBS="$(2)" VIEW_DB=$(TOP)/cdr_top.final.odb VIEW_SDC=$(TOP)/cdr_top.views.sdc \
+  VIEW_SPEF=$(TOP)/cdr_top.final.spef VIEW_LIBRARY=cdr_top_$(1) VIEW_LIB=$(TOP_HANDOFF)/cdr_top_$(1).lib VIEW_LEF=$(3) \
+  $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl > $(TOP)/handoff_logs/views_$(1).log 2>&1 \
+  || { tail -20 $(TOP)/handoff_logs/views_$(1).log; false; }
+
+handoff-top: $(TOP)/cdr_top.views.sdc
+	rm -rf $(TOP_HANDOFF) $(TOP)/handoff_logs
+	mkdir -p $(TOP_HANDOFF) $(TOP)/handoff_logs
+	python3 flow/scripts/handoff_gds.py --gds $(TOP)/cdr_top.gds --top cdr_top --block cdr_lane --copies 4
+	cp $(TOP)/cdr_top.gds $(TOP_HANDOFF)/
+	$(call top_view,slow,$(TOP_SLOW_LIBS),$(TOP)/handoff_logs/cdr_top.tool.lef)
+	python3 flow/scripts/handoff_lef.py --lef $(TOP)/handoff_logs/cdr_top.tool.lef --def $(TOP)/cdr_top.final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-layer $(TOP_TOP_LAYER) --out $(TOP_HANDOFF)/cdr_top.lef
+	$(call top_view,fast,$(TOP_FAST_LIBS),)
+	$(call top_view,typical,$(TOP_TYPICAL_LIBS),)
+	cat $(LANE)/cdr_lane.final.v $(TOP)/cdr_top.final.v > $(TOP_HANDOFF)/cdr_top.v
+	$(call handoff_spef,cdr_top,$(TOP_HANDOFF))
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc,cdr_top,$(TOP_SLOW_LIBS),$$mode,slow,$(TOP_HANDOFF)) || exit 1; \
+	  $(call handoff_sdc,cdr_top,$(TOP_FAST_LIBS),$$mode,fast,$(TOP_HANDOFF)) || exit 1; \
+	done
+	ls -l $(TOP_HANDOFF)
+
+# Both levels' RTL elaborated at each accepted PD_SYMBOLS. The package is
+# copied with the value replaced, and a copy that still holds another value fails.
+.PHONY: elaborate
+ELABORATE_SYMBOLS = 8 16 24
+ELABORATE_DIR = $(BUILD)/elaborate
+
+elaborate:
+	@status=0; \
+	for symbols in $(ELABORATE_SYMBOLS); do \
+	  mkdir -p $(ELABORATE_DIR)/$$symbols; \
+	  sed "s/localparam int PD_SYMBOLS = [0-9]*;/localparam int PD_SYMBOLS = $$symbols;/" rtl/common/cdr_pkg.sv \
+	    > $(ELABORATE_DIR)/$$symbols/cdr_pkg.sv; \
+	  if ! grep -q "localparam int PD_SYMBOLS = $$symbols;" $(ELABORATE_DIR)/$$symbols/cdr_pkg.sv; then \
+	    echo "FAIL: PD_SYMBOLS could not be set to $$symbols in a copy of rtl/common/cdr_pkg.sv"; status=1; \
+	  elif $(ELABORATE) --top cdr_lane --top cdr_top $(ELABORATE_DIR)/$$symbols/cdr_pkg.sv \
+	      $(sort $(filter-out rtl/common/cdr_pkg.sv,$(LANE_SOURCES) $(TOP_SOURCES))) \
+	      > $(ELABORATE_DIR)/$$symbols/elaborate.log 2>&1; then \
+	    echo "PD_SYMBOLS $$symbols: both levels elaborate"; \
+	  else \
+	    grep -i 'error' $(ELABORATE_DIR)/$$symbols/elaborate.log; \
+	    echo "FAIL: PD_SYMBOLS $$symbols does not elaborate ($(ELABORATE_DIR)/$$symbols/elaborate.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # continuous integration
 #
@@ -358,7 +436,7 @@ ci-early-top: $(TOP)/cdr_top.place.def
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory handoff-lane route-top || status=1; \
+	$(MAKE) --no-print-directory route-top handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k reports check-lane-final check-top-final check-scripts-selftest || status=1; \
@@ -412,11 +490,12 @@ clean:
 
 include tools/reports.mk
 
-.PHONY: reports report-gray report-latency report-vt report-clocks report-flat sim-workload sim-xcheck sim-scan \
-        check-scripts-selftest
+.PHONY: reports report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions sim-workload \
+        sim-xcheck sim-scan check-scripts-selftest
 
 REPORTS = $(BUILD)/reports
-REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat sim-xcheck sim-scan
+REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-cells \
+               sim-xcheck sim-scan
 
 reports:
 	$(MAKE) --no-print-directory -k $(REPORT_STEPS)
@@ -432,14 +511,25 @@ report_session = REPORT_DB=$(1) REPORT_LIBS="$(2)" REPORT_SDC=$(3) REPORT_CORNER
   REPORT_OUT=$(6) PLATFORM_DIR=$(PLATFORM_DIR) $(REPORT_SCRIPT) $(7) > $(basename $(6)).log 2>&1 \
   || { grep -h '^FAIL' $(basename $(6)).log | tee -a $(6); false; }
 
-# Gray pointers of the lane's elastic buffer, one corner a session
+# the routed top with its routed lanes, flat, in the functional mode
+flat_design = FLAT_LANE_NETLIST=$(LANE)/cdr_lane.final.v FLAT_LANE_SPEF=$(LANE)/cdr_lane.final.spef \
+  FLAT_TOP_NETLIST=$(TOP)/cdr_top.final.v FLAT_TOP_SPEF=$(TOP)/cdr_top.final.spef \
+  FLAT_SDC=$(TOP_SDC) FLAT_LANE_SDC=$(LANE_SDC)
+
+# one flat session: corner, libraries, report name, script
+flat_report = $(flat_design) FLAT_LIBS="$(2)" REPORT_CORNER=$(1) REPORT_OUT=$(REPORTS)/$(3).txt \
+  $(REPORT_SCRIPT) $(4) > $(REPORTS)/$(3).log 2>&1 \
+  || { { grep -h '^FAIL' $(REPORTS)/$(3).log || echo "FAIL: $(4) stopped ($(REPORTS)/$(3).log)"; } \
+       | tee -a $(REPORTS)/$(3).txt; false; }
+
+# Gray pointers of every lane's elastic buffer in the flat design, one corner a session
 report-gray:
 	@mkdir -p $(REPORTS)
-	@status=0; \
-	$(call report_session,$(call newest_db,cdr_lane),$(SLOW_LIBS),$(LANE_SDC),slow,$(call newest_spef,cdr_lane),$(REPORTS)/gray_slow.txt,scripts/gray_bus.tcl) || status=1; \
-	$(call report_session,$(call newest_db,cdr_lane),$(FAST_LIBS),$(LANE_SDC),fast,$(call newest_spef,cdr_lane),$(REPORTS)/gray_fast.txt,scripts/gray_bus.tcl) || status=1; \
+	@status=0; rm -f $(REPORTS)/gray_slow.txt $(REPORTS)/gray_fast.txt; \
+	$(call flat_report,slow,$(SLOW_LIBS) $(SRAM_LIB),gray_slow,scripts/gray_bus.tcl) || status=1; \
+	$(call flat_report,fast,$(FAST_LIBS) $(SRAM_LIB),gray_fast,scripts/gray_bus.tcl) || status=1; \
 	cat $(REPORTS)/gray_slow.txt $(REPORTS)/gray_fast.txt > $(REPORTS)/gray.txt; \
-	grep -E '^(design|parasitics|[a-z_]+ +(slow|fast) )|FAIL' $(REPORTS)/gray.txt; exit $$status
+	grep -E '^(design|parasitics|[a-z_0-9/]+ +(slow|fast) )|FAIL' $(REPORTS)/gray.txt; exit $$status
 
 # timing-loop latency: the workload's measured figure and the specification's budget
 BENCH = $(REPORTS)/bench
@@ -466,9 +556,11 @@ report-vt:
 	@mkdir -p $(REPORTS)
 	python3 scripts/vt_mix.py --lane $(call newest_def,cdr_lane) --top $(call newest_def,cdr_top) --out $(REPORTS)/vt.txt
 
-# clock insertion and skew of each level, from a database with its clock tree
+# clock insertion and skew of each level, from a database with its clock tree,
+# and across the top and its lanes in the flat design
 LANE_CLOCK_LIMITS = rclk 350 80 clk_core 600 100
 TOP_CLOCK_LIMITS = clk_core 600 100
+FLAT_CLOCK_LIMITS = clk_core 600 100 rclk0 350 80 rclk1 350 80 rclk2 350 80 rclk3 350 80
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(LANE)/cdr_lane_fast.lib $(SRAM_LIB)
 
@@ -476,13 +568,16 @@ level_clocks = REPORT_CLOCKS="$(3)" $(call report_session,$(call newest_db,$(1))
 
 report-clocks:
 	@mkdir -p $(REPORTS)
-	@status=0; \
+	@status=0; rm -f $(REPORTS)/clocks_flat_slow.txt $(REPORTS)/clocks_flat_fast.txt; \
 	$(call level_clocks,cdr_lane,$(LANE_SDC),$(LANE_CLOCK_LIMITS),$(SLOW_LIBS),slow) || status=1; \
 	$(call level_clocks,cdr_lane,$(LANE_SDC),$(LANE_CLOCK_LIMITS),$(FAST_LIBS),fast) || status=1; \
 	$(call level_clocks,cdr_top,$(TOP_SDC),$(TOP_CLOCK_LIMITS),$(TOP_SLOW_LIBS),slow) || status=1; \
 	$(call level_clocks,cdr_top,$(TOP_SDC),$(TOP_CLOCK_LIMITS),$(TOP_FAST_LIBS),fast) || status=1; \
+	REPORT_CLOCKS="$(FLAT_CLOCK_LIMITS)" $(call flat_report,slow,$(SLOW_LIBS) $(SRAM_LIB),clocks_flat_slow,scripts/clock_tree.tcl) || status=1; \
+	REPORT_CLOCKS="$(FLAT_CLOCK_LIMITS)" $(call flat_report,fast,$(FAST_LIBS) $(SRAM_LIB),clocks_flat_fast,scripts/clock_tree.tcl) || status=1; \
 	cat $(REPORTS)/clocks_cdr_lane_slow.txt $(REPORTS)/clocks_cdr_lane_fast.txt \
-	  $(REPORTS)/clocks_cdr_top_slow.txt $(REPORTS)/clocks_cdr_top_fast.txt > $(REPORTS)/clocks.txt; \
+	  $(REPORTS)/clocks_cdr_top_slow.txt $(REPORTS)/clocks_cdr_top_fast.txt \
+	  $(REPORTS)/clocks_flat_slow.txt $(REPORTS)/clocks_flat_fast.txt > $(REPORTS)/clocks.txt; \
 	grep -E '^(design|corner|rclk|clk_core)|FAIL' $(REPORTS)/clocks.txt; exit $$status
 
 # flat clocks, setup and hold across both levels, once both are routed
@@ -504,6 +599,59 @@ report-flat:
 	  cat $(REPORTS)/flat_$${mode}_slow.txt $(REPORTS)/flat_$${mode}_fast.txt >> $(REPORTS)/flat.txt; \
 	done; \
 	grep -E '^(mode|corner|rclk|clk_core|setup|hold)|FAIL' $(REPORTS)/flat.txt; exit $$status
+
+# cells of each level by class, placed against routed, with the stage that
+# added them and the floorplan check's utilization of both
+.PHONY: report-cells
+LANE_CELL_STAGES = place:$(LANE)/cdr_lane.place.odb 4_cts:$(LANE_RESULTS)/4_cts.odb \
+                   5_1_grt:$(LANE_RESULTS)/5_1_grt.odb final:$(LANE)/cdr_lane.final.odb
+TOP_CELL_STAGES = place:$(TOP)/cdr_top.place.odb 4_cts:$(TOP_RESULTS)/4_cts.odb 5_1_grt:$(TOP_RESULTS)/5_1_grt.odb \
+                  route:$(TOP)/cdr_top.route.odb eco:$(TOP)/cdr_top.eco.odb final:$(TOP)/cdr_top.final.odb
+
+# The flow's intermediate databases are read where they still exist.
+level_cells = stages=""; for step in $(2); do stage=$${step%%:*}; db=$${step\#*:}; \
+    case $$stage in place|final) ;; *) [ -f $$db ] || continue ;; esac; \
+    CELLS_DB=$$db CELLS_CONFIG=flow/$(1)/config.mk CELLS_CENSUS=$(REPORTS)/cells/$(1)_$$stage.census \
+      $(REPORT_SCRIPT) scripts/cell_classes.tcl > $(REPORTS)/cells/$(1)_$$stage.log 2>&1 \
+      || { grep -h FAIL $(REPORTS)/cells/$(1)_$$stage.log; exit 1; }; \
+    stages="$$stages $$stage $(REPORTS)/cells/$(1)_$$stage.census"; done; \
+  CELLS_LEVEL=$(1) CELLS_STAGES="$$stages" REPORT_OUT=$(REPORTS)/cells_$(1).txt \
+    $(REPORT_SCRIPT) scripts/cell_classes.tcl > $(REPORTS)/cells/$(1).log 2>&1 && cat $(REPORTS)/cells_$(1).txt
+
+report-cells:
+	@mkdir -p $(REPORTS)/cells
+	@status=0; \
+	( $(call level_cells,cdr_lane,$(LANE_CELL_STAGES)) ) || status=1; \
+	( $(call level_cells,cdr_top,$(TOP_CELL_STAGES)) ) || status=1; \
+	exit $$status
+
+# endpoints that each timing exception covers, per level and mode, and the
+# table of them that the constraints document holds
+EXCEPTION_MODES = func shift
+exception_counts = $(REPORTS)/exceptions_$(1)_$(2).counts
+exception_session = EXCEPTION_COUNTS=$(call exception_counts,$(1),$(2)) REPORT_MODE=$(2) \
+  $(call report_session,$(call newest_db,$(1)),$(3),constraints/$(1).$(2).sdc,slow,$(4),$(REPORTS)/exceptions_$(1)_$(2).txt,scripts/exception_endpoints.tcl)
+
+report-exceptions:
+	@mkdir -p $(REPORTS)
+	@status=0; rm -f $(REPORTS)/exceptions_*; \
+	$(foreach mode,$(EXCEPTION_MODES),$(call exception_session,cdr_lane,$(mode),$(SLOW_LIBS),$(call newest_spef,cdr_lane)) || status=1; \
+	  $(call exception_session,cdr_top,$(mode),$(TOP_SLOW_LIBS),) || status=1;) \
+	EXCEPTION_TABLE=$(REPORTS)/exceptions.rst EXCEPTION_DOC=doc/constraints.rst \
+	  EXCEPTION_INPUTS="$(foreach level,cdr_lane cdr_top,$(foreach mode,$(EXCEPTION_MODES),$(level) $(mode) $(call exception_counts,$(level),$(mode))))" \
+	  $(REPORT_SCRIPT) scripts/exception_endpoints.tcl > $(REPORTS)/exceptions.log 2>&1 || status=1; \
+	cat $(REPORTS)/exceptions_*.txt > $(REPORTS)/exceptions.txt; grep -h '^FAIL' $(REPORTS)/exceptions.log >> $(REPORTS)/exceptions.txt; \
+	grep -E '^(design|mode|exceptions)|FAIL' $(REPORTS)/exceptions.txt; exit $$status
+
+# static IR drop of each rail at each level, as the last whole sign-off run of
+# each level measured it on the present layout, and their sum
+IR_RUN_LANE ?= $(SIGNOFF_OUT)/cdr_lane
+IR_RUN_TOP ?= $(SIGNOFF_OUT)/cdr_top
+
+report-ir:
+	@mkdir -p $(REPORTS)
+	python3 scripts/ir_drop.py --level cdr_lane $(IR_RUN_LANE) $(LANE)/cdr_lane.final.def \
+	  --level cdr_top $(IR_RUN_TOP) $(TOP)/cdr_top.final.def --out $(REPORTS)/ir.txt
 
 # four-state reset check of the top's RTL
 XCHECK = $(REPORTS)/xcheck

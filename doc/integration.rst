@@ -4,67 +4,294 @@ Dalat-CDR integration
 
 Dalat-CDR is handed to chip integration as one hard block, ``cdr_top``, which
 holds four copies of the hardened lane partition ``cdr_lane`` and twelve
-``fakeregfile_64x64`` SRAMs. The ports and registers are in the interface
-document (*Dalat-CDR interface*) and the constraints, with the reason for each
-crossing exception, in *Dalat-CDR constraints*.
+``fakeregfile_64x64`` SRAMs. Both levels come with their own views, so the
+chip can time the block through the top's model, or flat with the netlists
+and parasitics of both levels. The ports and registers are specified in *Dalat-CDR interface*, and the
+constraints, with the reason for each crossing exception, in *Dalat-CDR
+constraints*.
+
+The figures below come from the layout that the whole sign-off runs 05 (lane)
+and 07 (top) judged, and from the project's reports on that layout (runs R1
+and R2 in ``runs/``). Each section names the ``make`` target that measures its
+figures again on a new layout.
 
 Outline and pins
 ================
 
-The block is an L-shaped outline of 266.65 by 164.70 um whose north-east
-corner, from x = 156.38 um and y = 105.84 um, is left to the management
-controller. The outline follows from the synthesized area, so it moves a
-little with each trial synthesis (the specification's floorplan section gives
-the current one).
+The block is an L whose bounding box is 266.60 by 163.62 um. The north-east
+corner, from x = 156.38 um and y = 105.84 um to the box's corner, is left to
+the management controller. The lanes sit in a row along the south edge,
+facing the PHY, and the SRAMs in a row along the north of the west part.
 
-=====================================  ========================================
-Pins                                   Edge
-=====================================  ========================================
-``phy{n}_*``, ``rclk{n}``              south, straight below the lane pin that
-                                       each reaches
-``clk_core``, ``rst_core_n``           south, in the channel between lanes 1
-                                       and 2
-``scan_en``, ``scan_in``               south, in the channel between lanes 0
-                                       and 1
-``test_mode``, ``scan_out``            south, in the channel between lanes 2
-                                       and 3
-``mimo_data``, ``mimo_valid``          west, in bit order from the south, even
-                                       bits on M4 and odd bits on M6
-``cfg_*``, ``clk_cfg``, ``rst_cfg_n``  the notch's west edge, on M4
-=====================================  ========================================
+The signal pins are on the south and west edges, except the register port,
+which stands on the notch's west edge. Its M4 pins end 96 nm (two M4 pitches)
+short of that edge, at x = 156.29 um, and the chip's router reaches them from
+the notch.
 
-The block uses metal up to M7. Its supplies are VDD and VSS on M7 straps,
-which the chip's grid reaches from M8.
+===========  ==========================================  =====  =================================
+Edge         Pins                                        Layer  Place (um)
+===========  ==========================================  =====  =================================
+south        lane 0: ``phy0_phase``, ``phy0_data``,      M5     x = 4.8 to 24.1
+             ``phy0_rst_n``, ``phy0_valid``
+south        ``rclk0``                                   M5     x = 34.09
+south        ``scan_en``, ``scan_in[0:51]``              M5     x = 64.2 to 70.0, channel between
+                                                                lanes 0 and 1
+south        lane 1 pins and ``rclk1``                   M5     x = 71.0 to 90.3 and 100.24
+south        ``rst_core_n``, ``clk_core``                M5     x = 132.30 and 134.32, channel
+                                                                between lanes 1 and 2
+south        lane 2 pins and ``rclk2``                   M5     x = 137.1 to 156.4 and 166.38
+south        ``test_mode``, ``scan_out[0:51]``           M5     x = 196.5 to 202.3, channel
+                                                                between lanes 2 and 3
+south        lane 3 pins and ``rclk3``                   M5     x = 203.2 to 222.5 and 232.52
+west         ``mimo_valid``, ``mimo_data``               M4/M6  y = 75.76 to 163.54, table below
+notch, west  register port, ``clk_cfg``, ``rst_cfg_n``   M4     y = 106.22 to 133.74, table below
+===========  ==========================================  =====  =================================
 
-Clocks and resets
-=================
+Each lane's PHY pins stand straight below the lane pins that they reach, so
+within a lane's group they follow the lane's pin order, not the bit order. The
+LEF gives each pin's place.
 
-``clk_core`` must be delivered to the block's pin with the rest of the chip's
-core clock, and the block balances its own tree to the lanes behind that pin.
-The four recovered clocks and ``clk_cfg`` are asynchronous to ``clk_core`` and
-to each other, and every crossing inside the block is synchronized. All
-resets are asynchronous, active low, and synchronized inside the block. The
-reset of each domain alone is allowed at any time, with the effects that the
-specification's reset table gives.
+MIMO bus
+--------
 
-Modes
+The MIMO bus leaves on the west edge in the canceller's bit order, from south
+to north: ``mimo_valid`` first, then ``mimo_data[0]`` to ``mimo_data[767]``.
+Even bits are on M4 and odd bits on M6, about 0.11 um apart. Lane ``n``'s
+sample ``k`` is ``mimo_data[192n+8k+7:192n+8k]``, and sample 0 of each lane is
+the earliest in time.
+
+========================  ======  ========  =================  ====================
+Bits                      Lane    Samples   y, first bit (um)  y, last bit (um)
+========================  ======  ========  =================  ====================
+``mimo_valid``                              75.76
+``mimo_data[191:0]``      0       0 to 23   75.85              97.68
+``mimo_data[383:192]``    1       0 to 23   97.79              119.63
+``mimo_data[575:384]``    2       0 to 23   119.77             141.58
+``mimo_data[767:576]``    3       0 to 23   141.71             163.54
+========================  ======  ========  =================  ====================
+
+For example, lane 0's sample 1 is ``mimo_data[15:8]``, from y = 76.76 um
+(bit 8, M4) to 77.58 um (bit 15, M6).
+
+Register port
+-------------
+
+The register port and its clock and reset stand on the notch's west edge, all
+on M4, from south to north. Each bus has its most significant bit to the
+south.
+
+===================  ===================
+Pins                 y (um)
+===================  ===================
+``cfg_ack``          106.22
+``cfg_req``          106.57
+``cfg_we``           106.91
+``cfg_addr[9:0]``    107.29 to 110.46
+``cfg_rdata[31:0]``  110.80 to 121.74
+``cfg_wdata[31:0]``  122.12 to 133.07
+``clk_cfg``          133.40
+``rst_cfg_n``        133.74
+===================  ===================
+
+Clocks
+======
+
+Every clock enters on its own pin and the block builds its own trees behind
+it. The four recovered clocks and ``clk_cfg`` are asynchronous to
+``clk_core`` and to each other, and every crossing inside the block is
+synchronized, so the chip needs no relation between them.
+
+The table gives the earliest and the latest arrival at the registers, counted
+from each pin, and the skew between them, in the flat design with both
+levels' extracted parasitics (``make report-clocks``, which also reports each
+level alone). The top's and the lanes' ``clk_core`` registers count as one
+tree.
+
+==============  ==================  ==============================  ==============================  ===============
+Clock           Entry pin           SS: range, skew (ps)            FF: range, skew (ps)            Limit (ps)
+==============  ==================  ==============================  ==============================  ===============
+``clk_core``    south, x = 134.32   245.7 to 286.2, 40.5            145.4 to 171.1, 25.7            600 / 100
+``rclk{n}``     south, under lane   264.3 to 278.3, 13.1 each       128.1 to 142.4, 13.9 each       350 / 80
+``clk_cfg``     notch               66.6 to 80.3 at the reference   36.0 to 42.8 at the reference   none
+==============  ==================  ==============================  ==============================  ===============
+
+Inside ``clk_core``, the top's 5,463 registers take 245.7 to 286.2 ps at SS and
+each lane's 305 registers 266.7 to 272.5 ps (147.3 to 153.2 ps at FF), so the
+lanes sit inside the top's spread. The ``clk_cfg`` figures are the early and late arrival at the
+register that the port budgets count from.
+
+What the chip must match:
+
+- ``clk_core``: the port budgets of the phase codes (450 ps) and the MIMO bus
+  (310 ps) count from the block's mean register arrival, which is about 253 ps
+  after the pin at SS and 147 ps at FF. The chip's tree must reach the
+  ``clk_core`` pin that much earlier than the canceller's and the PHY
+  interpolators' registers for the budgets to hold as written. The hand-off
+  SDC carries these arrivals as numbers at each corner.
+- ``rclk{n}``: no register of the top is clocked by ``rclk{n}``, so at the top
+  the 400 ps PHY input budget counts from the edge at the pin. The PHY must
+  launch each lane's samples from the clock it drives onto ``rclk{n}``, and the
+  samples must not change before that edge reaches the pin (a minimum input
+  delay of 0).
+- ``clk_cfg``: the 5 ns register-port budgets leave the chip most of the
+  100 MHz period, so no balance is needed.
+
+Resets
+======
+
+Every reset (``rst_core_n``, ``rst_cfg_n`` and the four ``phy{n}_rst_n``) is
+asynchronous and active low. Each is synchronized inside the block by
+a two-flop reset synchronizer, asserted at once and released on the second
+edge of its own clock after the pin rises, so the clock must run for a reset
+to end. No sequence is required: any reset may be asserted or released at any
+time, alone or with the others. In ``shift`` mode, ``test_mode`` holds every
+reset synchronizer inactive.
+
+What a reset of one domain alone does:
+
+=================  ============================================================
+Reset              Effect
+=================  ============================================================
+``phy{n}_rst_n``   Lane ``n``'s ``rclk`` side resets, its ``lane_ctrl`` copy
+                   included, and its read side clears through the restart
+                   protocol. ``phy{n}_valid`` is ignored until the reset ends.
+                   ``lane_up`` falls, so the lane leaves the loop set (its
+                   filter path and phase code freeze) and the delay lines
+                   restart.
+``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
+                   registers return to their defaults and every
+                   ``phy{n}_phase`` to ``8'h00``. Each lane's read side keeps
+                   the restart for 15 ``clk_core`` cycles after the release.
+                   The register port takes no request.
+``rst_cfg_n``      The register port clears on both sides and ``cfg_ack`` is
+                   low. The registers keep their values.
+=================  ============================================================
+
+A reset of one domain alone sets no ``lane_status`` flag, so ``STICKY`` holds
+no overflow or loss from the reset itself. An access in the first
+``clk_cfg`` cycle after either port reset ends is taken and served normally.
+
+Modes and scan
+==============
+
+The block is timed in two modes, and the hand-off SDC has a file for each.
+
+=============  =========================  =========================================
+Control        ``func``                   ``shift``
+=============  =========================  =========================================
+``test_mode``  0                          1: resets held off, clock gates open
+``scan_en``    0, static                  1
+clocks         as above                   every clock at 100 MHz
+=============  =========================  =========================================
+
+``scan_en`` and ``test_mode`` change only with the clocks stopped. The block
+has 52 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no
+chain crosses a clock domain. The synchronizer stages are on no chain.
+ASAP7's scan flop has only an inverted output, so a chain's output is its
+input inverted where the table says so (``make sim-scan``, run R2).
+
+==============  ==========  ================  ======  ==========
+Bits            Level       Clock             Flops   Output
+==============  ==========  ================  ======  ==========
+10n, 10n+1,     lane n      ``rclk{n}``       426     true
+10n+2, 10n+4,
+10n+5, 10n+7
+10n+3, 10n+6    lane n      ``rclk{n}``       425     inverted
+10n+8           lane n      ``clk_core``      144     true
+10n+9           lane n      ``clk_core``      143     inverted
+40 to 50        top         ``clk_core``      495     inverted
+51              top         ``clk_cfg``       66      true
+==============  ==========  ================  ======  ==========
+
+The chains hold all 20,283 scan flops. The chain lengths follow from stitching
+by location after placement, so they can change by a few flops with each
+layout. The top's stitching record gives them for the layout at hand.
+
+Power
 =====
 
-The block is timed in two modes. In ``func`` the test controls are static at
-0. In ``shift`` every clock runs at 100 MHz and ``scan_en`` and ``test_mode``
-are 1. The block has 52 scan chains, and the chip's scan controller connects
-``scan_in`` and ``scan_out`` bit by bit. Lane ``n``'s ten chains are bits
-``10n`` to ``10n+9`` (eight on its recovered clock, two on ``clk_core``), and
-the top's own are bits 40 to 50 on ``clk_core`` and bit 51 on ``clk_cfg``.
-ASAP7's scan flop has only an inverted output, so a chain can invert its
-pattern.
+The supplies are ``VDD`` and ``VSS``, with 26 pin straps each on M7, 0.544 um
+wide at a pitch of 10.8 um, running north to south. The chip's grid lands on
+them from M8. Inside, both levels have M1 and M2 rails under M5 and M6 straps
+at a 5.4 um pitch. Each lane's supply pins are its M6 straps, which the top's
+M7 straps land on. M5 straps cross the SRAMs' M4 supply pins.
 
-Views
-=====
+The static drop is shared between the levels, since a lane's drop adds to the
+top's: 1% for a lane and 2% for the top. The figures are those of the last
+whole sign-off runs (``make report-ir``), with ideal supplies at each level's
+pins and 2 mW counted for each SRAM. The chip's own grid above M7 comes on
+top of them.
 
-The flow builds the layout views of both levels from a clean checkout. At
-this stage of the project the views are those of the placed design: the lane's
-LEF and its slow, typical and fast timing views are written from the placed
-lane, with estimated wires and ideal clocks, and serve the top's placement
-only. The routed views (GDS, LEF, Liberty for each corner, netlist, SPEF and
-SDC) are not built yet.
+=========  ======  =======  ========  ========  =====
+Level      Rail    Drop     mV        Share     Run
+=========  ======  =======  ========  ========  =====
+lane       VDD     0.73%    5.1       1%        05
+lane       VSS     0.58%    4.1       1%        05
+top        VDD     1.79%    12.6      2%        07
+top        VSS     1.79%    12.5      2%        07
+sum        VDD     2.52%              3%
+sum        VSS     2.37%              3%
+=========  ======  =======  ========  ========  =====
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their final routed
+databases into ``build/cdr_lane/handoff`` and ``build/cdr_top/handoff``. They
+are generated, so none is kept in the repository.
+
+===============================  ============================================================
+File                             Contents
+===============================  ============================================================
+``NAME.gds``                     layout; the top's holds the four lanes' layout
+``NAME.lef``                     abstract with pins, obstructions and the supply pins on the
+                                 level's top supply layer (M6 for the lane, M7 for the top)
+``NAME_slow.lib``,               timing model at SS, TT and FF, one corner a session, from
+``NAME_typical.lib``,            the functional SDC without its driving cells
+``NAME_fast.lib``
+``NAME.v``                       netlist of the final database; the top's file also holds
+                                 the lane's module
+``NAME.slow.spef``,              parasitics; the kit has one set of extraction rules, so
+``NAME.fast.spef``               both files hold the same extraction
+``NAME.MODE.CORNER.sdc``         each mode (``func``, ``shift``) at ``slow`` and ``fast``,
+                                 standing alone
+===============================  ============================================================
+
+The SDC files are written by the timing tool from each mode's constraints on
+the routed design. The port budgets there count from the clock arrival at a
+register near each clock's mean, which a chip cannot name, so the hand-off
+files carry that arrival as a number added to each budget, the early or the
+late one as each check takes it. The numbers are listed at the head of each
+file. Input slack is the same as against the register. Output slack reads
+worse by the OCV on the clock path that the output's register shares with the
+reference register (8 ps in the lane and up to 21 ps at the top's MIMO outputs
+at SS). No file sources anything. The top's files constrain the top alone.
+For flat timing, the lane's crossing bounds are read again under each lane
+instance, as ``scripts/flat_timing.tcl`` does.
+
+Each abstract obstructs every layer up to the level's top layer over the
+die, and leaves the layers above free. The top's obstructions follow the L,
+so the notch stays free for the management controller, and each register
+port pin has a clear M4 lane, as wide as three wires, out to the notch's
+edge. The abstracts carry no antenna values.
+
+The timing models leave out the path exceptions given with ``-to`` or
+``-through``, so a model can be tighter than its level.
+
+Estimates and what was not run
+==============================
+
+The SRAM (``fakeregfile_64x64``) has a typical timing view only, which every
+corner uses with its own delays derated by 10%. Every figure through an SRAM
+at SS or FF is therefore an estimate: the top's setup and hold on the delay
+lines, the top's slow and fast timing models on paths through them, and the
+MIMO outputs' slack. The SRAMs' power is an assumed 2 mW each, so the top's
+IR drop is an estimate as well. The kit ships no SRAM layout, so the SRAM
+cells in the top's GDS are empty and the chip must merge the memory's own
+layout.
+
+Not run: no chip-level tool has read the hand-off views, and the top's
+timing model has not been compared against flat timing. Flat setup at SS in
+``func`` misses by 115.4 ps on the PHY data inputs (run R1), where the budget
+counts from the lanes' registers instead of the pin, and stays on the pending
+list. Dynamic drop and electromigration were not judged.

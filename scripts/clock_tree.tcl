@@ -3,7 +3,13 @@
 # REPORT_CLOCKS lists each clock with its insertion and skew limits in ps, such
 # as {rclk 350 80 clk_core 600 100}.
 
-source [file join [file dirname [info script]] load_design.tcl]
+# one level, or the flat design with the lanes' own trees under the top's
+set flat [info exists ::env(FLAT_TOP_NETLIST)]
+if {$flat} {
+  source [file join [file dirname [info script]] load_flat.tcl]
+} else {
+  source [file join [file dirname [info script]] load_design.tcl]
+}
 
 set_propagated_clock [all_clocks]
 
@@ -52,9 +58,9 @@ say [format "%-10s %7s %12s %12s %12s %10s" clock sinks "min ps" "insertion ps" 
 set misses 0
 foreach {clock insertion_limit skew_limit} $::env(REPORT_CLOCKS) {
   if {[llength [get_clocks -quiet $clock]] == 0} {
-    fail "no clock $clock in $::env(REPORT_SDC)"
+    fail "no clock $clock in [expr {$flat ? $::env(FLAT_SDC) : $::env(REPORT_SDC)}]"
   }
-  if {![tree_built $clock]} {
+  if {!$flat && ![tree_built $clock]} {
     fail "$clock has no clock tree in [file tail $design_file]"
   }
   set arrivals [sink_arrivals $clock]
@@ -74,9 +80,25 @@ foreach {clock insertion_limit skew_limit} $::env(REPORT_CLOCKS) {
     $earliest $latest $skew $insertion_limit $skew_limit $verdict]
 }
 
+# clk_core by partition, to show where the top's tree and the lanes' meet
+if {$flat && "clk_core" in $::env(REPORT_CLOCKS)} {
+  set partitions {}
+  dict for {pin arrival} [sink_arrivals clk_core] {
+    set partition top
+    regexp {^(u_lane[0-9]+)/} $pin -> partition
+    dict lappend partitions $partition $arrival
+  }
+  say ""
+  foreach partition [lsort [dict keys $partitions]] {
+    set values [dict get $partitions $partition]
+    say [format "clk_core in %-8s %7d sinks  min %7.1f ps  max %7.1f ps" $partition [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
 # the lanes' clock pins at the top, where each lane's own insertion adds on
 set lanes [get_cells -quiet -filter "ref_name == cdr_lane" *]
-if {[llength $lanes] > 0} {
+if {!$flat && [llength $lanes] > 0} {
   say ""
   foreach lane $lanes {
     foreach pin [get_pins -of_objects $lane -filter "direction == input"] {

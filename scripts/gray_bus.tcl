@@ -1,17 +1,29 @@
 # Gray pointer bits and their spread at one corner
 
-source [file join [file dirname [info script]] load_design.tcl]
+# The lane alone, or the flat design with every lane's buses
+if {[info exists ::env(FLAT_TOP_NETLIST)]} {
+  source [file join [file dirname [info script]] load_flat.tcl]
+  set scopes {}
+  foreach lane $lanes {
+    lappend scopes "[get_full_name $lane]/"
+  }
+  set scopes [lsort $scopes]
+} else {
+  source [file join [file dirname [info script]] load_design.tcl]
+  set scopes {""}
+}
 
 set bit_limit 600.0
 set spread_limit 150.0
-set buses {
-  wr_ptr_gray u_eb.wr_ptr_gray* u_eb.u_sync_wr_ptr.stage1*
-  rd_ptr_gray u_eb.rd_ptr_gray* u_eb.u_sync_rd_ptr.stage1*
+set buses {}
+foreach scope $scopes {
+  lappend buses "${scope}wr_ptr_gray" "${scope}u_eb.wr_ptr_gray*" "${scope}u_eb.u_sync_wr_ptr.stage1*"
+  lappend buses "${scope}rd_ptr_gray" "${scope}u_eb.rd_ptr_gray*" "${scope}u_eb.u_sync_rd_ptr.stage1*"
 }
 
 say "limits     every bit [format %.0f $bit_limit] ps, spread [format %.0f $spread_limit] ps"
 say ""
-say [format "%-12s %-4s %-44s %-44s %9s" bus bit launch capture "delay ps"]
+say [format "%-20s %-4s %-52s %-52s %9s" bus bit launch capture "delay ps"]
 
 # registers only, since tie cells placed beside a flop take its name
 proc registers_matching {pattern} {
@@ -58,7 +70,7 @@ foreach {bus launch_pattern capture_pattern} $buses {
     }
     dict set delays $bit $delay
     set mark [expr {$delay > $bit_limit ? "  over" : ""}]
-    say [format "%-12s %-4s %-44s %-44s %9.1f%s" $bus $bit $name $capture $delay $mark]
+    say [format "%-20s %-4s %-52s %-52s %9.1f%s" $bus $bit $name $capture $delay $mark]
     if {$delay > $bit_limit} {
       incr misses
     }
@@ -72,7 +84,7 @@ foreach {bus launch_pattern capture_pattern} $buses {
   if {$spread > $spread_limit} {
     incr misses
   }
-  lappend summary [format "%-12s %-6s worst bit %6.1f ps  spread %6.1f ps  %s" \
+  lappend summary [format "%-20s %-6s worst bit %6.1f ps  spread %6.1f ps  %s" \
     $bus $::env(REPORT_CORNER) $worst $spread $verdict]
 }
 
