@@ -13,6 +13,10 @@ SYNTH_SDC_DIR ?= /opt/signoff
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
              SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) $(GATESYN) tools/synth.tcl
 
+# elaboration alone: gatesyn lint parses and elaborates every top it is given,
+# with the macros' simulation models read as trusted sources
+ELABORATE = $(GATESYN) lint $(addprefix --ours ,$(wildcard tb/models/*.sv))
+
 # layout: the flow runs the placer and router through OPENROAD_EXE
 LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
