@@ -278,14 +278,17 @@ $(TOP)/cdr_top.route.odb: $(TOP)/route.sig
 TOP_ECO = $(TOP)/eco
 TOP_FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(vt))))
 
+# PHY input delay cells go while their pin keeps this much hold at FF (ps)
+TOP_PHY_HOLD_KEEP = 6
+
 $(TOP)/eco.sig: $(TOP)/cdr_top.route.odb FORCE
-	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl,$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS))
+	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_phy_hold_trim.tcl,$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS) $(TOP_PHY_HOLD_KEEP))
 
 $(TOP)/cdr_top.eco.odb: $(TOP)/eco.sig
 	mkdir -p $(TOP_ECO)
 	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" ROUTED_DB=$(TOP)/cdr_top.route.odb ECO_SDC=$(TOP_SDC) \
 	  ECO_DIR=$(TOP_ECO) ECO_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" PHY_HOLD_KEEP=$(TOP_PHY_HOLD_KEEP) \
 	  $(LAYOUT_SCRIPT) flow/scripts/top_eco.tcl > $(TOP_ECO)/eco.log 2>&1 || { tail -30 $(TOP_ECO)/eco.log; false; }
 	grep -E '^ECO' $(TOP_ECO)/eco.log
 
@@ -394,7 +397,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
-CI_STEPS = ci-lock ci-bench-lane ci-bench-top \
+CI_STEPS = ci-lock elaborate ci-bench-lane ci-bench-top \
            place-lane check-logs-lane eq-lane ci-early-lane \
            place-top ci-early-top \
            check-lane check-top

@@ -20,10 +20,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PHY samples on rclk, south edge
-# The top's 400 ps plus 30 ps for its port buffer and the 4 um south strip.
+# The top's 400 ps plus 250 ps for its own path at SS. At the top, rclk reaches no
+# register, so its budget counts from the port's edge and the top must add the hold
+# delay that the lane's insertion asks at FF, which with the port buffer and the south
+# strip takes up to 250 ps at SS. The flat design counts the same 400 ps from the
+# lane's registers, so this lane keeps what the top leaves.
 set rclk_mean [at_mean_arrival rclk]
 set phy_inputs [get_ports {phy_data phy_valid}]
-set_input_delay {*}$rclk_mean -max 430 $phy_inputs
+set_input_delay {*}$rclk_mean -max 650 $phy_inputs
 set_input_delay {*}$rclk_mean -min 0 $phy_inputs
 
 # phase code on clk_core, south edge
@@ -74,6 +78,8 @@ set_max_delay 400 -ignore_clock_latency -from [get_ports phy_rst_n] -to [get_pin
 set_false_path -hold -from [get_ports phy_rst_n] -to [get_pins u_rst_rclk.stage*/RESET*]
 set_max_delay 400 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_rst_core.stage*/RESET*]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_rst_core.stage*/RESET*]
+set_max_delay 400 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_rst_event.stage*/RESET*]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_rst_event.stage*/RESET*]
 
 # elastic buffer, rclk to clk_core
 # Gray write pointer: one bit changes per word, so its bits must arrive well inside a

@@ -186,7 +186,8 @@ lane   port ``lane_ctrl``                ``u_control.ctrl``,                    
                                          ``u_control.ctrl_restart``                           acknowledged, and taken only after the
                                                                                               synchronized toggle
 lane   ports ``phy_rst_n``,              ``u_rst_rclk.stage*``,                   400         asynchronous reset into its synchronizer
-       ``core_rst_n``                    ``u_rst_core.stage*``
+       ``core_rst_n``                    ``u_rst_core.stage*``,
+                                         ``u_rst_event.stage*``
 top    ``u_cfg_port.req_toggle``         ``u_regfile.u_sync_req.stage1``          888.9       request toggle into a two-flop
                                                                                               synchronizer
 top    ``u_cfg_port.req_addr``,          ``u_regfile.access_addr``,               888.9       changed with the toggle and held until

@@ -85,3 +85,24 @@ RC-6   With one lane down the plan both stopped    The loops have their own star
        and ran the other lanes' loops.             that are up. The four-lane start serves the
                                                    deskew only.
 =====  ==========================================  ==============================================  ==========================
+
+Later review
+============
+
+=====  ========  ==========================================  ==============================================  ==========================
+ID     Severity  Failing case                                Fix                                             Test or run
+=====  ========  ==========================================  ==============================================  ==========================
+R-4    serious   ``PD_SYMBOLS = 24`` does not elaborate in   Slot -1 takes the own symbol 23 of word n-1,    ``make elaborate``,
+                 the cross terms, and at 8 a pair lag of 19  and a window one place wider reads zero         ``workload`` at 8
+                 or more takes late neighbor symbols one     outside, which leaves x odd at a lag of -24.
+                 span short, so ``x_ij`` is wrong.           The late rows stop at the word's 24 symbols,
+                                                             and a late row picks among all symbols one
+                                                             span apart. The netlist at 16 is unchanged.
+R-5    serious   After an odd number of overflows on lane    The event toggles are cleared by a second       ``reset_status``
+                 n, a ``phy{n}_rst_n`` pulse returns its     synchronizer of the core reset on ``rclk``,
+                 toggle to 0 and sets the overflow flag      never by the lane's reset, so they clear only
+                 with no overflow. A core reset alone        together with their synchronizer and
+                 restarts the synchronizer at 0 against      ``STICKY``. Events reach the toggles through
+                 the toggle's 1, and sets it too.            registers in the lane's reset, which that
+                                                             reset can only clear.
+=====  ========  ==========================================  ==============================================  ==========================

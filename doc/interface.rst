@@ -87,10 +87,10 @@ Bits    Field            Default  Meaning
 --------------------
 
 Each bit is a toggle that flips once for each event on ``rclk``, synchronized
-into ``clk_core``. The top turns a flip into a sticky flag. A reset of lane
-n returns its toggles to 0, and a core reset restarts their synchronizers at 0,
-so either reset can set lane n's overflow or loss flag once. Software clears
-``STICKY`` after a reset before it trusts these flags.
+into ``clk_core``. The top turns a flip into a sticky flag. The toggles are
+cleared by the core reset (``core_rst_n``) and never by ``phy_rst_n``, so a
+flip always means an event and a flag is only ever set by one. The outcome
+of each reset is given under ``STICKY`` below.
 
 ====  =============================================================
 Bit   Event
@@ -178,6 +178,30 @@ Address  Name               Access  Fields
                                     (1,0), (1,2), (2,1), (2,3), (3,2)
 0x028+n  ``PHASE[n]``       RO      [7:0] phase code of lane n
 =======  =================  ======  ===========================================
+
+Sticky flags and resets
+-----------------------
+
+A lane flag (``STICKY`` bits 7 to 0) is set only by an overflow or a loss on
+that lane, and a reset of one domain alone never sets one.
+
+==================================  ==========================================
+Case                                Outcome
+==================================  ==========================================
+``phy{n}_rst_n`` low, at any time   No lane flag sets or clears. Bit 8 sets
+                                    if the delay lines were running, because
+                                    lane n drops ``lane_up``.
+``rst_core_n`` low                  Every flag clears. None is set when the
+                                    reset ends.
+``rst_cfg_n`` low                   No flag sets or clears.
+overflow or loss before a lane      The flag is set. An event in the last
+reset                               ``rclk`` cycle before ``phy{n}_rst_n``
+                                    falls may be lost.
+overflow or loss after either       The flag is set as usual.
+reset ends
+overflow or loss while the core     Lost.
+is in reset
+==================================  ==========================================
 
 Where requests meet
 -------------------

@@ -223,6 +223,31 @@ A restart clears the pipeline, the level accumulator and the pointers, keeps
 core side with the first word read after the hold ends and falls with
 ``rd_hold``. While the lane enable is clear the lane stays in restart.
 
+Lane events
+-----------
+
+An overflow or a loss registers a one-cycle pulse, and the pulse flips that
+event's toggle on the next ``rclk`` edge. The two toggles cross into
+``clk_core`` through a two-flop synchronizer as ``lane_status``, and the top
+sets a sticky flag in each cycle where a synchronized toggle differs from its
+value one cycle earlier.
+
+The toggles belong to the core reset and not to the lane's. A second reset
+synchronizer of ``rst_core_n`` in each lane, on ``rclk``, clears them, so the
+toggles, their synchronizer and the top's copy always clear together, and a
+lane reset leaves the toggles where they were. A toggle therefore moves only
+for an event, and no reset of one domain alone can set a lane flag. For
+example, after one overflow on lane 2 its overflow toggle is 1. A
+``phy2_rst_n`` pulse leaves it at 1 and sets nothing, and the next overflow
+after the lane restarts takes it to 0 and sets bit 2 of ``STICKY``.
+
+The pulse registers are in the lane's own reset, so that reset can only clear
+them. They keep the toggles away from the restart causes, whose inputs reset
+at slightly different times and could glitch high. The cost is that an event
+in the last ``rclk`` cycle before a lane reset asserts may be lost. Events
+while the core is in reset are lost, and none can follow closely, because the
+read side holds the lane in restart for 15 cycles after a core reset.
+
 ``lane_ctrl`` crossing
 ----------------------
 
@@ -451,13 +476,18 @@ Reset              Effect
                    restart protocol. ``phy_valid`` is ignored until the
                    reset ends. ``lane_up`` falls, so the lane leaves the
                    loop set (its filter path and phase code freeze) and
-                   the delay lines restart.
+                   the delay lines restart. The lane's event toggles keep
+                   their values, so its overflow and loss flags neither
+                   set nor clear.
 ``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
                    registers return to their defaults and ``phy_phase``
                    to ``8'h00``. Each lane's write side holds through the
                    restart protocol. The register port takes no request.
+                   Every lane's event toggles clear with their
+                   synchronizers and ``STICKY``, so no flag is set when
+                   the reset ends.
 ``rst_cfg_n``      The register port clears on both sides. The registers
-                   keep their values.
+                   keep their values, and no sticky flag changes.
 =================  =====================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -621,10 +651,25 @@ takes about 4,500. The plan had estimated 9,000 and 2,000, and a lane at
 
 The whole design comes to 93,672 cells as placed, before the clock trees and
 the hold buffers of the routed design. ``PD_SYMBOLS`` moves the detectors, the
-cross terms and their trees, about 2,300 cells a symbol over the whole design.
-With the hold and clock buffers still to come (the top's SRAM inputs already
-took 342 hold buffers at placement), 16 symbols comes nearest 97,000 cells, so
-the setting stays at 16.
+cross terms and their trees. The table below gives the synthesized counts at
+each accepted setting, from synthesis at the slow corner of the RTL in the
+commit that adds the table, with only the package's value changed. At 16 the
+top has lost 188 cells since run 02. The settings 8 and 24 were synthesized
+but not placed.
+
+==============  ================  ===============  ==============
+``PD_SYMBOLS``  ``cdr_lane``      ``cdr_top``      Whole design
+                (each of four)    (own logic)
+==============  ================  ===============  ==============
+8               10,160            30,428           71,068
+16              10,986            35,263           79,207
+24              11,873            41,233           88,725
+==============  ================  ===============  ==============
+
+A symbol costs about 1,100 synthesized cells over the whole design, 675 in the
+top and 107 in each lane. With the hold and clock buffers still to come (the
+top's SRAM inputs already took 342 hold buffers at placement), 16 symbols comes
+nearest 97,000 cells, so the setting stays at 16.
 
 As routed, a lane holds 14,952 cells and the top 59,622 of its own, so the
 whole design comes to 119,430 cells with the clock trees, the hold and port

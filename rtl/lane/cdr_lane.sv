@@ -28,6 +28,7 @@ module cdr_lane
 
   logic rclk_rst_n;
   logic core_reset_n;
+  logic event_rst_n;
 
   logic ctrl_toggle_synced;
   logic ctrl_ack;
@@ -74,6 +75,16 @@ module cdr_lane
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_reset_n)
+  );
+
+  // The core reset also clears the event toggles on rclk, so that they start
+  // from 0 together with u_sync_status and the top's sticky flags. They feed
+  // nothing on rclk but themselves, so the early assertion disturbs no logic.
+  cdr_reset_sync u_rst_event (
+    .clk(rclk),
+    .rst_in_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(event_rst_n)
   );
 
   // lane_ctrl handshake
@@ -123,6 +134,7 @@ module cdr_lane
   cdr_lane_control u_control (
     .rclk(rclk),
     .rst_n(rclk_rst_n),
+    .event_rst_n(event_rst_n),
     .lane_ctrl(lane_ctrl),
     .ctrl_toggle(ctrl_toggle_synced),
     .ctrl_ack(ctrl_ack),

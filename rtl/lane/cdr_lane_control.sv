@@ -3,11 +3,14 @@
 // answers with rd_hold. The write pointer is cleared while both are up, one
 // cycle before wr_hold falls, and nothing is written until rd_hold falls.
 // Any restart cause, rd_hold included, flushes the pipeline while running.
+// The event toggles are reset by the core reset only (event_rst_n), so that
+// a lane reset leaves them, and the flags made from them, as they were.
 module cdr_lane_control
   import cdr_pkg::*;
 (
   input  logic                 rclk,
   input  logic                 rst_n,
+  input  logic                 event_rst_n,
   input  logic [CTRL_BITS-1:0] lane_ctrl,
   input  logic                 ctrl_toggle,
   output logic                 ctrl_ack,
@@ -35,6 +38,8 @@ module cdr_lane_control
   logic streaming;
   logic overflow;
   logic loss;
+  logic overflow_pulse;
+  logic loss_pulse;
   logic restart;
 
   // lane_ctrl copy, held stable by the top while the toggles differ
@@ -97,16 +102,30 @@ module cdr_lane_control
     end
   end
 
-  // event toggles
+  // event pulses
+  // The toggles stay out of the lane reset, so they take their events from
+  // these registers rather than from the restart causes. A lane reset can
+  // only clear a pulse, while loss could glitch high as its inputs reset.
   always_ff @(posedge rclk or negedge rst_n) begin
     if (!rst_n) begin
+      overflow_pulse <= 1'b0;
+      loss_pulse <= 1'b0;
+    end else begin
+      overflow_pulse <= overflow;
+      loss_pulse <= loss;
+    end
+  end
+
+  // event toggles
+  always_ff @(posedge rclk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
       overflow_event <= 1'b0;
       loss_event <= 1'b0;
     end else begin
-      if (overflow) begin
+      if (overflow_pulse) begin
         overflow_event <= !overflow_event;
       end
-      if (loss) begin
+      if (loss_pulse) begin
         loss_event <= !loss_event;
       end
     end

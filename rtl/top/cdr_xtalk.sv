@@ -200,6 +200,7 @@ module cdr_xtalk
       .window_shift(window_shift[q]),
       .rotation(rotation[q]),
       .own_next(next_own[OWN]),
+      .own_before(last_word[OWN][DECISION_BITS-1 -: 2]),
       .neighbor_last(last_word[OTHER][DECISION_BITS-1:0]),
       .neighbor_early(next_early[OTHER]),
       .late_ready(g_lane[OTHER].ready[5+4*late_copy(q) +: 4]),
