@@ -445,11 +445,15 @@ signoff:
 	$(MAKE) --no-print-directory -k reports check-lane-final check-top-final check-scripts-selftest || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change
+# that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff-lane:
-	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cdr_lane
+	$(SIGNOFF) run signoff/cdr_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_lane
 
 signoff-top:
-	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cdr_top
+	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF

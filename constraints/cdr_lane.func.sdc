@@ -40,9 +40,13 @@ set_output_delay {*}$core_mean -min 0 [get_ports phy_phase]
 # Of the 862.2 ps between a lane register and a top register the top takes 560 ps for
 # its longer wires, and the lane keeps 302.2 ps. For hold, the other level's register may
 # be clocked 50 ps from the common mean, less 10 ps of its clock-to-output or wire.
-set top_inputs [get_ports {phase_code lane_ctrl lane_ctrl_toggle}]
-set_input_delay {*}$core_mean -max 560 $top_inputs
-set_input_delay {*}$core_mean -min -40 $top_inputs
+set_input_delay {*}$core_mean -max 560 [get_ports phase_code]
+set_input_delay {*}$core_mean -min -40 [get_ports phase_code]
+# lane_ctrl and its toggle reach only bounds that ignore clock latency, which the top
+# counts from its register's edge. Counted from the mean arrival here, their budget
+# would also take the lane's own insertion, so it counts from the clock's edge.
+set_input_delay -clock clk_core -max 560 [get_ports {lane_ctrl lane_ctrl_toggle}]
+set_input_delay -clock clk_core -min -40 [get_ports {lane_ctrl lane_ctrl_toggle}]
 set top_outputs [get_ports {lane_word lane_valid lane_up lane_status lane_ctrl_ack}]
 set_output_delay {*}$core_mean -max 560 $top_outputs
 set_output_delay {*}$core_mean -min -40 $top_outputs
@@ -66,8 +70,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # scan_en is left free, so that the flow also repairs the shift paths. It is static
 # in functional use and changes only between shift and capture, with the clocks
-# held, so it is bounded to one core period with no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en]
+# held, so it is bounded to one core period with no hold check. As with the resets,
+# the top takes 488.9 ps of it to the lane's pin, which leaves 400 ps here.
+set_max_delay 400 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # asynchronous resets

@@ -44,7 +44,9 @@ crossing bounds  every crossing             all but ``lane_ctrl`` in the lane an
 The functional files leave ``scan_en`` free, because the flow reads them too
 and must repair hold on the shift paths as well. It is static in use and
 changes only between shift and capture with the clocks held, so it is bounded
-to one core period at every register, with no hold check. ``test_mode`` is 0 in
+to one core period at every register, with no hold check. The top takes
+488.9 ps of that period to a lane's pin, so a lane bounds its own part to
+400 ps. ``test_mode`` is 0 in
 functional use and is held there, which also leaves the clock gates' test pins
 constant. Left free, they would end in a gating check that no clock launches.
 In shift, ``test_mode`` holds every reset synchronizer off, so the reset inputs reach no register inside a level and a
@@ -165,8 +167,10 @@ reaches a register, and the shift files leave those two bounds out.
 =====  ================================  =======================================  ==========  ========================================
 Level  From                              To                                       Bound (ps)  Reason
 =====  ================================  =======================================  ==========  ========================================
-both   port ``scan_en``                  every ``SE`` pin and scan mux            888.9       static test control, functional mode
+top    port ``scan_en``                  every ``SE`` pin and scan mux            888.9       static test control, functional mode
                                                                                               only (see Clocks and modes)
+lane   port ``scan_en``                  every ``SE`` pin and scan mux            400         the lane's part of the top's 888.9 ps,
+                                                                                              as for the resets
 lane   ``u_eb.wr_ptr_gray``              ``u_eb.u_sync_wr_ptr.stage1``            600         Gray pointer, one bit changes per word
 lane   ``u_eb.rd_ptr_gray``              ``u_eb.u_sync_rd_ptr.stage1``            600         Gray pointer, one bit changes per word
 lane   ``u_eb.g_entry*.entry``           ``u_eb.read_word``                       888.9       an entry is written on the edge that
@@ -237,9 +241,10 @@ it writes.
 =====  ========================================================================  ==============================================================================  ===============================  ====  =======
 Level  From                                                                      To                                                                              Kind                             func  shift
 =====  ========================================================================  ==============================================================================  ===============================  ====  =======
-lane   ``scan_en``                                                               any                                                                             scan enable                      3693  not set
+lane   ``scan_en``                                                               any                                                                             scan enable                      3695  not set
 lane   ``phy_rst_n``                                                             ``u_rst_rclk.stage*``                                                           reset synchronizer               2     not set
 lane   ``core_rst_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
+lane   ``core_rst_n``                                                            ``u_rst_event.stage*``                                                          reset synchronizer               2     not set
 lane   ``u_eb.wr_ptr_gray``                                                      ``u_eb.u_sync_wr_ptr.stage1``                                                   synchronizer                     4     4
 lane   ``u_eb.g_entry.entry``                                                    ``u_eb.read_word``                                                              qualified capture                264   264
 lane   ``u_control.wr_hold``                                                     ``u_sync_wr_hold.stage1``                                                       synchronizer                     1     1

@@ -46,13 +46,34 @@ proc lane_port_nets {names} {
   }
   return $nets
 }
+#
+# The lane's bounds from its reset and scan_en pins are its share of a bound
+# that the top sets from its own port, 400 ps of the top's 888.9. Flat, those
+# paths keep the top's whole bound: the lane's share is left out, and the
+# top's bound to the lane's pin runs on through it to the lane's registers.
+set lane_shares {phy_rst_n core_rst_n scan_en}
+set share_pattern "\\-from \\\[get_ports ([join $lane_shares |])\\\]"
 set file [open $::env(FLAT_LANE_SDC)]
 set exceptions {}
 foreach line [split [read $file] "\n"] {
-  if {[regexp {^set_(max_delay|false_path) } $line]} {
+  if {[regexp {^set_(max_delay|false_path) } $line] && ![regexp $share_pattern $line]} {
     regsub -all {\-from \[get_ports } $line {-through [lane_port_nets } line
     lappend exceptions $line
   }
+}
+close $file
+set file [open $::env(FLAT_SDC)]
+set extended 0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_(max_delay|false_path) } $line]
+      && [regexp "\\-to \\\[get_pins u_lane\\*/([join $lane_shares |])\\\]" $line]} {
+    regsub {\-to \[get_pins } $line {-through [get_pins } line
+    eval $line
+    incr extended
+  }
+}
+if {$extended == 0} {
+  fail "no bound of the top's to a lane's reset pin in $::env(FLAT_SDC)"
 }
 close $file
 if {[llength $exceptions] == 0} {

@@ -35,10 +35,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # scan paths between gated entry subtrees are the closest, so hold is repaired
 # to 12 ps.
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 10 ps, as at the top, to keep what the flat design
+# takes from the lane's paths to its ports.
+export SETUP_SLACK_MARGIN = 10
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts.tcl
+# entry gate copies: cell and flops for each copy
+export LANE_GATE_CELL = ICGx5_ASAP7_75t_R
+export LANE_GATE_GROUP = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_post_cts.tcl
 

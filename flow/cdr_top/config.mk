@@ -53,9 +53,10 @@ export SCAN_CHAIN_DOMAINS = clk_core clk_core clk_core clk_core clk_core clk_cor
 
 # margins for the repairs
 # With no setup margin the routed top read -0.2 ps at SS in the final report,
-# so setup is repaired to 10 ps.
+# and at 10 ps a top placed again around new lane views read -19 ps on the
+# loop filter's mean, so setup is repaired to 20 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 
 # clock trees
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl

@@ -1,11 +1,12 @@
-# Scan chain stitching by location
+# Scan chain stitching by clock gate and location
 #
 # Runs after global placement, on the flops that the scan swap prepared. In the
 # lane, chains 0 to 7 take the rclk flops and chains 8 and 9 the clk_core flops.
 # A level may name its own chains in SCAN_CHAIN_DOMAINS, the clock port of each
-# chain from SCAN_FIRST_CHAIN on. Each domain is cut into vertical stripes of
-# equal flop count, one a chain, and a chain runs down the west half of its
-# stripe and back up the east half, so that it starts and ends near each other.
+# chain from SCAN_FIRST_CHAIN on. The flops under one clock gate stay together
+# on one chain, and the ungated flops are cut into vertical stripes that bring
+# every chain of the domain to about the same length. Each group and stripe is
+# run down its west half and back up its east half.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -153,7 +154,35 @@ proc serpentine {flops heading} {
   return $order
 }
 
-# chains by domain, each on a stripe of its domain's flops
+# clock gate behind a clock pin, through buffers and inverters, or "" for none
+proc clock_gate {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst getName]
+  } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+    return [clock_gate [[$inst findITerm A] getNet]]
+  }
+  return ""
+}
+
+# a stripe of flops, down its west half and back up its east half
+proc loop_order {flops} {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  concat [serpentine [lrange $flops 0 [expr {$half - 1}]] south] [serpentine [lrange $flops $half end] north]
+}
+
+# Chains by domain. Neighbours on a chain under different clock gates sit on
+# different subtrees, whose skew the hold repair then pays for with delay
+# cells on the scan input. So each gate's flops go whole onto one chain, in
+# location order, and the ungated flops fill the chains up to an even length
+# in stripes from west to east. A chain then crosses subtrees only where a
+# gate group ends.
 set chain_flops [dict create]
 foreach domain $domains {
   set chains {}
@@ -164,18 +193,62 @@ foreach domain $domains {
     }
   }
   set chains [lsort -integer -index 1 $chains]
-  set flops [lsort -integer -index 1 [dict get $flops_of $domain]]
-  set count [llength $flops]
   set stripes [llength $chains]
-  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-    set first [expr {$stripe * $count / $stripes}]
-    set last [expr {($stripe + 1) * $count / $stripes - 1}]
-    set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    set west [serpentine [lrange $members 0 [expr {$half - 1}]] south]
-    set east [serpentine [lrange $members $half end] north]
-    set chain [lindex $chains $stripe 0]
-    set order [concat $west $east]
+
+  set gated [dict create]
+  set ungated {}
+  foreach flop [dict get $flops_of $domain] {
+    set gate [clock_gate [[[lindex $flop 0] findITerm CLK] getNet]]
+    if {$gate eq ""} {
+      lappend ungated $flop
+    } else {
+      dict lappend gated $gate $flop
+    }
+  }
+  set count [llength [dict get $flops_of $domain]]
+
+  # gate groups by their mean x, onto the chains from west to east
+  set groups {}
+  dict for {gate members} $gated {
+    set mean_x [expr {[tcl::mathop::+ 0 {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    lappend groups [list $mean_x $members]
+  }
+  set stripe 0
+  for {set index 0} {$index < $stripes} {incr index} {
+    set pieces($index) {}
+    set load($index) 0
+  }
+  foreach group [lsort -real -index 0 $groups] {
+    set members [lindex $group 1]
+    set share [expr {($stripe + 1) * $count / $stripes - $stripe * $count / $stripes}]
+    if {$load($stripe) > 0 && $load($stripe) + [llength $members] > $share && $stripe < $stripes - 1} {
+      incr stripe
+    }
+    lappend pieces($stripe) [loop_order $members]
+    incr load($stripe) [llength $members]
+  }
+
+  # ungated flops in stripes, each topping its chain up to an even share
+  set ungated [lsort -integer -index 1 $ungated]
+  set first 0
+  set wanted 0
+  for {set index 0} {$index < $stripes} {incr index} {
+    set share [expr {($index + 1) * $count / $stripes - $index * $count / $stripes}]
+    incr wanted [expr {max(0, $share - $load($index))}]
+    set quota($index) [expr {max(0, $share - $load($index))}]
+  }
+  set given 0
+  for {set index 0} {$index < $stripes} {incr index} {
+    set take [expr {$index == $stripes - 1 ? [llength $ungated] - $given
+      : ($wanted > 0 ? $quota($index) * [llength $ungated] / $wanted : 0)}]
+    set stripe_flops [lrange $ungated $given [expr {$given + $take - 1}]]
+    incr given $take
+    if {[llength $stripe_flops] > 0} {
+      lappend pieces($index) [loop_order $stripe_flops]
+    }
+
+    set chain [lindex $chains $index 0]
+    set order [concat {*}$pieces($index)]
 
     # start at the end nearer the chain's scan input
     set in_pin [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
@@ -185,6 +258,7 @@ foreach domain $domains {
     }
     dict set chain_flops $chain [lmap flop $order {lindex $flop 0}]
   }
+  puts "Scan groups: $domain flops under [dict size $gated] clock gates and [llength $ungated] ungated"
 }
 
 # stitching

@@ -54,6 +54,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# rclk port buffers
+# Each lane's rclk pin sits right above its port. At the top, rclk reaches no
+# register, so the PHY input budgets count from the port's edge, and every
+# picosecond to the lane's pin at FF becomes hold delay on the PHY inputs. A
+# strong buffer keeps that stretch short.
+foreach lane_index {0 1 2 3} {
+  set buffer [$block findInst port_buffer_rclk$lane_index]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 920 "no port buffer on rclk$lane_index"
+  }
+  $buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+}
+
 # lanes from west to east, and the strip's lowest row above them
 set lanes {}
 foreach inst [$block getInsts] {

@@ -1,11 +1,12 @@
-# ECO on the routed top: slew, capacitance and fanout misses that the flow's
-# repairs left
+# Repair of the routed top: electrical misses, the PHY inputs' surplus hold
+# delay, and the setup and hold that routing moved
 #
 # Run 06's sign-off read two pins over the 320 ps slew limit at SS, on a 73 um
 # wire of test_mode from the south strip up the lane channel, which a delay
 # cell (HB1xp67) drove. Here the design is timed with its own extracted
-# parasitics and without case analysis, repaired with the delay cells barred,
-# and only the nets that the repair touched are routed again.
+# parasitics and without case analysis, and only the nets that a round
+# touched are routed again. A second round mends what the first one's routing
+# moved.
 
 # libraries and the routed database
 define_corners slow fast
@@ -47,7 +48,53 @@ proc placement_state {block} {
   return $state
 }
 
-# repair
+proc touched_nets {block before} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# The router keeps a touched net's old wires, so the nets of every new, moved
+# or resized cell lose theirs and are routed anew, and the result is timed on
+# fresh parasitics.
+proc route_round {block before extra round} {
+  detailed_placement
+  check_placement -verbose
+  set touched [touched_nets $block $before]
+  foreach net [dict values $extra] {
+    dict set touched [$net getName] $net
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: round $round routes [dict size $touched] nets again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_DIR)/round$round.spef
+  read_spef -corner slow $::env(ECO_DIR)/round$round.spef
+  read_spef -corner fast $::env(ECO_DIR)/round$round.spef
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# first round: electrical misses and setup
 remove_fillers
 set before [placement_state $block]
 global_route -start_incremental
@@ -55,49 +102,32 @@ set_dont_use [get_lib_cells */HB*]
 # Sign-off's own extraction read that net's slew about 10% above this one,
 # so slew and capacitance are repaired with 20% in hand.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-detailed_placement
-check_placement -verbose
+# At its default rate for area the repair stopped 11 ps short on the routed
+# top; at 30 it sized the cells of those paths.
+set_opt_config -area_per_period 30
+repair_timing -setup -setup_margin 5 -verbose
+route_round $block $before {} 1
 
-# The router keeps a touched net's old wires, so the nets of every new, moved
-# or resized cell lose theirs and are routed anew.
-set touched {}
-set cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $cells cells new, moved or resized, [dict size $touched] nets routed again"
-global_route -end_incremental
+# second round: the PHY inputs' surplus hold delay, on the first round's wires
+set before [placement_state $block]
+global_route -start_incremental
+source [file join [file dirname [info script]] top_phy_hold_trim.tcl]
+route_round $block $before {} 2
 
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -verbose 1
+# third round, where the second one's routing left setup or hold short
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  set before [placement_state $block]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 1 -hold_missed_only -verbose
+  repair_timing -setup -setup_margin 2 -verbose
+  route_round $block $before {} 3
+}
 
 # fill and supplies, as the flow leaves them
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the result, timed again on fresh parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_DIR)/eco.spef
-read_spef -corner slow $::env(ECO_DIR)/eco.spef
-read_spef -corner fast $::env(ECO_DIR)/eco.spef
 puts "ECO after:"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
