@@ -105,4 +105,32 @@ R-5    serious   After an odd number of overflows on lane    The event toggles a
                  restarts the synchronizer at 0 against      ``STICKY``. Events reach the toggles through
                  the toggle's 1, and sets it too.            registers in the lane's reset, which that
                                                              reset can only clear.
+R1-1   high      One root that drives every entry-gate       The level-one buffers of the tree builder       runs/06, trial e17
+                 copy and leaf buffer carries 330 to 600 fF  carry the copies like leaf buffers, so every
+                 and passes the slew limit.                  register is three cells from the pin. The own
+                                                             two-level tree was built once to check: 778 ps
+                                                             of slew at its root, so it was dropped.
+R1-2   high      The lane's 430 ps PHY budget leaves the     The lane's budget is the top's 400 ps plus      lane sign-off,
+                 top 30 ps at SS, but the top's path with    250 ps for the top's path at SS.                ``make report-flat``
+                 its hold delay takes about 170 ps, so both
+                 levels pass while flat timing fails.
+R1-3   medium    A view written with a driving cell on the   None needed: the views are written one corner   ``make views-lane``
+                 clock port counts its delay into every      a session from constraints without driving
+                 arc, about 20 ps of hold at FF.             cells. The plan now says so.
+R1-4   medium    An earlier input bank was said to lose in   Not taken. A branch of its own gains at most    ``make report-flat``
+                 flat setup what it saves in hold, but with  about 10 to 20 ps of flat setup and needs a
+                 wire-made earliness it gains about          hold buffer on each of the bank's outputs.
+                 1.3 ps for each ps at FF.                   The plan gives the figures.
+R1-5   low       The port window was quoted as 30 ps; it is  Quoted as 45.2 ps.                              sign-off clocks check
+                 the larger of 5% of the period and 30 ps,
+                 45.2 ps for ``rclk``.
+R1-6   low       The copies' size was not given, and an      The copies are ICGx5, about 16 flops each.      sign-off clocks check
+                 ICGx2 with 24 flops passes 60 ps of slew
+                 at TT.
+R1-7   low       The 350 ps and 80 ps ``rclk`` limits were   The flat clock report gives each ``rclk``       ``make report-clocks``
+                 measured from the lane's pin, not from the  from the top's port at SS and FF.
+                 top's port.
+R1-8   low       The trimming of hold delay was called an    It is a scripted step of the top's own flow on  ``make route-top``
+                 ECO, which the requirements keep for a      the routed database, with no [frozen]
+                 requested change of a frozen design.        configuration, and the plan calls it so.
 =====  ========  ==========================================  ==============================================  ==========================

@@ -560,9 +560,48 @@ Each lane builds its own two trees. ``rclk`` starts at its pin in the middle
 of the south edge and ``clk_core`` at its pin in the middle of the north edge.
 Both are sized with M5's wire values, since the platform's default estimate
 for clock wires is nearly three times too resistive, and the tree builder
-holds each tree's skew to 40 ps. The eight elastic-buffer entry gates on
-``rclk`` each drive 264 flops through a subtree of their own, balanced
-against the ungated flops.
+holds each tree's skew to 40 ps.
+
+The ``rclk`` tree is designed for a short insertion, because the PHY input
+budget sets the hold delay that the top must add. At the top, ``rclk`` reaches
+no register of its own, so the 400 ps budget counts from the port's edge, and
+the data must still arrive after the lane's input registers are clocked. Every
+picosecond of insertion from the top's ``rclk`` port to those registers at FF
+becomes about a picosecond of hold delay, which costs about 2.2 ps at SS in the
+flat design, where the same budget counts from the lanes' registers. The
+figure of merit is therefore the hold that the lane's timing view asks at its
+``phy_data`` and ``phy_valid`` pins at FF. The views are written one corner a
+session from constraints without driving cells, so that no cell delay outside
+the lane enters them. The tree is built as follows:
+
+- The tree builder places a root at the ``rclk`` pin and one level of buffers
+  under it. Every register is three cells from the pin: the root, a level-one
+  buffer, and a leaf buffer or an entry gate.
+- Each of the eight entry gates is copied after placement into one ICGx5
+  gate for each stretch of about 16 of its flops along their scan chain
+  (128 copies in all), placed among them, and each copy drives its flops
+  directly, hanging under the level-one buffers like a leaf buffer. The
+  gated flops then sit as deep as the ungated ones. The scan stitch keeps
+  each entry's flops together on one chain in location order, so chain
+  neighbours share a copy, and a chain changes subtree only where a stretch
+  ends, which saves most of the hold buffers on scan inputs. The copies have
+  the same enable and test pins, so the netlist stays equal to the RTL.
+- The 193 input registers stay in the tree at its mean. The sign-off rules
+  keep registers on port paths within 45.2 ps of the mean at every corner
+  (the larger of 5% of the period and 30 ps). A shallow branch of their own
+  would clock them at most about 20 ps earlier at FF, which saves about 45 ps
+  of hold delay at SS, but the flat design counts the budget from the mean,
+  so about 35 ps of that is lost again in flat setup, and each of the bank's
+  outputs into the rotation would then need a hold buffer.
+
+The lane's budget on its PHY inputs is the top's 400 ps plus 250 ps for the
+top's own path at SS (port buffer, hold delay and the south strip), so that
+the lane keeps only what the flat design leaves it.
+
+The top drives each lane's ``rclk`` pin from a BUFx16f port buffer placed at
+the port. After routing, a scripted step takes out the PHY inputs' delay
+cells whose delay at FF the hold slack covers with 6 ps to spare, so that no
+input carries more hold delay than the lane's view asks.
 
 The top balances its ``clk_core`` tree to the lanes, so a lane's ``clk_core``
 insertion is a fixed figure that the top can rely on: 105 ps at the lane's
