@@ -34,9 +34,15 @@ B1   feff48c  top and lanes             testbench        n/a       n/a       n/a
 07   a2ff0df  top (04e and ECO)         sign-off, whole  +6.6      0         +7.8       39        0      7,027
 R1   a2ff0df  both, flat and reports    own reports      -115.4    n/a       +7.9       n/a       n/a    n/a
 R2   98c8acc  both, scan shift          own simulation   n/a       n/a       n/a        n/a       n/a    n/a
+08   30809e6  lane, gate copies         GDS, flow        +33.0     0         +9.9       0         0      2,364
+08   30809e6  top, repair rounds        GDS, flow        +7.0      0         +4.4       45        0      7,005
+R3   30809e6  both, flat                own reports      +7.0      0         +9.0       n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
-04-top-routed.rst, 05-signoff.rst. Runs 03a to 03c and 04a to 04d were made on
+04-top-routed.rst, 05-signoff.rst, 08-rclk-tree.rst (the lane's clock tree and
+the PHY inputs' hold delay, with the trials e1 to e17), 08-cell-growth.rst
+(cells added after placement, by class). R3 is flat timing (``make
+report-flat``) on the layout of run 08. Runs 03a to 03c and 04a to 04d were made on
 trees that were not committed as such; the lane's changes landed in 54a63a8
 and the top's in 5e9ed74.
