@@ -44,13 +44,12 @@ set_output_delay {*}$core_mean -min 0 [get_ports phy_phase]
 # Of the 862.2 ps between a lane register and a top register the top takes 560 ps for
 # its longer wires, and the lane keeps 302.2 ps. For hold, the other level's register may
 # be clocked 50 ps from the common mean, less 10 ps of its clock-to-output or wire.
-set_input_delay {*}$core_mean -max 560 [get_ports phase_code]
-set_input_delay {*}$core_mean -min -40 [get_ports phase_code]
-# lane_ctrl and its toggle reach only bounds that ignore clock latency, which the top
-# counts from its register's edge. Counted from the mean arrival here, their budget
-# would also take the lane's own insertion, so it counts from the clock's edge.
-set_input_delay -clock clk_core -max 560 [get_ports {lane_ctrl lane_ctrl_toggle}]
-set_input_delay -clock clk_core -min -40 [get_ports {lane_ctrl lane_ctrl_toggle}]
+# In shift, scan_en at 1 shuts lane_ctrl's path to the control register, so its
+# budget stays against the mean arrival, as the functional mode's would without
+# that register's bound.
+set top_inputs [get_ports {phase_code lane_ctrl lane_ctrl_toggle}]
+set_input_delay {*}$core_mean -max 560 $top_inputs
+set_input_delay {*}$core_mean -min -40 $top_inputs
 set top_outputs [get_ports {lane_word lane_valid lane_up lane_status lane_ctrl_ack}]
 set_output_delay {*}$core_mean -max 560 $top_outputs
 set_output_delay {*}$core_mean -min -40 $top_outputs

@@ -122,7 +122,7 @@ reason = "test controls, held for the whole of functional use and changed only b
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "ICGx1_ASAP7_75t_R/SE" = 0 }
+hold = { scan_en = 0, test_mode = 0, "ICGx5_ASAP7_75t_R/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the clock gates' test pins follow test_mode"
