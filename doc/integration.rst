@@ -110,21 +110,22 @@ tree.
 ==============  ==================  ==============================  ==============================  ===============
 Clock           Entry pin           SS: range, skew (ps)            FF: range, skew (ps)            Limit (ps)
 ==============  ==================  ==============================  ==============================  ===============
-``clk_core``    south, x = 134.32   245.7 to 286.2, 40.5            145.4 to 171.1, 25.7            600 / 100
-``rclk{n}``     south, under lane   264.3 to 278.3, 13.1 each       128.1 to 142.4, 13.9 each       350 / 80
+``clk_core``    south, x = 134.32   234.1 to 298.3, 64.2            137.3 to 177.5, 40.2            600 / 100
+``rclk{n}``     south, under lane   195.9 to 217.0, 20.7 each       106.8 to 125.8, 18.7 each       350 / 80
 ``clk_cfg``     notch               66.6 to 80.3 at the reference   36.0 to 42.8 at the reference   none
 ==============  ==================  ==============================  ==============================  ===============
 
-Inside ``clk_core``, the top's 5,463 registers take 245.7 to 286.2 ps at SS and
-each lane's 305 registers 266.7 to 272.5 ps (147.3 to 153.2 ps at FF), so the
-lanes sit inside the top's spread. The ``clk_cfg`` figures are the early and late arrival at the
+Inside ``clk_core``, the top's 5,463 registers take 234.1 to 298.3 ps at SS and
+each lane's 305 registers 275.2 to 282.4 ps (154.0 to 161.4 ps at FF), so the
+lanes sit inside the top's spread. These are the figures of run 09 (commit
+94d134c). The ``clk_cfg`` figures are the early and late arrival at the
 register that the port budgets count from.
 
 What the chip must match:
 
 - ``clk_core``: the port budgets of the phase codes (450 ps) and the MIMO bus
-  (310 ps) count from the block's mean register arrival, which is about 253 ps
-  after the pin at SS and 147 ps at FF. The chip's tree must reach the
+  (310 ps) count from the block's mean register arrival, which the hand-off
+  SDC gives as a number at each corner. The chip's tree must reach the
   ``clk_core`` pin that much earlier than the canceller's and the PHY
   interpolators' registers for the budgets to hold as written. The hand-off
   SDC carries these arrivals as numbers at each corner.
@@ -188,24 +189,22 @@ clocks         as above                   every clock at 100 MHz
 has 52 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no
 chain crosses a clock domain. The synchronizer stages are on no chain.
 ASAP7's scan flop has only an inverted output, so a chain's output is its
-input inverted where the table says so (``make sim-scan``, run R2).
+input inverted where the table says so (``make sim-scan``, run 09).
 
 ==============  ==========  ================  ======  ==========
 Bits            Level       Clock             Flops   Output
 ==============  ==========  ================  ======  ==========
-10n, 10n+1,     lane n      ``rclk{n}``       426     true
-10n+2, 10n+4,
-10n+5, 10n+7
-10n+3, 10n+6    lane n      ``rclk{n}``       425     inverted
+10n to 10n+7    lane n      ``rclk{n}``       426     true
 10n+8           lane n      ``clk_core``      144     true
 10n+9           lane n      ``clk_core``      143     inverted
 40 to 50        top         ``clk_core``      495     inverted
 51              top         ``clk_cfg``       66      true
 ==============  ==========  ================  ======  ==========
 
-The chains hold all 20,283 scan flops. The chain lengths follow from stitching
-by location after placement, so they can change by a few flops with each
-layout. The top's stitching record gives them for the layout at hand.
+The chains hold all 20,291 scan flops. Each clock gate's flops stay together
+on one chain in location order, and the ungated flops fill the chains to an
+even length, so the lengths can change by a few flops with each layout. The
+stitching record of each level gives them for the layout at hand.
 
 Power
 =====
@@ -225,11 +224,11 @@ top of them.
 =========  ======  =======  ========  ========  =====
 Level      Rail    Drop     mV        Share     Run
 =========  ======  =======  ========  ========  =====
-lane       VDD     0.73%    5.1       1%        05
-lane       VSS     0.58%    4.1       1%        05
-top        VDD     1.79%    12.6      2%        07
-top        VSS     1.79%    12.5      2%        07
-sum        VDD     2.52%              3%
+lane       VDD     0.66%    4.6       1%        09
+lane       VSS     0.58%    4.1       1%        09
+top        VDD     1.79%    12.6      2%        09
+top        VSS     1.79%    12.5      2%        09
+sum        VDD     2.46%              3%
 sum        VSS     2.37%              3%
 =========  ======  =======  ========  ========  =====
 
@@ -291,7 +290,6 @@ cells in the top's GDS are empty and the chip must merge the memory's own
 layout.
 
 Not run: no chip-level tool has read the hand-off views, and the top's
-timing model has not been compared against flat timing. Flat setup at SS in
-``func`` misses by 115.4 ps on the PHY data inputs (run R1), where the budget
-counts from the lanes' registers instead of the pin, and stays on the pending
-list. Dynamic drop and electromigration were not judged.
+timing model has not been compared against flat timing. Flat timing is met
+in both modes at both corners (run 09), with the PHY inputs' budget counted
+from the lanes' registers. Dynamic drop and electromigration were not judged.

@@ -37,12 +37,18 @@ R2   98c8acc  both, scan shift          own simulation   n/a       n/a       n/a
 08   30809e6  lane, gate copies         GDS, flow        +33.0     0         +9.9       0         0      2,364
 08   30809e6  top, repair rounds        GDS, flow        +7.0      0         +4.4       45        0      7,005
 R3   30809e6  both, flat                own reports      +7.0      0         +9.0       n/a       n/a    n/a
+09   94d134c  both, clean make signoff  sign-off, whole  +19.3     0         +4.2       45        0      7,005
+09L  45b6d7a  lane (09's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
+09T  45b6d7a  top (09's build)          sign-off, whole  +19.3     0         +4.2       45        0      7,005
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
 04-top-routed.rst, 05-signoff.rst, 08-rclk-tree.rst (the lane's clock tree and
 the PHY inputs' hold delay, with the trials e1 to e17), 08-cell-growth.rst
-(cells added after placement, by class). R3 is flat timing (``make
-report-flat``) on the layout of run 08. Runs 03a to 03c and 04a to 04d were made on
+(cells added after placement, by class), 09-release.rst (``make signoff``
+from a clean clone, and the reruns of both levels' sign-off on its build).
+R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
+SLVT share, four-state reset and scan shift) on the layout of run 08,
+which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
 trees that were not committed as such; the lane's changes landed in 54a63a8
 and the top's in 5e9ed74.
