@@ -62,6 +62,30 @@ loss is being registered, which no case of the bench aims at; it stays a
 listed weakness and wants such a case. The top's survivors are 5 (equivalent
 at 16, the bench's commit gives the argument), 15 and 26.
 
+Gray buses in the flat design (``make report-gray``), lane 0; lanes 1 to 3
+read the same::
+
+  u_lane0/wr_ptr_gray  0    u_lane0/u_eb.wr_ptr_gray[0]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[0]$_DFF_PP0_           155.7
+  u_lane0/wr_ptr_gray  1    u_lane0/u_eb.wr_ptr_gray[1]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[1]$_DFF_PP0_           152.6
+  u_lane0/wr_ptr_gray  2    u_lane0/u_eb.wr_ptr_gray[2]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[2]$_DFF_PP0_           154.5
+  u_lane0/wr_ptr_gray  3    u_lane0/u_eb.wr_ptr_gray[3]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[3]$_DFF_PP0_           156.0
+  u_lane0/rd_ptr_gray  0    u_lane0/u_eb.rd_ptr_gray[0]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[0]$_DFF_PP0_           188.0
+  u_lane0/rd_ptr_gray  1    u_lane0/u_eb.rd_ptr_gray[1]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[1]$_DFF_PP0_           136.6
+  u_lane0/rd_ptr_gray  2    u_lane0/u_eb.rd_ptr_gray[2]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[2]$_DFF_PP0_           133.1
+  u_lane0/rd_ptr_gray  3    u_lane0/u_eb.rd_ptr_gray[3]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[3]$_DFF_PP0_           155.9
+  u_lane0/wr_ptr_gray  slow   worst bit  156.0 ps  spread    3.4 ps  pass
+  u_lane0/rd_ptr_gray  slow   worst bit  188.0 ps  spread   54.9 ps  pass
+  u_lane0/wr_ptr_gray  0    u_lane0/u_eb.wr_ptr_gray[0]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[0]$_DFF_PP0_            70.6
+  u_lane0/wr_ptr_gray  1    u_lane0/u_eb.wr_ptr_gray[1]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[1]$_DFF_PP0_            69.2
+  u_lane0/wr_ptr_gray  2    u_lane0/u_eb.wr_ptr_gray[2]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[2]$_DFF_PP0_            70.3
+  u_lane0/wr_ptr_gray  3    u_lane0/u_eb.wr_ptr_gray[3]$_DFFE_PP_                u_lane0/u_eb.u_sync_wr_ptr.stage1[3]$_DFF_PP0_            71.3
+  u_lane0/rd_ptr_gray  0    u_lane0/u_eb.rd_ptr_gray[0]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[0]$_DFF_PP0_            83.7
+  u_lane0/rd_ptr_gray  1    u_lane0/u_eb.rd_ptr_gray[1]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[1]$_DFF_PP0_            62.7
+  u_lane0/rd_ptr_gray  2    u_lane0/u_eb.rd_ptr_gray[2]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[2]$_DFF_PP0_            61.1
+  u_lane0/rd_ptr_gray  3    u_lane0/u_eb.rd_ptr_gray[3]$_DFFE_PP_                u_lane0/u_eb.u_sync_rd_ptr.stage1[3]$_DFF_PP0_            71.3
+  u_lane0/wr_ptr_gray  fast   worst bit   71.3 ps  spread    2.1 ps  pass
+  u_lane0/rd_ptr_gray  fast   worst bit   83.7 ps  spread   22.6 ps  pass
+
 The project's reports on this build: flat timing met in both modes at both
 corners (func SS setup +7.0 ps, FF hold +9.0 ps), Gray buses within 188.0 ps
 and 54.9 ps of spread at SS, loop latency 16 cycles measured and 21.8
