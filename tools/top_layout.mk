@@ -6,4 +6,7 @@
 # corner. The top's hook adds the nets to build on.
 TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 55
 
-TOP_TOOL_SETTINGS = CTS_ARGS="$(TOP_CTS_ARGS)"
+# the router's own settings for global route, sourced by the top's hook
+TOP_ROUTE_SETTINGS = tools/top_route_settings.tcl
+
+TOP_TOOL_SETTINGS = CTS_ARGS="$(TOP_CTS_ARGS)" ROUTER_SETTINGS_TCL=$(CURDIR)/$(TOP_ROUTE_SETTINGS)
