@@ -194,9 +194,11 @@ Case                                Outcome
 ``rst_core_n`` low                  Every flag clears. None is set when the
                                     reset ends.
 ``rst_cfg_n`` low                   No flag sets or clears.
-overflow or loss before a lane      The flag is set. An event in the last
-reset                               ``rclk`` cycle before ``phy{n}_rst_n``
-                                    falls may be lost.
+overflow or loss before a lane      The flag is set if the event's toggle
+reset                               flipped before ``phy{n}_rst_n`` fell,
+                                    which is two ``rclk`` edges after the
+                                    event: one registers it and the next
+                                    flips the toggle. Otherwise it is lost.
 overflow or loss after either       The flag is set as usual.
 reset ends
 overflow or loss while the core     Lost.

@@ -244,7 +244,8 @@ after the lane restarts takes it to 0 and sets bit 2 of ``STICKY``.
 The pulse registers are in the lane's own reset, so that reset can only clear
 them. They keep the toggles away from the restart causes, whose inputs reset
 at slightly different times and could glitch high. The cost is that an event
-in the last ``rclk`` cycle before a lane reset asserts may be lost. Events
+whose pulse is registered but has not yet flipped its toggle when the lane
+reset asserts is lost. Events
 while the core is in reset are lost, and none can follow closely, because the
 read side holds the lane in restart for 15 cycles after a core reset.
 
