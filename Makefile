@@ -255,7 +255,7 @@ TOP_ROUTE_SCRIPTS = flow/scripts/top_final_report.tcl flow/scripts/top_clock_sin
 
 $(TOP)/grt.sig: $(TOP)/cdr_top.place.def FORCE
 	$(call signature,$(TOP)/cdr_top.place.odb $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib \
-	  $(LANE)/cdr_lane_fast.lib $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS),$(TOP_LAYOUT) do-cts do-grt)
+	  $(LANE)/cdr_lane_fast.lib $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS) $(TOP_ROUTE_SETTINGS),$(TOP_LAYOUT) do-cts do-grt)
 
 $(TOP)/cdr_top.grt.odb: $(TOP)/grt.sig
 	cp $(TOP)/cdr_top.place.odb $(TOP_RESULTS)/3_place.odb

@@ -535,6 +535,12 @@ stand in one row along the north of the west block from x = 20 um, in six
 face-to-face pairs (MY then R0) around a shared pin channel, so that their M4
 pins are reached along the preferred direction.
 
+Each SRAM's 64 write-mask pins are tied high through one tie cell. The pin
+channels hold no rows, so a tie cell for each pin would stand at the row's
+foot or west of the row and send a wire of its own up the channel, 768 wires
+in all. One net a SRAM is routed along its pin column instead, and the
+floorplan hook keeps it from the repairs that would split it again.
+
 Top utilization is counted as top cells and SRAMs over the area where the top
 can place: the L-shaped core less the four lane outlines and the cell-free
 channels, margins and SRAM pin channels. The top's cells came to 5,296 um2 at
@@ -711,9 +717,9 @@ top and 107 in each lane. With the hold and clock buffers still to come (the
 top's SRAM inputs already took 342 hold buffers at placement), 16 symbols comes
 nearest 97,000 cells, so the setting stays at 16.
 
-As routed, a lane holds 14,952 cells and the top 59,622 of its own, so the
-whole design comes to 119,430 cells with the clock trees, the hold and port
-buffers and the ECO's repairs.
+As routed, a lane holds 13,065 cells and the top 48,270 of its own, less
+taps, so the whole design comes to 100,530 cells with the clock trees, the
+hold and port buffers and the ECO's repairs (runs 09 and 10 in runs/).
 
 RTL freeze
 ==========

@@ -20,9 +20,9 @@ branch. The SRAMs' M4 pins and the lanes' M5 pins lay off the top's track grid
 (DRT-0073 on 2,132 and 2,024 pins), so the SRAM row now stands on the M4
 tracks and the lanes on whole M5 pitches. Hold repair put 7,133 buffers in,
 5,467 of them on the PHY inputs in the 4 um south strip, and global routing
-ended with 4,479 tracks of overflow there::
-
-  [INFO GRT-9011] Tightest area (26.2, 3.4) (28.5, 5.7) um: 162% of what detailed routing can fill
+ended with 4,479 tracks of overflow there. Its tightest area, from (26.2,
+3.4) to (28.5, 5.7) um, asked 162% of what detailed routing can fill (the
+log line is in tools/).
 
 From the clock tree on, the top may use the kit's delay cells, which took the
 hold buffers to 3,225, and M4 to M7 keep 15% of their tracks for detailed

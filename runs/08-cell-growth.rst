@@ -37,14 +37,11 @@ by side. Another 520 sat on the PHY sample registers and 220 on output
 ports, from the port budgets and the 12 ps hold margin.
 
 In the top, the ten thousand cells that the records had left open are the
-global-route step's electrical repair, which gives its reason::
-
-  [INFO RSZ-0037] Found 1256 long wires.
-  [INFO RSZ-9972] Found 9399 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 9885 buffers in 9344 nets.
-
-The blocks are the lanes and the SRAMs, so these buffers serve nets that
-reach a macro pin or cross a macro. Hold (377 um2, 3,225 of the cells on
+global-route step's electrical repair: 9,885 buffers in 9,344 nets, for
+1,256 long wires and 9,399 nets into or over blocks that the router wants
+to have sharper edges (the log lines are in tools/). The blocks are the
+lanes and the SRAMs, so these buffers serve nets that reach a macro pin or
+cross a macro. Hold (377 um2, 3,225 of the cells on
 the PHY inputs and SRAM pins) comes next.
 
 What was cut

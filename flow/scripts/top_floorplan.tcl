@@ -72,6 +72,59 @@ foreach {west east} $srams {
   set x [expr {$x + 2 * $sram_width + $pin_channel}]
 }
 
+# write masks, one tie cell to an SRAM
+# Every SRAM's 64 write-mask pins are tied high. The tie repair gives each pin
+# a tie cell of its own, and since the pin channels hold no rows, those ties
+# stand at the row's foot or west of the row, with 64 wires to each SRAM's
+# mask pins: through the channel's mouth, or over the west SRAM. One tie for
+# all 64 pins joins them along the pin column instead. The net is kept from
+# the repairs, which would give each pin its tie again.
+set tie_master [lindex $::env(TIEHI_CELL_AND_PORT) 0]
+proc tie_driven {net master} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $master} {
+      return 1
+    }
+  }
+  return 0
+}
+set mask_ties_removed 0
+foreach sram $srams {
+  set mask_tie ""
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![string match {wmask_in*} [[$iterm getMTerm] getName]] || $net eq "NULL" || ![tie_driven $net $tie_master]} {
+      continue
+    }
+    if {$mask_tie eq ""} {
+      set mask_tie $net
+      continue
+    }
+    if {$net eq $mask_tie} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $mask_tie
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver [$net getITerms] {
+        odb::dbInst_destroy [$driver getInst]
+        incr mask_ties_removed
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  if {$mask_tie ne ""} {
+    $mask_tie setDoNotTouch 1
+  }
+}
+puts "SRAM write masks: [llength $srams] tie cells kept, $mask_ties_removed removed"
+
 # side margins and channels beside the lanes
 set die [$block getDieArea]
 set width [microns [$die xMax]]

@@ -6,3 +6,8 @@
 # detailed routing, not the platform's 25%. Set here, the placer keeps the
 # platform's figure.
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# the router's own settings, kept apart with the other tool files
+if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
+  source $::env(ROUTER_SETTINGS_TCL)
+}
