@@ -383,6 +383,58 @@ elaborate:
 	done; \
 	exit $$status
 
+# The testbench at the other accepted PD_SYMBOLS, from a package copy made as
+# above, with every run list of design.json's bench at seed 1. A run passes
+# only when it exits with 0 and its last line is BENCH PASS.
+.PHONY: bench-sizes
+BENCH_SIZES_SYMBOLS = 8 24
+BENCH_SIZES_DIR = $(BUILD)/bench_sizes
+BENCH_SIZES_SECONDS = 60
+
+bench-sizes:
+	@mkdir -p $(BENCH_SIZES_DIR); \
+	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
+	  > $(BENCH_SIZES_DIR)/runs.txt && [ -s $(BENCH_SIZES_DIR)/runs.txt ] \
+	  || { echo "FAIL: no bench run lists in design.json"; exit 1; }; \
+	period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	  || { echo "FAIL: no clock period in design.json"; exit 1; }; \
+	status=0; \
+	for symbols in $(BENCH_SIZES_SYMBOLS); do \
+	  dir=$(BENCH_SIZES_DIR)/$$symbols; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  sed "s/localparam int PD_SYMBOLS = [0-9]*;/localparam int PD_SYMBOLS = $$symbols;/" rtl/common/cdr_pkg.sv \
+	    > $$dir/cdr_pkg.sv; \
+	  sed "s|^rtl/common/cdr_pkg.sv\$$|$$dir/cdr_pkg.sv|" $(BENCH_SIM_LIST) > $$dir/sources.f; \
+	  built=yes; \
+	  if ! grep -q "localparam int PD_SYMBOLS = $$symbols;" $$dir/cdr_pkg.sv; then \
+	    echo "FAIL: PD_SYMBOLS could not be set to $$symbols in a copy of rtl/common/cdr_pkg.sv"; built=no; \
+	  elif ! grep -qx "$$dir/cdr_pkg.sv" $$dir/sources.f; then \
+	    echo "FAIL: $(BENCH_SIM_LIST) does not list rtl/common/cdr_pkg.sv"; built=no; \
+	  elif ! $(call bench_build,$$dir) > $$dir/build.log 2>&1; then \
+	    echo "FAIL: the testbench does not build at PD_SYMBOLS $$symbols ($$dir/build.log)"; built=no; \
+	  fi; \
+	  while read -r plusargs; do \
+	    run=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	    log=$$dir/$$run.log; \
+	    if [ $$built = no ]; then \
+	      echo "FAIL  PD_SYMBOLS $$symbols  $$run: not built"; status=1; continue; \
+	    fi; \
+	    timeout -k 10 $(BENCH_SIZES_SECONDS) $(call bench_sim,$$dir) $$plusargs +period_ns=$$period \
+	      < /dev/null > $$log 2>&1; \
+	    code=$$?; \
+	    if [ $$code = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	      echo "PASS  PD_SYMBOLS $$symbols  $$run"; continue; \
+	    fi; \
+	    if [ $$code = 124 ] || [ $$code = 137 ]; then \
+	      reason="no result after $(BENCH_SIZES_SECONDS) s"; \
+	    else \
+	      reason=$$({ grep -m 1 '^BENCH FAIL' $$log || echo "exit $$code, last line: $$(tail -n 1 $$log)"; } | cut -c 1-160); \
+	    fi; \
+	    echo "FAIL  PD_SYMBOLS $$symbols  $$run: $$reason ($$log)"; status=1; \
+	  done < $(BENCH_SIZES_DIR)/runs.txt; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # continuous integration
 #
@@ -397,7 +449,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
-CI_STEPS = ci-lock elaborate ci-bench-lane ci-bench-top \
+CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top \
            place-lane check-logs-lane eq-lane ci-early-lane \
            place-top ci-early-top \
            check-lane check-top
