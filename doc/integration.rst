@@ -110,15 +110,15 @@ tree.
 ==============  ==================  ==============================  ==============================  ===============
 Clock           Entry pin           SS: range, skew (ps)            FF: range, skew (ps)            Limit (ps)
 ==============  ==================  ==============================  ==============================  ===============
-``clk_core``    south, x = 134.32   234.1 to 298.3, 64.2            137.3 to 177.5, 40.2            600 / 100
+``clk_core``    south, x = 134.32   232.1 to 282.6, 50.5            137.9 to 168.8, 31.0            600 / 100
 ``rclk{n}``     south, under lane   195.9 to 217.0, 20.7 each       106.8 to 125.8, 18.7 each       350 / 80
-``clk_cfg``     notch               66.6 to 80.3 at the reference   36.0 to 42.8 at the reference   none
+``clk_cfg``     notch               67.4 to 81.3 at the reference   36.7 to 43.7 at the reference   none
 ==============  ==================  ==============================  ==============================  ===============
 
-Inside ``clk_core``, the top's 5,463 registers take 234.1 to 298.3 ps at SS and
-each lane's 305 registers 275.2 to 282.4 ps (154.0 to 161.4 ps at FF), so the
-lanes sit inside the top's spread. These are the figures of run 09 (commit
-94d134c). The ``clk_cfg`` figures are the early and late arrival at the
+Inside ``clk_core``, the top's 5,463 registers take 232.1 to 282.6 ps at SS and
+each lane's 305 registers 276.0 to 281.3 ps (154.2 to 159.2 ps at FF), so the
+lanes sit inside the top's spread. These are the figures of run 11 (commit
+3bcd20b). The ``clk_cfg`` figures are the early and late arrival at the
 register that the port budgets count from.
 
 What the chip must match:
@@ -189,7 +189,7 @@ clocks         as above                   every clock at 100 MHz
 has 52 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no
 chain crosses a clock domain. The synchronizer stages are on no chain.
 ASAP7's scan flop has only an inverted output, so a chain's output is its
-input inverted where the table says so (``make sim-scan``, run 09).
+input inverted where the table says so (``make sim-scan``, run 11).
 
 ==============  ==========  ================  ======  ==========
 Bits            Level       Clock             Flops   Output
@@ -224,11 +224,11 @@ top of them.
 =========  ======  =======  ========  ========  =====
 Level      Rail    Drop     mV        Share     Run
 =========  ======  =======  ========  ========  =====
-lane       VDD     0.66%    4.6       1%        09
-lane       VSS     0.58%    4.1       1%        09
-top        VDD     1.79%    12.6      2%        09
-top        VSS     1.79%    12.5      2%        09
-sum        VDD     2.46%              3%
+lane       VDD     0.65%    4.6       1%        11
+lane       VSS     0.57%    4.0       1%        11
+top        VDD     1.80%    12.6      2%        11
+top        VSS     1.80%    12.6      2%        11
+sum        VDD     2.45%              3%
 sum        VSS     2.37%              3%
 =========  ======  =======  ========  ========  =====
 
@@ -291,5 +291,7 @@ layout.
 
 Not run: no chip-level tool has read the hand-off views, and the top's
 timing model has not been compared against flat timing. Flat timing is met
-in both modes at both corners (run 09), with the PHY inputs' budget counted
-from the lanes' registers. Dynamic drop and electromigration were not judged.
+in both modes at both corners (run 11), with the PHY inputs' budget counted
+from the lanes' registers. Dynamic drop and electromigration were not judged,
+nor was crosstalk: sign-off's timing leaves it out, and the top's layout
+takes no repair against it.

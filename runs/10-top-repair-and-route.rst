@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run 10: the top's growth at global route, and its global-route overflow
-=====================================================================
+=======================================================================
 
 Run 08 left the routed top at 58.5% of its placeable area (52% +/- 2) and
 its final global route at 45 tracks of overflow against the 15% reserve.
@@ -43,17 +43,17 @@ nets are kept from the repairs, 12 mask ties remain, and the final global
 route ends with 15 tracks of overflow in 15 gcells. The top came to 53.4% as
 routed.
 
-===========================  ==========  ==========  ==========  ==========
-Top, final global route      run 08      10a         10b         10c
-===========================  ==========  ==========  ==========  ==========
-buffers of the GR repair     9,882       1           1           1
-write-mask tie cells         768         768         768         12
-overflow (tracks, gcells)    45, 43      42, 40      31, 30      15, 15
-utilization, routed          58.5%       54.4%       n/a         53.4%
-cells less taps, routed      59,040      49,485      n/a         48,270
-setup, hold (flow, SS, FF)   +7.0, +4.4  +21.8, +5.6 n/a         +24.4, +5.4
-router markers               0           0           n/a         0
-===========================  ==========  ==========  ==========  ==========
+===========================  ============  ============  ============  ============
+Top, final global route      run 08        10a           10b           10c
+===========================  ============  ============  ============  ============
+buffers of the GR repair     9,882         1             1             1
+write-mask tie cells         768           768           768           12
+overflow (tracks, gcells)    45, 43        42, 40        31, 30        15, 15
+utilization, routed          58.5%         54.4%         n/a           53.4%
+cells less taps, routed      59,040        49,485        n/a           48,270
+setup, hold (flow, SS, FF)   +7.0, +4.4    +21.8, +5.6   n/a           +24.4, +5.4
+router markers               0             0             n/a           0
+===========================  ============  ============  ============  ============
 
 What is left of the overflow
 ============================
@@ -106,9 +106,12 @@ runs/signoff.csv::
         fail wire_length_um: 4.1875e+05, recorded as 4.8269e+05 (within 9.65e+03)
 
 Setup came to +34.2 ps at SS (+19.3 in run 09T) and hold to +4.3 ps at FF
-(+4.2), with no DRC marker. Power on the workload fell from 170.2 to 127.4
-mW with the buffers. Both failures are for the release run to settle: run 11
-rebuilds both levels from a clean clone and records the new figures.
+(+4.2), with no DRC marker. The power figure of this run, 127.4 mW, leaves
+out the four lanes, whose power sign-off takes from the lane's own run, and
+there was none on this build. With the lanes (4 x 9.58 mW) run 11 reads
+165.5 mW on the same layout, against 170.2 mW in run 09T, so the top's own
+cells fell by about 4 mW. Both failures are for the release run to settle:
+run 11 rebuilds both levels from a clean clone and records the new figures.
 
 Not run: sign-off of runs 10a, 10b and 10d; trial 10d went only to global
 route.

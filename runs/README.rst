@@ -40,15 +40,30 @@ R3   30809e6  both, flat                own reports      +7.0      0         +9.
 09   94d134c  both, clean make signoff  sign-off, whole  +19.3     0         +4.2       45        0      7,005
 09L  45b6d7a  lane (09's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
 09T  45b6d7a  top (09's build)          sign-off, whole  +19.3     0         +4.2       45        0      7,005
+10a  -        top, GR repair off        GDS, flow        +21.8     0         +5.6       42        0      6,308
+10b  -        top, mask ties split      global route     n/a       n/a       n/a        31        n/a    n/a
+10c  -        top, mask ties kept       GDS, flow        +24.4     0         +5.4       15        0      6,148
+10T  -        top (10c)                 sign-off, whole  +34.2     0         +4.3       15        0      6,148
+10d  -        top, MIMO order reversed  global route     n/a       n/a       n/a        14        n/a    n/a
+11   3bcd20b  both, clean make signoff  sign-off, whole  +34.2     0         +4.3       15        0      6,148
+11L  3bcd20b  lane (11's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
+11T  3bcd20b  top (11's build)          sign-off, whole  +34.2     0         +4.3       15        0      6,148
+R4   3bcd20b  both, flat                own reports      +24.4     0         +8.9       n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
 04-top-routed.rst, 05-signoff.rst, 08-rclk-tree.rst (the lane's clock tree and
 the PHY inputs' hold delay, with the trials e1 to e17), 08-cell-growth.rst
 (cells added after placement, by class), 09-release.rst (``make signoff``
-from a clean clone, and the reruns of both levels' sign-off on its build).
+from a clean clone, and the reruns of both levels' sign-off on its build),
+10-top-repair-and-route.rst (the top's repair at global route, the
+write-mask ties and the global-route overflow), 11-release.rst (``make
+signoff`` from a clean clone of 3bcd20b).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
 trees that were not committed as such; the lane's changes landed in 54a63a8
-and the top's in 5e9ed74.
+and the top's in 5e9ed74. Runs 10a to 10d were made the same way, and their
+changes landed in 3bcd20b; 10T is the top's sign-off run on 10c's build,
+whose lane had no run of its own there. R4 is the project's reports on the
+layout of run 11.
