@@ -72,7 +72,7 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_phy,reset_status,loss_reset_edge",
+      "+test=reset_phy,reset_status,loss_reset_edge,overflow_reset_edge",
       "+test=lane_reset_edge",
       "+test=deskew_limits",
       "+test=lane_rate",

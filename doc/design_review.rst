@@ -99,8 +99,8 @@ R-4    serious   ``PD_SYMBOLS = 24`` does not elaborate in   Slot -1 takes the o
                                                              and a late row picks among all symbols one
                                                              span apart. The netlist at 16 is unchanged.
 R-5    serious   After an odd number of overflows on lane    The event toggles are cleared by a second       ``reset_status``,
-                 n, a ``phy{n}_rst_n`` pulse returns its     synchronizer of the core reset on ``rclk``,     ``loss_reset_edge``
-                 toggle to 0 and sets the overflow flag      never by the lane's reset, so they clear only
+                 n, a ``phy{n}_rst_n`` pulse returns its     synchronizer of the core reset on ``rclk``,     ``loss_reset_edge``,
+                 toggle to 0 and sets the overflow flag      never by the lane's reset, so they clear only   ``overflow_reset_edge``
                  with no overflow. A core reset alone        together with their synchronizer and
                  restarts the synchronizer at 0 against      ``STICKY``. Events reach the toggles through
                  the toggle's 1, and sets it too.            registers in the lane's reset, which that
