@@ -549,8 +549,17 @@ um2. With the strip under the notch held at 30 um for the crossing nets, the
 notch's west edge and the height of the west block were set so that the
 placeable area is 17,025 um2 and the top sits at 52%. The top came out at
 about twice its planned cell count, so the west block is 88.0 um tall, not
-the 48 um that the MIMO pins alone need. The MIMO pins take the west edge from
-y = 75.6 um upward in bit order.
+the 48 um that the MIMO pins alone need.
+
+The MIMO pins take the west edge from the lanes' north edge (y = 75.6 um) to
+the SRAM row's foot (y = 135.07 um) in bit order, so each SRAM's 64 read-data
+bits leave as one run of pins about 5 um tall. Each run's MIMO registers stand
+in a fence on the west edge that spans the run, with the inverter behind each
+register's QN and the port buffer, about 8 um wide at 55% density. Every
+read-data wire can then turn west at the height of its own pins. Pins beside
+the SRAM row would send their read data west over the row, where only M6 is
+free, and registers left to the placer drew the read data of half the row
+into the band under it (run 12).
 
 Power grid
 ==========

@@ -255,6 +255,42 @@ if {$design ne "cdr_lane"} {
   } else {
     fail "MIMO pins out of order or layer ([llength $bits] pins, $wrong_layer on the wrong layer)"
   }
+
+  # the bus below the SRAM row, and each register with its pins' fence
+  set row_foot [tcl::mathfunc::min {*}[lmap sram $srams {microns [[$sram getBBox] yMin]}]]
+  set highest [tcl::mathfunc::max {*}[lmap pin $order {lindex $pin 1}]]
+  if {$highest < $row_foot} {
+    pass [format "MIMO pins below the SRAM row's foot (highest at y = %.2f, foot at %.2f um)" $highest $row_foot]
+  } else {
+    fail [format "MIMO pins reach y = %.2f um, above the SRAM row's foot at %.2f" $highest $row_foot]
+  }
+  set outside {}
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_deskew\.mimo_data\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      continue
+    }
+    set region [$block findRegion mimo_fence_[expr {$bit / 64}]]
+    set inside 0
+    if {$region ne "NULL"} {
+      lassign [$inst getLocation] x y
+      foreach fence [$region getBoundaries] {
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+          set inside 1
+        }
+      }
+    }
+    if {$inside} {
+      incr fenced
+    } else {
+      lappend outside [$inst getName]
+    }
+  }
+  if {$fenced == 768 && [llength $outside] == 0} {
+    pass "768 MIMO registers in the fences of their pin runs"
+  } else {
+    fail "$fenced MIMO registers in their fences, [llength $outside] outside, such as [lrange $outside 0 2]"
+  }
 }
 
 # macros face R0 or MY only

@@ -46,6 +46,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.2
 export TNS_END_PERCENT = 100
 
+# the MIMO output registers in fences beside their pins, made before global
+# placement and joined by their port buffers before detailed placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_mimo_regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_mimo_regions.tcl
+export TOP_MIMO_FENCE_DENSITY = 0.55
+export TOP_MIMO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 # scan chains of the top's own, eleven on clk_core and one on clk_cfg
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 40
@@ -66,6 +73,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_congestion.tcl
+export TOP_FINAL_ROUTE_ITERATIONS = 100
 
 # GDS: the lanes' own layout, and none for the SRAMs, whose kit ships no GDS
 export ADDITIONAL_GDS = $(LANE_GDS)

@@ -5,6 +5,13 @@
 # layers, and the row of gcells just above the lanes, which the nets from the
 # lanes' north pins climb on the vertical layers. Usage counts blockages too.
 
+# one whole global route of the stage's last netlist
+# The repairs' incremental routes end with a few tracks over that a whole
+# route of the same netlist clears.
+global_route -congestion_iterations $::env(TOP_FINAL_ROUTE_ITERATIONS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+estimate_parasitics -global_routing
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -120,6 +127,10 @@ for {set column 0} {$column < [llength $grid_x]} {incr column} {
       if {$excess > 0} {
         set over [expr {$over + $excess}]
         incr over_cells
+        if {$over_cells <= 20} {
+          puts [format "congestion over: %s at x = %.2f, y = %.2f um, %d over" [$layer getName] \
+            [expr {[lindex $grid_x $column] / double($dbu)}] [expr {[lindex $grid_y $row] / double($dbu)}] [expr {int($excess)}]]
+        }
       }
     }
   }

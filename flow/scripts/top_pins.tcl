@@ -60,10 +60,21 @@ place_in_channel [concat scan_en $scan_inputs] [lindex $channels 0]
 place_in_channel [concat test_mode $scan_outputs] [lindex $channels 2]
 
 # MIMO bus on the west edge, each pin on the next free track of its layer
+# The bus ends at the SRAM row's foot. Pins beside the row would send their
+# read data west over the row, where only M6 is free, or through the band
+# under it.
 lassign $::env(TOP_NOTCH) notch_x notch_y
-set die [$block getDieArea]
 set bottom $::env(TOP_LANES_TOP)
-set top [microns [$die yMax]]
+set top ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "cdr_lane"} {
+    set foot [microns [[$inst getBBox] yMin]]
+    if {$top eq "" || $foot < $top} {
+      set top $foot
+    }
+  }
+}
 set mimo [list mimo_valid]
 for {set bit 0} {$bit < 768} {incr bit} {
   lappend mimo "mimo_data\[$bit\]"
