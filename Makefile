@@ -281,14 +281,24 @@ TOP_FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DEC
 # PHY input delay cells go while their pin keeps this much hold at FF (ps)
 TOP_PHY_HOLD_KEEP = 6
 
+# the bound on the top's nets over the lanes and SRAMs, as the flow takes it
+BLOCK_NET_SLEW = $(shell sed -n 's/^export TOP_BLOCK_NET_SLEW = //p' flow/cdr_top/config.mk)
+BLOCK_NET_RUN = $(shell sed -n 's/^export TOP_BLOCK_NET_RUN = //p' flow/cdr_top/config.mk)
+
+# slew kept in hand when the ECO repairs the nets over the blocks (%)
+# At 10% one net read 114 ps after the later rounds had routed it again over
+# an SRAM.
+TOP_ECO_BLOCK_NET_MARGIN = 30
+
 $(TOP)/eco.sig: $(TOP)/cdr_top.route.odb FORCE
-	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_phy_hold_trim.tcl,$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS) $(TOP_PHY_HOLD_KEEP))
+	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_phy_hold_trim.tcl flow/scripts/top_block_net_repair.tcl,$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS) $(TOP_PHY_HOLD_KEEP) $(BLOCK_NET_SLEW) $(BLOCK_NET_RUN) $(TOP_ECO_BLOCK_NET_MARGIN))
 
 $(TOP)/cdr_top.eco.odb: $(TOP)/eco.sig
 	mkdir -p $(TOP_ECO)
 	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" ROUTED_DB=$(TOP)/cdr_top.route.odb ECO_SDC=$(TOP_SDC) \
 	  ECO_DIR=$(TOP_ECO) ECO_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" PHY_HOLD_KEEP=$(TOP_PHY_HOLD_KEEP) \
+	  BLOCK_NET_SLEW=$(BLOCK_NET_SLEW) BLOCK_NET_RUN=$(BLOCK_NET_RUN) BLOCK_NET_MARGIN=$(TOP_ECO_BLOCK_NET_MARGIN) \
 	  $(LAYOUT_SCRIPT) flow/scripts/top_eco.tcl > $(TOP_ECO)/eco.log 2>&1 || { tail -30 $(TOP_ECO)/eco.log; false; }
 	grep -E '^ECO' $(TOP_ECO)/eco.log
 
@@ -300,8 +310,11 @@ TOP_FINISH_STAGES = do-finish do-gds
 $(TOP)/finish.sig: $(TOP)/cdr_top.eco.odb FORCE
 	$(call signature,$< $(LANE)/cdr_lane.gds,$(TOP_LAYOUT) $(TOP_FINISH_STAGES))
 
+# The route stage's constraints are the global route's, and are restored
+# here since a global route run again can leave the route stage's results out.
 $(TOP)/cdr_top.final.def: $(TOP)/finish.sig
 	cp $(TOP)/cdr_top.eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_LAYOUT) $(TOP_FINISH_STAGES) > $(TOP)/finish.log 2>&1 || { tail -30 $(TOP)/finish.log; false; }
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/cdr_top.final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/cdr_top.final.v

@@ -541,6 +541,39 @@ foot or west of the row and send a wire of its own up the channel, 768 wires
 in all. One net a SRAM is routed along its pin column instead, and the
 floorplan hook keeps it from the repairs that would split it again.
 
+Nets over the lanes and SRAMs
+-----------------------------
+
+No repeater can stand inside a lane or an SRAM, and the top's routing gets no
+repair against switching neighbours, so the top's nets whose wires run over a
+lane or an SRAM are held to a bound of their own at SS:
+
+=================================  ==========
+Quantity                           Bound
+=================================  ==========
+slew at every pin of such a net    100 ps
+wire over one lane or SRAM         75 um
+=================================  ==========
+
+The run bound is the lane's height (71.3 um) and a pin's reach, so a net may
+cross a lane once, as the scan inputs do from the south edge to the lanes'
+north pins, but no net runs along over a block. The slew bound follows from
+the drivers on such a run. Across a whole lane on M7, a BUFx4 gives 30 to 36
+ps at SS and a BUFx2 80 to 114 ps, where the hold delay cell HB1xp67 gave 170
+to 213 ps in run 11. The top's other nets over the blocks had a median of 66
+ps and a 90th percentile of 85 ps there, so at 100 ps a net over a block
+switches no slower than the top's ordinary nets do. In run 11's extraction
+the coupling to neighbouring wires was 29% to 40% of a lane crossing's
+capacitance. A victim's delay moves by roughly that share of its slew when
+its neighbours switch against it, so about 40 ps at the bound and 15 ps
+behind a BUFx4. Sign-off's timing leaves that change out.
+
+Nets tied to a constant carry no edge, and the slew bound is not applied to
+them. Each SRAM's write-mask tie runs up to 22 um along its pin column. The
+flow repairs the nets whose routes run over a block against this bound after
+global routing and again in the ECO on the routed top, with every other net
+held, and ``make reports`` judges the routed top against it.
+
 Top utilization is counted as top cells and SRAMs over the area where the top
 can place: the L-shaped core less the four lane outlines and the cell-free
 channels, margins and SRAM pin channels. The top's cells came to 5,296 um2 at
@@ -555,7 +588,7 @@ The MIMO pins take the west edge from the lanes' north edge (y = 75.6 um) to
 the SRAM row's foot (y = 135.07 um) in bit order, so each SRAM's 64 read-data
 bits leave as one run of pins about 5 um tall. Each run's MIMO registers stand
 in a fence on the west edge that spans the run, with the inverter behind each
-register's QN and the port buffer, about 8 um wide at 55% density. Every
+register's QN and the port buffer, about 11.5 um wide at 55% density. Every
 read-data wire can then turn west at the height of its own pins. Pins beside
 the SRAM row would send their read data west over the row, where only M6 is
 free, and registers left to the placer drew the read data of half the row

@@ -75,6 +75,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_congestion.tcl
 export TOP_FINAL_ROUTE_ITERATIONS = 100
 
+# nets over the lanes and SRAMs, repaired after global route and in the ECO
+# to the bound of the specification's floorplan section: slew at SS in ps,
+# run in um, and the share of the slew kept in hand at global route in %
+export TOP_BLOCK_NETS_TCL = $(FLOW_SCRIPTS)/top_block_nets.tcl
+export TOP_BLOCK_NET_REPAIR_TCL = $(FLOW_SCRIPTS)/top_block_net_repair.tcl
+export TOP_BLOCK_NET_SLEW = 100
+export TOP_BLOCK_NET_RUN = 75
+export TOP_BLOCK_NET_MARGIN = 20
+
 # GDS: the lanes' own layout, and none for the SRAMs, whose kit ships no GDS
 export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -5,6 +5,10 @@
 # layers, and the row of gcells just above the lanes, which the nets from the
 # lanes' north pins climb on the vertical layers. Usage counts blockages too.
 
+# the nets over the lanes and SRAMs first, so that the figures below count
+# their repair
+source $::env(TOP_BLOCK_NETS_TCL)
+
 # one whole global route of the stage's last netlist
 # The repairs' incremental routes end with a few tracks over that a whole
 # route of the same netlist clears.

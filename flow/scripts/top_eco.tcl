@@ -1,5 +1,5 @@
-# Repair of the routed top: electrical misses, the PHY inputs' surplus hold
-# delay, and the setup and hold that routing moved
+# Repair of the routed top: electrical misses, the nets over the blocks, the
+# PHY inputs' surplus hold delay, and the setup and hold that routing moved
 #
 # Run 06's sign-off read two pins over the 320 ps slew limit at SS, on a 73 um
 # wire of test_mode from the south strip up the lane channel, which a delay
@@ -102,6 +102,8 @@ set_dont_use [get_lib_cells */HB*]
 # Sign-off's own extraction read that net's slew about 10% above this one,
 # so slew and capacitance are repaired with 20% in hand.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+source [file join [file dirname [info script]] top_block_net_repair.tcl]
+repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) $::env(BLOCK_NET_MARGIN)
 # At its default rate for area the repair stopped 11 ps short on the routed
 # top; at 30 it sized the cells of those paths.
 set_opt_config -area_per_period 30
