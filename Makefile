@@ -567,6 +567,7 @@ include tools/reports.mk
 
 REPORTS = $(BUILD)/reports
 REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-cells \
+               report-block-nets \
                sim-xcheck sim-scan
 
 reports:
@@ -715,6 +716,20 @@ report-exceptions:
 	cat $(REPORTS)/exceptions_*.txt > $(REPORTS)/exceptions.txt; grep -h '^FAIL' $(REPORTS)/exceptions.log >> $(REPORTS)/exceptions.txt; \
 	grep -E '^(design|mode|exceptions)|FAIL' $(REPORTS)/exceptions.txt; exit $$status
 
+# the top's nets over the lanes and SRAMs against the floorplan's bound, at SS
+# with extracted parasitics, with the bound that the flow's repair takes
+block_nets = python3 scripts/block_nets.py runs --def $(1) --lef $(LANE)/cdr_lane.lef --lef $(SRAM_LEF) --out $(2).runs \
+  && BLOCK_NET_RUNS=$(2).runs BLOCK_NET_SLEWS=$(2).slews REPORT_LEFS="$(5)" \
+     $(call report_session,$(3),$(TOP_SLOW_LIBS),$(TOP_SDC),slow,$(TOP)/cdr_top.final.spef,$(2)_session.txt,scripts/block_nets.tcl) \
+  && python3 scripts/block_nets.py judge --runs $(2).runs --slews $(2).slews --slew-bound "$(BLOCK_NET_SLEW)" \
+     --run-bound "$(BLOCK_NET_RUN)" --source "$(4)" --out $(2).txt
+
+report-block-nets:
+	@mkdir -p $(REPORTS)
+	@if [ ! -f $(TOP)/cdr_top.final.def ] || [ ! -f $(TOP)/cdr_top.final.spef ]; then \
+	  echo "FAIL: no routed top ($(TOP)/cdr_top.final.def and .spef)" | tee $(REPORTS)/block_nets.txt; exit 1; fi
+	@$(call block_nets,$(TOP)/cdr_top.final.def,$(REPORTS)/block_nets,$(TOP)/cdr_top.final.odb,routed top at SS with extracted parasitics)
+
 # static IR drop of each rail at each level, as the last whole sign-off run of
 # each level measured it on the present layout, and their sum
 IR_RUN_LANE ?= $(SIGNOFF_OUT)/cdr_lane
@@ -778,7 +793,9 @@ expect_fail = if { $(1); } > $(SELFTEST)/$(2).log 2>&1; then echo "selftest $(2)
   else echo "selftest $(2): failed without a FAIL line"; status=1; fi
 
 check-scripts-selftest: sim-workload
-	@rm -rf $(SELFTEST); mkdir -p $(SELFTEST)/gray $(SELFTEST)/xcheck/rtl $(SELFTEST)/scan
+	@rm -rf $(SELFTEST); mkdir -p $(SELFTEST)/gray $(SELFTEST)/xcheck/rtl $(SELFTEST)/scan $(SELFTEST)/block_nets
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/ BUFx[0-9]+f?_ASAP7_75t_[RL] / HB1xp67_ASAP7_75t_R /' $(TOP)/cdr_top.final.def \
+	  > $(SELFTEST)/block_nets/weak.def
 	sed 's/u_sync_rd_ptr\.stage1/u_sync_rd_ptr.stage0/g' $(call newest_def,cdr_lane) > $(SELFTEST)/gray/renamed_sync.def
 	sed 's/^FIGURE loop_latency_cycles .*/FIGURE loop_latency_cycles 23/' $(BENCH)/workload.log > $(SELFTEST)/late_workload.log
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(call newest_def,cdr_lane) > $(SELFTEST)/all_slvt.def
@@ -801,4 +818,5 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,FLAT_LANE_NETLIST=$(LANE)/cdr_lane.final.v FLAT_LANE_SPEF=$(SELFTEST)/missing.spef FLAT_TOP_NETLIST=$(TOP)/cdr_top.final.v FLAT_TOP_SPEF=$(SELFTEST)/missing.spef FLAT_SDC=constraints/cdr_top.func.sdc REPORT_OUT=$(SELFTEST)/flat.txt $(REPORT_SCRIPT) scripts/flat_timing.tcl,flat); \
 	$(call expect_fail,$(FOUR_STATE_SIM) -f $(SELFTEST)/xcheck/sources.f --top xcheck_tb --seed 1,xcheck); \
 	$(call expect_fail,$(call scan_run,$(SELFTEST)/scan); cat $(SELFTEST)/scan/sim.log; grep -q 'SCAN PASS' $(SELFTEST)/scan/sim.log,scan); \
+	$(call expect_fail,$(call block_nets,$(SELFTEST)/block_nets/weak.def,$(SELFTEST)/block_nets/weak,$(SELFTEST)/block_nets/weak.def,selftest,$(LANE_LEFS) $(SRAM_LEF) $(LANE)/cdr_lane.lef),block_nets); \
 	exit $$status
