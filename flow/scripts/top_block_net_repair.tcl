@@ -37,11 +37,53 @@ proc nets_over_blocks {block} {
   return $nets
 }
 
-# the ordinary repair on those nets alone, aiming at the bound less a margin
-# in percent; returns the number of cells it added
-proc repair_nets_over_blocks {block slew_bound run_bound margin} {
+# routed nets whose wires reach more than a pin's reach into a block's
+# outline, and whose slew at a pin is above a limit in ps
+# The detailed router leaves the guides as they were, so a net that it took
+# over a block is found by the box of its wires.
+proc routed_nets_over_limit {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  set candidates {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    foreach outline $outlines {
+      set dx [expr {min([$box xMax], [$outline xMax]) - max([$box xMin], [$outline xMin])}]
+      set dy [expr {min([$box yMax], [$outline yMax]) - max([$box yMin], [$outline yMin])}]
+      if {$dx > 0 && $dy > 0 && max($dx, $dy) > 2 * $dbu} {
+        lappend candidates $net
+        break
+      }
+    }
+  }
+  set nets {}
+  foreach net $candidates {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# the ordinary repair on those nets alone (or on the nets given), aiming at
+# the bound less a margin in percent; returns the number of cells it added
+proc repair_nets_over_blocks {block slew_bound run_bound margin {over {}}} {
   set library_slew_limit 320.0
-  set over [nets_over_blocks $block]
+  if {[llength $over] == 0} {
+    set over [nets_over_blocks $block]
+  }
   set over_names [dict create]
   foreach net $over {
     dict set over_names [$net getName] 1

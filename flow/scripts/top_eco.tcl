@@ -116,10 +116,17 @@ global_route -start_incremental
 source [file join [file dirname [info script]] top_phy_hold_trim.tcl]
 route_round $block $before {} 2
 
-# third round, where the second one's routing left setup or hold short
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# third round, where the second one's routing left setup or hold short, or
+# routed a net over a block again so that it came near the bound
+# Those nets alone are repaired to half the bound, so that few other wires move.
+set near_bound [routed_nets_over_limit $block [expr {0.9 * $::env(BLOCK_NET_SLEW)}]]
+puts "ECO: [llength $near_bound] nets over the blocks within 10% of the bound after round 2"
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength $near_bound] > 0} {
   set before [placement_state $block]
   global_route -start_incremental
+  if {[llength $near_bound] > 0} {
+    repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) 50 $near_bound
+  }
   repair_timing -hold -hold_margin 1 -hold_missed_only -verbose
   repair_timing -setup -setup_margin 2 -verbose
   route_round $block $before {} 3
