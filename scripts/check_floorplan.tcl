@@ -264,32 +264,44 @@ if {$design ne "cdr_lane"} {
   } else {
     fail [format "MIMO pins reach y = %.2f um, above the SRAM row's foot at %.2f" $highest $row_foot]
   }
-  set outside {}
-  set fenced 0
+  # Each register stands beside its own run of 64 pins, within a micron of
+  # the run's height and 15 um of the west edge, as the placement's fences
+  # put it; the routed database no longer holds the fences.
+  set run_low {}
+  set run_high {}
+  foreach pin $order {
+    lassign $pin bit y layer
+    if {$bit < 0} {
+      continue
+    }
+    set run [expr {$bit / 64}]
+    if {![dict exists $run_low $run] || $y < [dict get $run_low $run]} {
+      dict set run_low $run $y
+    }
+    if {![dict exists $run_high $run] || $y > [dict get $run_high $run]} {
+      dict set run_high $run $y
+    }
+  }
+  set beside 0
+  set away {}
   foreach inst [$block getInsts] {
     if {![regexp {^u_deskew\.mimo_data\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
       continue
     }
-    set region [$block findRegion mimo_fence_[expr {$bit / 64}]]
-    set inside 0
-    if {$region ne "NULL"} {
-      lassign [$inst getLocation] x y
-      foreach fence [$region getBoundaries] {
-        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-          set inside 1
-        }
-      }
-    }
-    if {$inside} {
-      incr fenced
+    lassign [box [$inst getBBox]] x0 y0 x1 y1
+    set run [expr {$bit / 64}]
+    set y [expr {($y0 + $y1) / 2}]
+    if {[dict exists $run_low $run] && $y >= [dict get $run_low $run] - 1.0 && $y <= [dict get $run_high $run] + 1.0
+        && $x1 <= $die_x0 + 15.0} {
+      incr beside
     } else {
-      lappend outside [$inst getName]
+      lappend away [$inst getName]
     }
   }
-  if {$fenced == 768 && [llength $outside] == 0} {
-    pass "768 MIMO registers in the fences of their pin runs"
+  if {$beside == 768 && [llength $away] == 0} {
+    pass "768 MIMO registers beside their own runs of pins"
   } else {
-    fail "$fenced MIMO registers in their fences, [llength $outside] outside, such as [lrange $outside 0 2]"
+    fail "$beside MIMO registers beside their runs of pins, [llength $away] away, such as [lrange $away 0 2]"
   }
 }
 

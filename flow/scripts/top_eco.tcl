@@ -137,6 +137,24 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The placement is final, so the MIMO fences go. OpenROAD's own
+# check_placement stops with a range error on a database that holds any of
+# them, and sign-off's legality check runs it.
+foreach group [$block getGroups] {
+  if {[string match mimo_path_* [$group getName]]} {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[string match mimo_fence_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
+puts "ECO: MIMO fences left out of the routed database, [llength [$block getRegions]] regions remain"
+
 puts "ECO after:"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
