@@ -10,10 +10,10 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The figures below come from the layout that the whole sign-off runs 05 (lane)
-and 07 (top) judged, and from the project's reports on that layout (runs R1
-and R2 in ``runs/``). Each section names the ``make`` target that measures its
-figures again on a new layout.
+The figures below come from the layout of release 1.2, which the whole
+sign-off runs 13L (lane) and 13T (top) judged, and from the project's reports
+on that layout (run R5 in ``runs/``). Each section names the ``make`` target
+that measures its figures again on a new layout.
 
 Outline and pins
 ================
@@ -43,7 +43,7 @@ south        lane 2 pins and ``rclk2``                   M5     x = 137.1 to 156
 south        ``test_mode``, ``scan_out[0:51]``           M5     x = 196.5 to 202.3, channel
                                                                 between lanes 2 and 3
 south        lane 3 pins and ``rclk3``                   M5     x = 203.2 to 222.5 and 232.52
-west         ``mimo_valid``, ``mimo_data``               M4/M6  y = 75.76 to 163.54, table below
+west         ``mimo_valid``, ``mimo_data``               M4/M6  y = 75.71 to 135.06, table below
 notch, west  register port, ``clk_cfg``, ``rst_cfg_n``   M4     y = 106.22 to 133.74, table below
 ===========  ==========================================  =====  =================================
 
@@ -56,22 +56,23 @@ MIMO bus
 
 The MIMO bus leaves on the west edge in the canceller's bit order, from south
 to north: ``mimo_valid`` first, then ``mimo_data[0]`` to ``mimo_data[767]``.
-Even bits are on M4 and odd bits on M6, about 0.11 um apart. Lane ``n``'s
+Even bits are on M4 and odd bits on M6, about 0.08 um apart, and the bus
+ends at the SRAM row's foot (y = 135.07 um). Lane ``n``'s
 sample ``k`` is ``mimo_data[192n+8k+7:192n+8k]``, and sample 0 of each lane is
 the earliest in time.
 
 ========================  ======  ========  =================  ====================
 Bits                      Lane    Samples   y, first bit (um)  y, last bit (um)
 ========================  ======  ========  =================  ====================
-``mimo_valid``                              75.76
-``mimo_data[191:0]``      0       0 to 23   75.85              97.68
-``mimo_data[383:192]``    1       0 to 23   97.79              119.63
-``mimo_data[575:384]``    2       0 to 23   119.77             141.58
-``mimo_data[767:576]``    3       0 to 23   141.71             163.54
+``mimo_valid``                              75.71
+``mimo_data[191:0]``      0       0 to 23   75.76              90.51
+``mimo_data[383:192]``    1       0 to 23   90.59              105.36
+``mimo_data[575:384]``    2       0 to 23   105.42             120.21
+``mimo_data[767:576]``    3       0 to 23   120.25             135.06
 ========================  ======  ========  =================  ====================
 
-For example, lane 0's sample 1 is ``mimo_data[15:8]``, from y = 76.76 um
-(bit 8, M4) to 77.58 um (bit 15, M6).
+For example, lane 0's sample 1 is ``mimo_data[15:8]``, from y = 76.38 um
+(bit 8, M4) to 76.94 um (bit 15, M6).
 
 Register port
 -------------
@@ -110,15 +111,15 @@ tree.
 ==============  ==================  ==============================  ==============================  ===============
 Clock           Entry pin           SS: range, skew (ps)            FF: range, skew (ps)            Limit (ps)
 ==============  ==================  ==============================  ==============================  ===============
-``clk_core``    south, x = 134.32   232.1 to 282.6, 50.5            137.9 to 168.8, 31.0            600 / 100
-``rclk{n}``     south, under lane   195.9 to 217.0, 20.7 each       106.8 to 125.8, 18.7 each       350 / 80
-``clk_cfg``     notch               67.4 to 81.3 at the reference   36.7 to 43.7 at the reference   none
+``clk_core``    south, x = 134.32   235.4 to 283.0, 47.5            139.1 to 166.7, 27.6            600 / 100
+``rclk{n}``     south, under lane   196.0 to 217.0, 20.7 each       106.9 to 125.8, 18.7 each       350 / 80
+``clk_cfg``     notch               74.7 to 88.0 at the reference   40.1 to 47.0 at the reference   none
 ==============  ==================  ==============================  ==============================  ===============
 
-Inside ``clk_core``, the top's 5,463 registers take 232.1 to 282.6 ps at SS and
-each lane's 305 registers 276.0 to 281.3 ps (154.2 to 159.2 ps at FF), so the
-lanes sit inside the top's spread. These are the figures of run 11 (commit
-3bcd20b). The ``clk_cfg`` figures are the early and late arrival at the
+Inside ``clk_core``, the top's 5,463 registers take 235.4 to 283.0 ps at SS and
+each lane's 305 registers 276.7 to 281.0 ps (155.1 to 159.5 ps at FF), so the
+lanes sit inside the top's spread. These are the figures of run 13 (commit
+625dd10). The ``clk_cfg`` figures are the early and late arrival at the
 register that the port budgets count from.
 
 What the chip must match:
@@ -189,7 +190,7 @@ clocks         as above                   every clock at 100 MHz
 has 52 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no
 chain crosses a clock domain. The synchronizer stages are on no chain.
 ASAP7's scan flop has only an inverted output, so a chain's output is its
-input inverted where the table says so (``make sim-scan``, run 11).
+input inverted where the table says so (``make sim-scan``, run 13).
 
 ==============  ==========  ================  ======  ==========
 Bits            Level       Clock             Flops   Output
@@ -224,12 +225,12 @@ top of them.
 =========  ======  =======  ========  ========  =====
 Level      Rail    Drop     mV        Share     Run
 =========  ======  =======  ========  ========  =====
-lane       VDD     0.65%    4.6       1%        11
-lane       VSS     0.57%    4.0       1%        11
-top        VDD     1.80%    12.6      2%        11
-top        VSS     1.80%    12.6      2%        11
+lane       VDD     0.65%    4.6       1%        13L
+lane       VSS     0.57%    4.0       1%        13L
+top        VDD     1.80%    12.6      2%        13T
+top        VSS     1.79%    12.5      2%        13T
 sum        VDD     2.45%              3%
-sum        VSS     2.37%              3%
+sum        VSS     2.36%              3%
 =========  ======  =======  ========  ========  =====
 
 Hand-off views
@@ -291,7 +292,10 @@ layout.
 
 Not run: no chip-level tool has read the hand-off views, and the top's
 timing model has not been compared against flat timing. Flat timing is met
-in both modes at both corners (run 11), with the PHY inputs' budget counted
+in both modes at both corners (run 13), with the PHY inputs' budget counted
 from the lanes' registers. Dynamic drop and electromigration were not judged,
 nor was crosstalk: sign-off's timing leaves it out, and the top's layout
-takes no repair against it.
+takes no repair against it. The top's nets over the lanes and SRAMs are held
+to a slew bound of 100 ps at SS and 75 um of wire over one block instead
+(``make report-block-nets``), which the chip's own routing over the block
+does not change.

@@ -560,9 +560,9 @@ cross a lane once, as the scan inputs do from the south edge to the lanes'
 north pins, but no net runs along over a block. The slew bound follows from
 the drivers on such a run. Across a whole lane on M7, a BUFx4 gives 30 to 36
 ps at SS and a BUFx2 80 to 114 ps, where the hold delay cell HB1xp67 gave 170
-to 213 ps in run 11. The top's other nets over the blocks had a median of 66
-ps and a 90th percentile of 85 ps there, so at 100 ps a net over a block
-switches no slower than the top's ordinary nets do. In run 11's extraction
+to 213 ps in run 11. The other nets over the blocks had a median of 66 ps
+and a 90th percentile of 85 ps there, so the bound holds the few slow
+crossings to what nearly all of those nets already met. In run 11's extraction
 the coupling to neighbouring wires was 29% to 40% of a lane crossing's
 capacitance. A victim's delay moves by roughly that share of its slew when
 its neighbours switch against it, so about 40 ps at the bound and 15 ps

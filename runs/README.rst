@@ -49,6 +49,15 @@ R3   30809e6  both, flat                own reports      +7.0      0         +9.
 11L  3bcd20b  lane (11's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
 11T  3bcd20b  top (11's build)          sign-off, whole  +34.2     0         +4.3       15        0      6,148
 R4   3bcd20b  both, flat                own reports      +24.4     0         +8.9       n/a       n/a    n/a
+12d  -        top, MIMO fences          global route     n/a       n/a       n/a        5         n/a    n/a
+12l  -        top, block nets, reroute  global route     n/a       n/a       n/a        1         n/a    n/a
+12o  -        top, ECO 10% in hand      sign-off, slack  +20.0     0         +3.9       2         0      n/a
+12q  -        top, ECO third round      sign-off, slack  +11.2     0         +3.9       2         0      n/a
+12r  -        top, no length bound      sign-off, slack  +6.2      0         +3.1       3         0      n/a
+13   625dd10  both, clean make signoff  sign-off, whole  +11.2     0         +3.9       2         0      6,215
+13L  625dd10  lane (13's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
+13T  625dd10  top (13's build)          sign-off, whole  +11.2     0         +3.9       2         0      6,215
+R5   625dd10  both, flat                own reports      +6.6      0         +8.0       n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -58,7 +67,10 @@ the PHY inputs' hold delay, with the trials e1 to e17), 08-cell-growth.rst
 from a clean clone, and the reruns of both levels' sign-off on its build),
 10-top-repair-and-route.rst (the top's repair at global route, the
 write-mask ties and the global-route overflow), 11-release.rst (``make
-signoff`` from a clean clone of 3bcd20b).
+signoff`` from a clean clone of 3bcd20b), 12-read-data-and-block-nets.rst
+(the read data under the SRAM row and the nets over the blocks, with the
+trials 12a to 12r), 13-release.rst (``make signoff`` from a clean clone of
+625dd10).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -66,4 +78,7 @@ trees that were not committed as such; the lane's changes landed in 54a63a8
 and the top's in 5e9ed74. Runs 10a to 10d were made the same way, and their
 changes landed in 3bcd20b; 10T is the top's sign-off run on 10c's build,
 whose lane had no run of its own there. R4 is the project's reports on the
-layout of run 11.
+layout of run 11. Trials 12a to 12r were made on trees that were not
+committed as such, on run 11's netlist; their changes landed in b6eedca to
+625dd10, and 12o to 12r give sign-off's slack alone (``--only
+slack,electrical``). R5 is the project's reports on the layout of run 13.

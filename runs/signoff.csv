@@ -16,16 +16,16 @@ cdr_lane,timed_endpoints,19349
 cdr_lane,wire_length_um,75970.3
 cdr_top,bench_loop_latency_cycles,17
 cdr_top,bench_mimo_valid_pct,98.43
-cdr_top,cell_area_um2,6147.8
+cdr_top,cell_area_um2,6214.81
 cdr_top,core_area_um2,43157.3
 cdr_top,die_area_um2,43620.8
 cdr_top,excepted_endpoints,11418
 cdr_top,exceptions,43
-cdr_top,hold_slack_ns,0.004348
+cdr_top,hold_slack_ns,0.00389
 cdr_top,max_delays_ns,0.8889
 cdr_top,period_ns,0.8889
-cdr_top,power_mw,165.508
-cdr_top,setup_slack_ns,0.034178
+cdr_top,power_mw,166.287
+cdr_top,setup_slack_ns,0.011184
 cdr_top,synth_cells,35158
 cdr_top,timed_endpoints,31405
-cdr_top,wire_length_um,418752
+cdr_top,wire_length_um,442825
