@@ -134,3 +134,98 @@ R1-8   low       The trimming of hold delay was called an    It is a scripted st
                  ECO, which the requirements keep for a      the routed database, with no [frozen]
                  requested change of a frozen design.        configuration, and the plan calls it so.
 =====  ========  ==========================================  ==============================================  ==========================
+
+Register-port reset review
+==========================
+
+This review worked the reset cases through the proposed change of the register
+port, before its RTL was written. E1, E2 and so on are the ``clk_cfg`` edges
+after ``rst_core_n`` falls and F1 the first after it rises, and
+``core_reset_access`` sweeps the fall across a whole write and read at steps
+finer than one ``clk_cfg`` period.
+
+=====  ========  ==========================================  ==============================================  ==========================
+ID     Severity  Failing case                                Fix                                             Test or run
+=====  ========  ==========================================  ==============================================  ==========================
+R11-1  high      Release 1.2. The core finishes a write of   A copy of the core reset on ``clk_cfg``         ``core_reset_access``
+                 ``LOOP_GAIN`` (16'h1234) and ``ack_sync``   (``core_hold_n``, three stages) holds
+                 catches its toggle at E0. ``rst_core_n``    ``take``, ``send`` and ``ack_take`` from the
+                 falls 0.5 ns before E1 and                  first edge after the fall. The access is
+                 ``core_state``'s fall is caught only at     served once after the reset, against the
+                 E2, so ``core_up`` is still high at E3 and  defaults.
+                 ``cfg_ack`` rises 20.5 ns after the fall.
+                 ``LOOP_GAIN`` then reads 16'hC6C6. An
+                 acknowledge due at E1 or E2 comes the same
+                 way.
+R11-2  high      The proposed change sets ``wait_low`` from  At an edge where ``cfg_ack`` is high,           ``registers``, with a
+                 the registered ``cfg_ack``. A controller    ``wait_low`` loads ``cfg_req``. The state       controller that drops
+                 that drops ``cfg_req`` in the ``cfg_ack``   after the ``cfg_ack`` cycle then equals         ``cfg_req`` in the
+                 cycle and raises its next request in the    release 1.2's. Only ``pending`` and ``sent``    ``cfg_ack`` cycle, and
+                 following cycle never has it taken,         still clear one edge later, which no            ``core_reset_access``
+                 because ``wait_low`` is set after the low   controller can see.
+                 cycle and only a low ``cfg_req`` clears
+                 it. Release 1.2 takes it at the next edge.
+                 A controller that holds ``cfg_req``
+                 through the ``cfg_ack`` cycle sees no
+                 change in throughput.
+R11-3  medium    The proposed change clears ``sent`` and     ``sent`` and ``req_toggle`` are cleared while   ``core_reset_access`` for
+                 ``req_toggle`` while ``core_open`` is low.  ``core_up`` is low, as in release 1.2, and the  the clearing. A pulse that
+                 A short ``rst_core_n`` pulse that clears    copy only holds ``take``, ``send`` and          reaches one synchronizer
+                 the copy and not ``u_rst_core`` clears      ``ack_take``. Both toggles then clear only      only is covered by
+                 ``req_toggle`` while the core keeps         after the core's own reset. The interface       reasoning only, no test.
+                 ``req_seen`` and ``ack_toggle``, so the     gives a minimum low time for ``rst_core_n`` of
+                 core runs the last request's fields again   one ``clk_core`` period.
+                 (a loop restart or a ``STICKY`` clear with
+                 no request). The interface gives no
+                 minimum low time for ``rst_core_n``.
+R11-4  medium    Outcome 1 asks for no ``cfg_ack`` from the  The outcome is stated from the second edge      ``core_reset_access``
+                 first ``clk_cfg`` edge after the fall. The  after the fall, or from the first when the      (zero delay, so no
+                 copy reaches the port's D pins about 1.2    fall comes at least 2 ns before it. A           ``cfg_ack`` at E1). The
+                 ns after ``rst_core_n`` falls, so a fall    ``cfg_ack`` at the first edge is for an access  delay is reasoning only,
+                 closer than that to E1 still gives          done before the reset. The specification        no test.
+                 ``cfg_ack`` at E1 for a write that the      derives the copy's assertion delay.
+                 reset undoes. The path runs through a
+                 clear arc, which timing analysis does not
+                 time by default.
+R11-5  medium    ``rst_cfg_n`` during a core reset, or both  Outcome 2 holds unless ``rst_cfg_n`` falls      ``core_reset_access`` with
+                 resets together, clears ``pending``, so     before the request's ``cfg_ack``. A row for     ``rst_cfg_n`` pulses
+                 the request held over the core reset gets   overlapping resets gives the ``rst_cfg_n``      inside some core resets,
+                 no ``cfg_ack``. Outcome 2 says that every   outcome with the registers at their defaults.   ``reset_cfg``
+                 request gets exactly one, and the           The request in flight is dropped, and a new
+                 interface has no row for overlapping        one is taken once both resets have ended.
+                 resets. ``rst_cfg_n`` alone keeps its
+                 outcome, because the copy is not in that
+                 reset.
+R11-6  medium    The proposed change loads ``cfg_rdata``     Accepted, because a controller that latches     ``core_reset_access``
+                 from ``ack_rdata`` on ``ack_ready`` during  ``cfg_rdata`` with ``cfg_ack`` never sees it.
+                 a core reset with no ``cfg_ack`` (at E1,    The interface says that a core reset can
+                 and up to E3 with the clearing of R11-3).   change ``cfg_rdata`` before the acknowledge of
+                 The interface says that ``cfg_rdata``       the access it interrupts, and the monitor is
+                 holds its value until the next              relaxed from the fall to the next ``cfg_ack``.
+                 acknowledge, and the testbench monitor      A held copy loaded on ``cfg_ack`` (32 flops)
+                 fails on such a change.                     would keep the old sentence.
+R11-7  low       The copy acts on ``clk_cfg`` logic          A crossing row for the copy (reset              crossings check, scan
+                 asynchronously, which the specification's   synchronizer, three flops, 0.8889 ns into its   shift simulation
+                 Register port section and the fix of RC-3   reset pins) with a written reason for its
+                 exclude, and the crossing table has no row  assertion into the port's next-state logic.
+                 or written reason for it. The change is     The ``test_mode`` sentence is corrected. Scan
+                 also said to leave the port as release      is unaffected, because the stages stay off the
+                 1.2's in ``test_mode``, but only the reset  chains and ``test_mode`` holds the copy high.
+                 reaction is, and the acknowledge follows
+                 the registered ``cfg_ack``.
+R11-8  none      A fall inside the window of a take edge or  None needed: every split ends with one          Reasoning only for the
+                 an acknowledge edge, where ``pending``,     ``cfg_ack``, valid ``cfg_rdata`` with it and    splits. RTL assertions
+                 ``sent``, ``req_toggle`` and ``cfg_ack``    the held fields, because ``load`` and           that no ``cfg_ack`` rises
+                 may each see the copy high or low, or go    ``ack_ready`` do not contain the copy. The      once the copy is low and
+                 metastable. Every split was worked          specification gives about 4 ns of settling for  that it lasts one cycle,
+                 through, with and without the change of     ``cfg_ack``, not 10 ns, because of the 5 ns     and ``core_reset_access``.
+                 R11-3.                                      output budget.
+R11-9  none      A core reset pulse that ends before E1,     None needed: three stages, as proposed. The     ``core_reset_access`` with
+                 while ``core_state``'s fall is caught only  copy is low up to E3 and ``core_up`` is low     pulses of the minimum low
+                 at E2, leaves ``core_up`` high at E3. A     from E4, because the core's fall reaches its    time and 5, 10, 20 and 100
+                 copy of two stages would be high there      synchronizer in under 3 ns. After a long reset  ns
+                 too, and with the clearing of R11-3 the     a request is taken at F4 or F5, zero to two
+                 access would be acknowledged at E3.         cycles after release 1.2. After a pulse of up
+                                                             to about two cycles the handshake of the reset
+                                                             states sets the reopening, as before.
+=====  ========  ==========================================  ==============================================  ==========================
