@@ -117,25 +117,55 @@ and holds its value until the next acknowledge. The controller then drops
 Resets at the port
 ------------------
 
+``rst_core_n`` must stay low for at least one ``clk_core`` period. The outcomes
+below are those of the hand-off design, release 1.3. Edges are ``clk_cfg``
+rising edges, counted from the fall or the rise of ``rst_core_n``.
+
 ==================================  ==========================================
 Case                                Outcome
 ==================================  ==========================================
-``rst_core_n`` low                  From three ``clk_cfg`` cycles after
-                                    ``rst_core_n`` falls, no request is taken
-                                    and ``cfg_ack`` stays low. An access that
-                                    the core finished just before can still
-                                    be acknowledged inside those three cycles.
-                                    The registers return to defaults.
-request taken, then core reset      The request is taken again after the reset
-before its acknowledge              and served once, against the defaults.
-                                    Its ``cfg_ack`` comes after the reset.
+``rst_core_n`` low                  From the first edge after ``rst_core_n``
+                                    falls, no request is taken and no
+                                    ``cfg_ack`` rises until the reset ends. A
+                                    ``cfg_ack`` that was already high ends at
+                                    that edge as usual. The registers return
+                                    to their defaults.
+request taken, then core reset      The request is served once after the
+before its acknowledge              reset, against the defaults, even where
+                                    the core had finished the access. Its
+                                    ``cfg_ack`` comes after the reset.
 ``rst_cfg_n`` low                   The port clears on both sides, ``cfg_ack``
                                     is low, and the registers keep their
                                     values. A write that had reached the
                                     registers stays done.
+``rst_cfg_n`` during a core reset   As ``rst_cfg_n`` alone, with the registers
+                                    at their defaults. The request in flight
+                                    is dropped and gets no ``cfg_ack``. A new
+                                    one is taken once both resets have ended.
 request in the first cycle after    Taken and served normally.
 either reset ends
 ==================================  ==========================================
+
+After a core reset the port reopens on the fourth or fifth edge after
+``rst_core_n`` rises, so a request waiting then is taken zero to two cycles
+later than in release 1.2. During a core reset, ``cfg_rdata`` can take the read
+data of the access that the reset interrupted before that access's single
+``cfg_ack``, which comes after the reset. ``cfg_rdata`` is valid with
+``cfg_ack``, so a controller that takes it then never sees the change.
+
+The port answers through a copy of the core reset on ``clk_cfg``, which falls
+with ``rst_core_n``. Its path to the port's flops runs through a flop's
+asynchronous clear, so a fall reaches them about 1.2 ns later (an estimate
+from the constraint of 0.8889 ns into the copy and a few gates after it, not
+timed). A fall less than 2 ns ahead of an edge may therefore act from the
+following edge only, and an acknowledge at that first edge belongs to an
+access that the reset did not reach.
+
+Release 1.2's RTL differs in the first row. It learns of a core reset only
+through the synchronized core state, so for up to three ``clk_cfg`` cycles
+after the fall it can still take a request and raise ``cfg_ack`` for an access
+that the reset has undone. Its port reopens on the third or fourth edge after
+the rise, and its ``cfg_rdata`` changes only with ``cfg_ack``.
 
 Register map
 ============

@@ -409,10 +409,30 @@ for one ``clk_cfg`` cycle. A new request is taken only after ``cfg_req`` has
 been seen low.
 
 Each side's reset reaches the other side through a two-flop synchronizer and
-clears that side's toggle, synchronously. While ``clk_core`` is in reset the
-``clk_cfg`` side takes no request and holds ``cfg_ack`` low. A request that was
-taken but not acknowledged when the core reset came is taken again after it
-ends, so it is served once, against the default registers.
+clears that side's toggle, synchronously. A request that was taken but not
+acknowledged when the core reset came is taken again after it ends, so it is
+served once, against the default registers.
+
+From release 1.3 (ECO 1 on the routed top) the ``clk_cfg`` side also holds a
+copy of the core reset, ``u_rst_core_cfg``. It is a reset synchronizer of three
+stages on ``clk_cfg``, asserted with ``rst_core_n`` and released on the third
+edge after it rises, and ``test_mode`` holds it inactive as it does the others.
+The copy holds the port's take, send and acknowledge from the first edge after
+the fall, so no request is taken and no ``cfg_ack`` rises while the core is in
+reset. It is the one foreign reset that acts on a running domain without a
+synchronizer, because the port must stop at once. Each decision that it holds
+is made in one flop (``pending`` for the take, ``cfg_ack`` for the
+acknowledge), and the request fields and the read data load on terms without
+it, so an edge that sees the fall half-way can neither lose nor double a
+request. ``pending``, ``sent`` and ``wait_low`` follow the registered
+``cfg_ack`` one edge later. Three stages are needed because ``core_up`` can
+stay high up to the third edge after a short reset pulse, and the copy must
+not release the port before it has fallen. A fall reaches the port's flops
+about 1.2 ns after it reaches the ``rst_core_n`` pin: up to 0.8889 ns into the
+copy's reset pins, then the clear of its last stage and a few gates. The clear
+arc is not timed, so the figure is an estimate, and the interface counts an
+edge less than 2 ns after the fall as one that may still see the port open.
+The interface gives the outcome of each reset.
 
 Timing-loop latency
 ===================
@@ -464,6 +484,7 @@ register request, fields        toggle, qualified    0.8889 ns  top
 register acknowledge, rdata     toggle, qualified    0.8889 ns  top
 port-reset states               2 flops              0.8889 ns  top
 asynchronous reset inputs       reset synchronizer   0.8889 ns  both
+core reset copy on ``clk_cfg``  reset synchronizer   0.8889 ns  top, ECO 1
 ==============================  ===================  =========  ==============
 
 Every domain has an asynchronous-assert, synchronous-release reset
