@@ -138,15 +138,21 @@ $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LA
 HANDOFF_MODES = func shift
 LANE_HANDOFF = $(LANE)/handoff
 
+# a level's folder and one mode's constraints: the top's can be the ECO's
+TOP_SDC_DIR ?= constraints
+level_dir = $(if $(filter cdr_top,$(1)),$(TOP),$(BUILD)/$(1))
+level_sdc = $(if $(filter cdr_top,$(1)),$(TOP_SDC_DIR),constraints)/$(1).$(2).sdc
+
 # one mode's constraints at one corner: level, libraries, mode, corner, folder
-handoff_sdc = SDC_NAME=$(1) SDC_LIBS="$(2)" SDC_DB=$(BUILD)/$(1)/$(1).final.odb SDC_SPEF=$(BUILD)/$(1)/$(1).final.spef \
-  SDC_MODE=constraints/$(1).$(3).sdc SDC_MODE_NAME=$(3) SDC_CORNER=$(4) SDC_OUT=$(5)/$(1).$(3).$(4).sdc \
-  $(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_logs/$(3)_$(4).log 2>&1 \
-  || { tail -5 $(BUILD)/$(1)/handoff_logs/$(3)_$(4).log; false; }
+handoff_sdc = SDC_NAME=$(1) SDC_LIBS="$(2)" SDC_DB=$(call level_dir,$(1))/$(1).final.odb \
+  SDC_SPEF=$(call level_dir,$(1))/$(1).final.spef SDC_MODE=$(call level_sdc,$(1),$(3)) SDC_MODE_NAME=$(3) SDC_CORNER=$(4) \
+  SDC_OUT=$(5)/$(1).$(3).$(4).sdc $(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl > $(call level_dir,$(1))/handoff_logs/$(3)_$(4).log 2>&1 \
+  || { tail -5 $(call level_dir,$(1))/handoff_logs/$(3)_$(4).log; false; }
 
 # The kit has one set of extraction rules, so the slow and fast parasitics are
 # the same extraction under the two corners' names.
-handoff_spef = cp $(BUILD)/$(1)/$(1).final.spef $(2)/$(1).slow.spef && cp $(BUILD)/$(1)/$(1).final.spef $(2)/$(1).fast.spef
+handoff_spef = cp $(call level_dir,$(1))/$(1).final.spef $(2)/$(1).slow.spef \
+  && cp $(call level_dir,$(1))/$(1).final.spef $(2)/$(1).fast.spef
 
 handoff: handoff-lane handoff-top
 
@@ -354,6 +360,10 @@ top_view = VIEW_LIBS="$(2)" VIEW_DB=$(TOP)/cdr_top.final.odb VIEW_SDC=$(TOP)/cdr
   || { tail -20 $(TOP)/handoff_logs/views_$(1).log; false; }
 
 handoff-top: $(TOP)/cdr_top.views.sdc
+	$(MAKE) --no-print-directory top-handoff-files
+
+# the top's hand-off files from the routed top in $(TOP), with nothing rebuilt
+top-handoff-files:
 	rm -rf $(TOP_HANDOFF) $(TOP)/handoff_logs
 	mkdir -p $(TOP_HANDOFF) $(TOP)/handoff_logs
 	python3 flow/scripts/handoff_gds.py --gds $(TOP)/cdr_top.gds --top cdr_top --block cdr_lane --copies 4
@@ -462,7 +472,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
-CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top \
+CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top ci-bench-eco1 \
            place-lane check-logs-lane eq-lane ci-early-lane \
            place-top ci-early-top \
            check-lane check-top
@@ -496,18 +506,20 @@ ci-early-top: $(TOP)/cdr_top.place.def
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_early
 
 # ---------------------------------------------------------------------------
-# sign-off of every level: both levels to GDS and views, one whole run of the
-# sign-off command on the lane and then on the top, and the project's own
-# reports and checks. Every step runs even after one has failed.
+# sign-off of every level: both levels to GDS, ECO 1 on the routed top and the
+# views of the lane and of the ECO's top, one whole run of the sign-off command
+# on the lane and then on the ECO's top, and the project's own reports and
+# checks on the ECO's top. Every step runs even after one has failed.
 
 .PHONY: signoff signoff-lane signoff-top
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory route-top handoff || status=1; \
+	$(MAKE) --no-print-directory route-top handoff-lane eco1 handoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k reports check-lane-final check-top-final check-scripts-selftest || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k reports-eco1 eq-eco1 check-lane-final check-top-final check-eco1-final \
+	  check-scripts-selftest check-eco1-selftest || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change
@@ -519,6 +531,155 @@ signoff-lane:
 
 signoff-top:
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top
+
+# ---------------------------------------------------------------------------
+# ECO 1, release 1.3: the register port answers a core reset at once
+#
+# Release 1.2's RTL and layout scripts stay as they are, so that the targets
+# above still rebuild its databases. The RTL and bench changes are patches in
+# eco/, applied to a copy, and the ECO is a script on release 1.2's routed top.
+
+ECO1 = $(BUILD)/cdr_top_eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_COPIED = rtl tb model tests design.json
+ECO1_SDC = constraints/cdr_top_eco1.func.sdc
+# The copy's sources are listed when a rule runs, since the patches can add files.
+eco1_sources = $(filter-out %/cdr_pkg.sv,$(sort $(shell ls $(addprefix $(ECO1_SRC)/rtl/,$(addsuffix /*.sv,$(1))) 2>/dev/null)))
+ECO1_TOP_SOURCES = $(ECO1_SRC)/rtl/common/cdr_pkg.sv $(call eco1_sources,common top)
+ECO1_XCHECK_SOURCES = $(ECO1_SRC)/rtl/common/cdr_pkg.sv $(call eco1_sources,common lane top) $(wildcard tb/models/*.sv)
+ECO1_RESULTS = $(call flow_results,$(ECO1),cdr_top)
+ECO1_LAYOUT = $(subst WORK_HOME=$(CURDIR)/$(TOP)/flow,WORK_HOME=$(CURDIR)/$(ECO1)/flow,$(TOP_LAYOUT))
+
+# the ECO's top in place of the base's, for the hand-off and the reports
+ECO1_AS_TOP = TOP=$(ECO1) TOP_SDC_DIR=$(ECO1)/constraints TOP_SDC=$(ECO1)/constraints/cdr_top.func.sdc
+
+.PHONY: eco1-src eco1-synth eco1 handoff-eco1 signoff-eco1 reports-eco1 check-eco1-final check-eco1-selftest \
+        ci-bench-eco1
+
+# the patched copy, whose design description points at its own files
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1)/src.sig: FORCE
+	$(call signature,$(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort),patch -p1)
+
+$(ECO1_SRC)/design.json: $(ECO1)/src.sig
+	@test -n "$(ECO1_PATCHES)" || { echo "FAIL: no patch in eco/"; exit 1; }
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -a $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py --design $@ --copy $(ECO1_SRC)
+
+# the patched top, synthesized as the base, for equivalence
+eco1-synth: $(ECO1)/synth/cdr_top.v
+
+$(ECO1)/synth.sig: $(ECO1_SRC)/design.json $(LANE)/cdr_lane_slow.lib FORCE
+	$(call signature,$(ECO1_TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(LANE)/cdr_lane_slow.lib $(SRAM_LIB),$(SYNTHESIZE) $(SLOW_LIBS))
+
+$(ECO1)/synth/cdr_top.v: $(ECO1)/synth.sig
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(ECO1_TOP_SOURCES)) > $(@D)/sources.f
+	SYNTH_MACRO_LIBS="$(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" \
+	  $(SYNTHESIZE) cdr_top $(@D)/sources.f $(TOP_SDC) $@ > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; false; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
+
+# the change on release 1.2's routed top, and the finish stage as the base's
+eco1: $(ECO1)/cdr_top.final.def
+
+$(ECO1)/eco.sig: $(TOP)/cdr_top.final.def FORCE
+	$(call signature,$(TOP)/cdr_top.final.odb $(TOP_SDC) $(ECO1_SDC) flow/scripts/top_eco1.tcl,$(LAYOUT_SCRIPT) \
+	  $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_FILL_CELLS))
+
+$(ECO1)/cdr_top.eco.odb: $(ECO1)/eco.sig
+	mkdir -p $(ECO1)/eco
+	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" START_DB=$(TOP)/cdr_top.final.odb BASE_SDC=$(TOP_SDC) \
+	  ECO1_SDC=$(ECO1_SDC) ECO_DIR=$(ECO1)/eco ECO_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(LAYOUT_SCRIPT) flow/scripts/top_eco1.tcl > $(ECO1)/eco/eco1.log 2>&1 || { tail -30 $(ECO1)/eco/eco1.log; false; }
+	grep -E '^ECO1' $(ECO1)/eco/eco1.log
+
+$(ECO1)/finish.sig: $(ECO1)/cdr_top.eco.odb FORCE
+	$(call signature,$< $(TOP)/cdr_top.final.sdc $(ECO1_SDC) $(LANE)/cdr_lane.gds,$(ECO1_LAYOUT) $(TOP_FINISH_STAGES))
+
+$(ECO1)/cdr_top.final.def: $(ECO1)/finish.sig
+	rm -rf $(ECO1)/flow $(ECO1)/constraints
+	mkdir -p $(ECO1_RESULTS) $(ECO1)/constraints
+	cp $(ECO1)/cdr_top.eco.odb $(ECO1_RESULTS)/5_route.odb
+	cat $(TOP)/cdr_top.final.sdc $(ECO1_SDC) > $(ECO1_RESULTS)/5_route.sdc
+	cat $(TOP_SDC) $(ECO1_SDC) > $(ECO1)/constraints/cdr_top.func.sdc
+	cp constraints/cdr_top.shift.sdc $(ECO1)/constraints/
+	$(ECO1_LAYOUT) $(TOP_FINISH_STAGES) > $(ECO1)/finish.log 2>&1 || { tail -30 $(ECO1)/finish.log; false; }
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1)/cdr_top.final.odb
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/cdr_top.final.v
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO1)/cdr_top.final.spef
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO1)/cdr_top.final.sdc
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1)/cdr_top.gds
+	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  LANE_SLOW_LIB=$(LANE)/cdr_lane_slow.lib LANE_FAST_LIB=$(LANE)/cdr_lane_fast.lib FINAL_DB=$(ECO1)/cdr_top.final.odb \
+	  FINAL_SDC=$(ECO1)/constraints/cdr_top.func.sdc FINAL_SPEF=$(ECO1)/cdr_top.final.spef DRC_REPORT=$(ECO1)/eco/eco1_drc.rpt \
+	  $(LAYOUT_SCRIPT) flow/scripts/top_final_report.tcl > $(ECO1)/final_timing.rpt 2>&1 \
+	  || { tail -20 $(ECO1)/final_timing.rpt; false; }
+	grep -E '^(corner|clk_core|ok|FAIL|router)' $(ECO1)/final_timing.rpt
+	cp $(ECO1_RESULTS)/6_final.def $@
+
+# The start check must refuse a top that the ECO has already changed.
+check-eco1-selftest: $(ECO1)/cdr_top.eco.odb
+	@mkdir -p $(ECO1)/selftest
+	@if SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" START_DB=$(ECO1)/cdr_top.eco.odb BASE_SDC=$(TOP_SDC) \
+	  ECO1_SDC=$(ECO1_SDC) ECO_DIR=$(ECO1)/selftest ECO_DB=$(ECO1)/selftest/eco1.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(LAYOUT_SCRIPT) flow/scripts/top_eco1.tcl > $(ECO1)/selftest/eco1.log 2>&1; then \
+	  echo "selftest eco1: changed a top that was not release 1.2's"; exit 1; \
+	elif grep -q '^FAIL: start' $(ECO1)/selftest/eco1.log; then \
+	  echo "selftest eco1: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO1)/selftest/eco1.log)"; \
+	else echo "selftest eco1: failed without a FAIL line"; exit 1; fi
+
+handoff-eco1: $(ECO1)/cdr_top.final.def
+	grep -v set_driving_cell $(ECO1)/constraints/cdr_top.func.sdc > $(ECO1)/cdr_top.views.sdc
+	$(MAKE) --no-print-directory top-handoff-files $(ECO1_AS_TOP)
+
+signoff-eco1:
+	$(SIGNOFF) run signoff/cdr_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top_eco1
+
+# the project's reports on the ECO's top, with the base's scan stitch, which
+# the ECO leaves as it was
+ECO1_REPORTS = $(BUILD)/reports_eco1
+ECO1_REPORT_STEPS = report-gray report-vt report-clocks report-flat report-ir report-block-nets sim-xcheck sim-scan
+
+reports-eco1:
+	$(MAKE) --no-print-directory -k $(ECO1_REPORT_STEPS) $(ECO1_AS_TOP) REPORTS=$(ECO1_REPORTS) \
+	  IR_RUN_TOP=$(SIGNOFF_OUT)/cdr_top_eco1 TOP_STITCH_LOG=$(TOP_STITCH_LOG) \
+	  XCHECK_SOURCES="$(ECO1_XCHECK_SOURCES)"
+	grep -h 'ECO1: .*overflow' $(ECO1)/eco/eco1.log | tee $(ECO1_REPORTS)/overflow.txt
+
+check-eco1-final: $(ECO1)/cdr_top.final.def
+	CHECK_DESIGN=$(ECO1)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
+	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	! grep '^FAIL' $(ECO1)/final_timing.rpt
+
+# the ECO's routed netlist, and its copy against the patched RTL
+ECO1_EQ = $(ECO1)/eq
+ECO1_SCAN_OUTPUTS = scan_out
+ECO1_EQ_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
+
+.PHONY: eq-eco1
+
+$(ECO1_EQ)/inputs/cdr_top.v: $(ECO1)/cdr_top.final.def
+	mkdir -p $(@D)
+	PLACED_DB=$(ECO1)/cdr_top.final.odb PLACED_NETLIST=$(ECO1_EQ)/cdr_top.final.v \
+	  EQUIVALENCE_NETLIST=$@ REMOVED_PORTS="$(ECO1_SCAN_OUTPUTS)" \
+	  $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl > $(ECO1_EQ)/netlist.log 2>&1 \
+	  || { tail -20 $(ECO1_EQ)/netlist.log; false; }
+
+eq-eco1: $(ECO1_EQ)/inputs/cdr_top.v $(ECO1)/synth/cdr_top.v
+	$(EQUIVALENCE_ECO1)
+
+ci-bench-eco1: $(ECO1_SRC)/design.json
+	$(SIGNOFF) run signoff/cdr_top_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
@@ -574,10 +735,10 @@ reports:
 	$(MAKE) --no-print-directory -k $(REPORT_STEPS)
 
 # newest layout of a level, and its parasitics once routed
-routed = $(wildcard $(BUILD)/$(1)/$(1).final.odb)
-newest_db = $(or $(call routed,$(1)),$(BUILD)/$(1)/$(1).place.odb)
-newest_def = $(or $(wildcard $(BUILD)/$(1)/$(1).final.def),$(BUILD)/$(1)/$(1).place.def)
-newest_spef = $(if $(call routed,$(1)),$(BUILD)/$(1)/$(1).final.spef)
+routed = $(wildcard $(call level_dir,$(1))/$(1).final.odb)
+newest_db = $(or $(call routed,$(1)),$(call level_dir,$(1))/$(1).place.odb)
+newest_def = $(or $(wildcard $(call level_dir,$(1))/$(1).final.def),$(call level_dir,$(1))/$(1).place.def)
+newest_spef = $(if $(call routed,$(1)),$(call level_dir,$(1))/$(1).final.spef)
 
 # one layout session: database, libraries, constraints, corner, parasitics, report, script
 report_session = REPORT_DB=$(1) REPORT_LIBS="$(2)" REPORT_SDC=$(3) REPORT_CORNER=$(4) REPORT_SPEF=$(5) \
@@ -657,7 +818,7 @@ report-clocks:
 FLAT_MODES = func shift
 flat_session = FLAT_LANE_NETLIST=$(LANE)/cdr_lane.final.v FLAT_LANE_SPEF=$(LANE)/cdr_lane.final.spef \
   FLAT_TOP_NETLIST=$(TOP)/cdr_top.final.v FLAT_TOP_SPEF=$(TOP)/cdr_top.final.spef FLAT_LIBS="$(2)" \
-  FLAT_SDC=constraints/cdr_top.$(3).sdc FLAT_LANE_SDC=constraints/cdr_lane.$(3).sdc FLAT_MODE=$(3) FLAT_CORNER=$(1) REPORT_OUT=$(REPORTS)/flat_$(3)_$(1).txt \
+  FLAT_SDC=$(call level_sdc,cdr_top,$(3)) FLAT_LANE_SDC=constraints/cdr_lane.$(3).sdc FLAT_MODE=$(3) FLAT_CORNER=$(1) REPORT_OUT=$(REPORTS)/flat_$(3)_$(1).txt \
   $(REPORT_SCRIPT) scripts/flat_timing.tcl > $(REPORTS)/flat_$(3)_$(1).log 2>&1 \
   || { grep -h '^FAIL' $(REPORTS)/flat_$(3)_$(1).log >> $(REPORTS)/flat_$(3)_$(1).txt; false; }
 
