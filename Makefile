@@ -637,6 +637,9 @@ check-eco1-selftest: $(ECO1)/cdr_top.eco.odb
 	elif grep -q '^FAIL: start' $(ECO1)/selftest/eco1.log; then \
 	  echo "selftest eco1: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO1)/selftest/eco1.log)"; \
 	else echo "selftest eco1: failed without a FAIL line"; exit 1; fi
+	@if scripts/route_overflow.sh $(ECO1)/eco/eco1.log "start, as routed at release 1.2" $(ECO1)/selftest/overflow.txt \
+	  > /dev/null; then echo "selftest route_overflow: passed release 1.2's 2 tracks"; exit 1; \
+	else echo "selftest route_overflow: failed as expected: $$(grep -h -m1 FAIL $(ECO1)/selftest/overflow.txt)"; fi
 
 handoff-eco1: $(ECO1)/cdr_top.final.def
 	grep -v set_driving_cell $(ECO1)/constraints/cdr_top.func.sdc > $(ECO1)/cdr_top.views.sdc
@@ -654,7 +657,7 @@ reports-eco1:
 	$(MAKE) --no-print-directory -k $(ECO1_REPORT_STEPS) $(ECO1_AS_TOP) REPORTS=$(ECO1_REPORTS) \
 	  IR_RUN_TOP=$(SIGNOFF_OUT)/cdr_top_eco1 TOP_STITCH_LOG=$(TOP_STITCH_LOG) \
 	  XCHECK_SOURCES="$(ECO1_XCHECK_SOURCES)"
-	grep -h 'ECO1: .*overflow' $(ECO1)/eco/eco1.log | tee $(ECO1_REPORTS)/overflow.txt
+	scripts/route_overflow.sh $(ECO1)/eco/eco1.log "ECO's global route" $(ECO1_REPORTS)/overflow.txt
 
 check-eco1-final: $(ECO1)/cdr_top.final.def
 	CHECK_DESIGN=$(ECO1)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
