@@ -165,3 +165,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name = "release12_cfg_port"
 build = "cp rtl/top/cdr_cfg_port.sv rtl/top/cdr_top.sv build/cdr_top_eco1/src/rtl/top/"
 fails = "bench"
+
+# the change's own decisions, each undone alone, must fail the bench
+[[fault]]
+name = "ack_without_copy"
+build = "sed -i 's/assign ack_take = ack_ready && core_hold_n;/assign ack_take = ack_ready;/' build/cdr_top_eco1/src/rtl/top/cdr_cfg_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "wait_low_set_on_ack"
+build = "sed -i 's/wait_low <= cfg_req;/wait_low <= 1;/' build/cdr_top_eco1/src/rtl/top/cdr_cfg_port.sv"
+fails = "bench"
