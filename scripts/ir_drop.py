@@ -39,10 +39,15 @@ def level_drops(level, run, layout):
     except (OSError, ValueError) as error:
         fail(f"{level}: no readable sign-off report in {run}: {error}")
 
-    # The run must have judged this very layout.
-    judged = [digest for path, digest in report.get("inputs", {}).items() if path.endswith(f"/{level}.final.def")]
+    # The run must have judged this very layout. An ECO's run also reads its
+    # start, so the layout's own path is taken where the run names it.
+    inputs = report.get("inputs", {})
+    if layout in inputs:
+        judged = [inputs[layout]]
+    else:
+        judged = [digest for path, digest in inputs.items() if path.endswith(f"/{level}.final.def")]
     if len(judged) != 1:
-        fail(f"{level}: the run in {run} names no {level}.final.def among its inputs")
+        fail(f"{level}: the run in {run} names no single {level}.final.def among its inputs")
     if judged[0] != file_hash(layout):
         fail(f"{level}: the run in {run} judged another layout than {layout}")
 
