@@ -515,7 +515,7 @@ ci-early-top: $(TOP)/cdr_top.place.def
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory route-top handoff-lane eco1 handoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory route-top handoff-lane eco1-src eco1-synth eco1 handoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory -k reports-eco1 eq-eco1 check-lane-final check-top-final check-eco1-final \
@@ -645,7 +645,7 @@ handoff-eco1: $(ECO1)/cdr_top.final.def
 	grep -v set_driving_cell $(ECO1)/constraints/cdr_top.func.sdc > $(ECO1)/cdr_top.views.sdc
 	$(MAKE) --no-print-directory top-handoff-files $(ECO1_AS_TOP)
 
-signoff-eco1:
+signoff-eco1: $(ECO1_SRC)/design.json $(ECO1)/synth/cdr_top.v
 	$(SIGNOFF) run signoff/cdr_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top_eco1
 
 # the project's reports on the ECO's top, with the base's scan stitch, which
