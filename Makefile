@@ -554,7 +554,7 @@ ECO1_LAYOUT = $(subst WORK_HOME=$(CURDIR)/$(TOP)/flow,WORK_HOME=$(CURDIR)/$(ECO1
 # the ECO's top in place of the base's, for the hand-off and the reports
 ECO1_AS_TOP = TOP=$(ECO1) TOP_SDC_DIR=$(ECO1)/constraints TOP_SDC=$(ECO1)/constraints/cdr_top.func.sdc
 
-.PHONY: eco1-src eco1-synth eco1 handoff-eco1 signoff-eco1 reports-eco1 check-eco1-final check-eco1-selftest \
+.PHONY: eco1-src eco1-synth eco1 pictures-eco1 handoff-eco1 signoff-eco1 reports-eco1 check-eco1-final check-eco1-selftest \
         ci-bench-eco1
 
 # the patched copy, whose design description points at its own files
@@ -707,6 +707,14 @@ $(PICTURES)/cdr_top_place.png: $(TOP)/cdr_top.place.def
 	  DEF=$< PICTURE=$@ openroad -no_init -exit flow/scripts/picture.tcl > $(@D)/cdr_top.log 2>&1
 
 # the routed top, drawn large and scaled down for the README
+# the hand-off top, ECO 1's, drawn as the routed top's picture
+pictures-eco1: $(ECO1)/cdr_top.final.def
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(SRAM_LEF) $(LANE)/cdr_lane.lef" \
+	  DEF=$< PICTURE=$(PICTURES)/cdr_top_eco1_routed_large.png PICTURE_WIDTH=1280 openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(PICTURES)/cdr_top_eco1_routed.log 2>&1
+	convert $(PICTURES)/cdr_top_eco1_routed_large.png -resize 640x $(PICTURES)/cdr_top_eco1_routed.png
+
 $(PICTURES)/cdr_top_routed.png: $(TOP)/cdr_top.final.def
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(SRAM_LEF) $(LANE)/cdr_lane.lef" \

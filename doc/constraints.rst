@@ -215,6 +215,14 @@ top    ``u_regfile.lane_ctrl``,          lane pins ``lane_ctrl``,               
                                                                                               its first ``rclk`` register
 =====  ================================  =======================================  ==========  ========================================
 
+ECO 1 (release 1.3) adds one bound of its own, in a second constraints file
+that its functional mode reads after the base's: ``rst_core_n`` into
+``u_rst_core_cfg.stage*``, the register port's copy of the core reset on
+``clk_cfg``, at 888.9 ps with no hold check, as an asynchronous reset into its
+synchronizer. In the shift mode ``test_mode`` holds that synchronizer off, so
+the file has no line there. The endpoint counts below are release 1.2's and
+were not taken again on the ECO's top.
+
 There are no other exceptions: no false paths between clocks, no clock groups,
 no multicycle paths and no disabled arcs. No exception lies inside one clock
 domain, so none needs a proof or an assertion.

@@ -10,10 +10,15 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The figures below come from the layout of release 1.2, which the whole
-sign-off runs 13L (lane) and 13T (top) judged, and from the project's reports
-on that layout (run R5 in ``runs/``). Each section names the ``make`` target
-that measures its figures again on a new layout.
+The hand-off design is release 1.3: ECO 1 on release 1.2's routed top, which
+changes the register port's answer to a core reset (the interface's reset
+table) with 30 cells added and 9 removed beside the port, and leaves every
+other cell, the pins and the outline as they were. The figures below come
+from the layout of release 1.2, which the whole sign-off runs 13L (lane) and
+13T (top) judged, and from the project's reports on it (run R5 in ``runs/``).
+The ECO's top (run 15T, reports R6) gave the same clock insertions, IR drop
+and slack. Each section names the ``make`` target that measures its figures
+again on a new layout.
 
 Outline and pins
 ================
@@ -236,9 +241,11 @@ sum        VSS     2.36%              3%
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels from their final routed
-databases into ``build/cdr_lane/handoff`` and ``build/cdr_top/handoff``. They
-are generated, so none is kept in the repository.
+``make handoff-lane`` writes the lane's views into ``build/cdr_lane/handoff``,
+and ``make handoff-eco1`` the top's from the ECO's final database into
+``build/cdr_top_eco1/handoff``; ``make signoff`` makes both. ``make handoff``
+still writes release 1.2's top into ``build/cdr_top/handoff``, which is not
+the hand-off. The views are generated, so none is kept in the repository.
 
 ===============================  ============================================================
 File                             Contents

@@ -432,7 +432,8 @@ about 1.2 ns after it reaches the ``rst_core_n`` pin: up to 0.8889 ns into the
 copy's reset pins, then the clear of its last stage and a few gates. The clear
 arc is not timed, so the figure is an estimate, and the interface counts an
 edge less than 2 ns after the fall as one that may still see the port open.
-The interface gives the outcome of each reset.
+The interface gives the outcome of each reset. The top's hand-off views of
+release 1.3 come from the ECO's final database (``make handoff-eco1``).
 
 Timing-loop latency
 ===================

@@ -58,6 +58,11 @@ R4   3bcd20b  both, flat                own reports      +24.4     0         +8.
 13L  625dd10  lane (13's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
 13T  625dd10  top (13's build)          sign-off, whole  +11.2     0         +3.9       2         0      6,215
 R5   625dd10  both, flat                own reports      +6.6      0         +8.0       n/a       n/a    n/a
+14T  afb7b76  top, ECO 1 (13's base)    sign-off, whole  +11.2     0         +3.9       0         0      6,217
+15   2879d43  both, clean make signoff  sign-off, whole  +11.2     0         +3.9       0         0      6,217
+15L  2879d43  lane (15's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
+15T  2879d43  top, ECO 1 (15's build)   sign-off, whole  +11.2     0         +3.9       0         0      6,217
+R6   2879d43  both, flat, ECO 1 top     own reports      +6.6      0         +8.0       0         n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -70,7 +75,9 @@ write-mask ties and the global-route overflow), 11-release.rst (``make
 signoff`` from a clean clone of 3bcd20b), 12-read-data-and-block-nets.rst
 (the read data under the SRAM row and the nets over the blocks, with the
 trials 12a to 12r), 13-release.rst (``make signoff`` from a clean clone of
-625dd10).
+625dd10), 14-eco1.rst (ECO 1 on release 1.2's routed top; its overflow is
+the ECO's final global route), 15-release.rst (``make signoff`` from a clean
+clone of 2879d43, release 1.3).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
