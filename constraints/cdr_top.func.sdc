@@ -112,6 +112,33 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_rst_core.stage
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 
+# The register port's copy of the core reset on clk_cfg gets one core period too.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
+
+# The copy's clear arc, from rst_core_n to the port's take, send and acknowledge
+# A fall of rst_core_n one core period ahead of a clk_cfg edge must reach those flops'
+# D pins in time for that edge, which the interface's reset table promises. The timer
+# leaves every preset and clear arc out by default, so the arcs are turned on here and
+# then turned off again on every register but the copy's last stage, which leaves the
+# rest of the design timed as before. Timers without that switch skip the block.
+if {[info commands sta::set_preset_clr_arcs_enabled] ne ""} {
+  sta::set_preset_clr_arcs_enabled 1
+  set untimed_clear {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] {
+    if {![string match {u_rst_core_cfg.stage3*} [get_full_name $cell]]} {
+      lappend untimed_clear $cell
+    }
+  }
+  # every other register's reset and set arcs, untimed as by default
+  set_disable_timing -from RESETN -to QN $untimed_clear
+  set_disable_timing -from SETN -to QN $untimed_clear
+  # rst_core_n through the copy's clear arc to the port's flops
+  set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins u_rst_core_cfg.stage3*/QN] \
+    -to [get_pins u_cfg_port.*/D]
+  set_false_path -hold -from [get_ports rst_core_n] -through [get_pins u_rst_core_cfg.stage3*/QN] -to [get_pins u_cfg_port.*/D]
+}
+
 # rst_cfg_n is asynchronous and goes only to its reset synchronizer.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]
 set_false_path -hold -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]

@@ -4,6 +4,7 @@
     "rtl/common/cdr_pkg.sv",
     "rtl/common/cdr_clock_gate.sv",
     "rtl/common/cdr_reset_sync.sv",
+    "rtl/common/cdr_reset_hold.sv",
     "rtl/common/cdr_sync2.sv",
     "rtl/lane/cdr_carry_save_sum.sv",
     "rtl/lane/cdr_elastic_buffer.sv",
@@ -70,7 +71,7 @@
       "+test=workload",
       "+test=workload_slow",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core,core_reset_access",
       "+test=reset_cfg",
       "+test=reset_phy,reset_status,loss_reset_edge,overflow_reset_edge",
       "+test=lane_reset_edge",

@@ -215,17 +215,39 @@ top    ``u_regfile.lane_ctrl``,          lane pins ``lane_ctrl``,               
                                                                                               its first ``rclk`` register
 =====  ================================  =======================================  ==========  ========================================
 
-ECO 1 (release 1.3) adds one bound of its own, in a second constraints file
-that its functional mode reads after the base's: ``rst_core_n`` into
-``u_rst_core_cfg.stage*``, the register port's copy of the core reset on
-``clk_cfg``, at 888.9 ps with no hold check, as an asynchronous reset into its
-synchronizer. In the shift mode ``test_mode`` holds that synchronizer off, so
-the file has no line there. The endpoint counts below are release 1.2's and
-were not taken again on the ECO's top.
+The register port's copy of the core reset on ``clk_cfg`` (``u_rst_core_cfg``)
+takes ``rst_core_n`` like the other reset synchronizers: 888.9 ps into its
+``stage*`` reset pins, with no hold check. In the shift mode ``test_mode``
+holds that synchronizer off, so the shift constraints have no line for it.
 
-There are no other exceptions: no false paths between clocks, no clock groups,
-no multicycle paths and no disabled arcs. No exception lies inside one clock
-domain, so none needs a proof or an assertion.
+Register port: the copy's clear arc
+-----------------------------------
+
+The copy must hold the port's take, send and acknowledge at the first
+``clk_cfg`` edge that comes one core period or more after ``rst_core_n``
+falls (the interface's reset table). The path runs from the ``rst_core_n``
+pin into the reset pin of the copy's last stage, through that flop's
+asynchronous clear to its QN, and through the port's next-state logic to the
+D pins of ``pending``, ``sent``, ``req_toggle`` and ``cfg_ack``. It is bounded
+at 888.9 ps from the pin, with the setup of the capturing flop and no clock
+latency, so a fall that far ahead of an edge at the ``clk_cfg`` pin is seen
+at that edge, and it has no hold check.
+
+The timer leaves every preset and clear arc untimed by default, so a bound
+through one matches no path. The functional constraints therefore turn the
+arcs on and disable them again with ``set_disable_timing`` on every register
+with an asynchronous reset or set but the copy's last stage. The rest of the
+design is timed exactly as before: the disabled arcs are the ones that were
+off. Turning the arcs on without that would time each register's reset
+assertion into its fan-out as a ``clk_core`` path, which is not a real path
+because a synchronizer's output asserts only through its own clear. The
+block runs only in a timer that has the switch (sign-off's), and the
+layout tool, synthesis and the project's exception report skip it, so those
+do not time or list this bound.
+
+There are no other exceptions: no false paths between clocks, no clock
+groups and no multicycle paths. No exception lies inside one clock domain,
+so none needs a proof or an assertion.
 
 Endpoints covered
 =================

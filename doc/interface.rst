@@ -118,7 +118,7 @@ Resets at the port
 ------------------
 
 ``rst_core_n`` must stay low for at least one ``clk_core`` period. The outcomes
-below are those of the hand-off design, release 1.3. Edges are ``clk_cfg``
+below are those of the hand-off design, release 1.4. Edges are ``clk_cfg``
 rising edges, counted from the fall or the rise of ``rst_core_n``.
 
 ==================================  ==========================================
@@ -155,11 +155,13 @@ data of the access that the reset interrupted before that access's single
 
 The port answers through a copy of the core reset on ``clk_cfg``, which falls
 with ``rst_core_n``. Its path to the port's flops runs through a flop's
-asynchronous clear, so a fall reaches them about 1.2 ns later (an estimate
-from the constraint of 0.8889 ns into the copy and a few gates after it, not
-timed). A fall less than 2 ns ahead of an edge may therefore act from the
-following edge only, and an acknowledge at that first edge belongs to an
-access that the reset did not reach.
+asynchronous clear and is timed at sign-off to 0.8889 ns from the
+``rst_core_n`` pin, with the capturing flop's setup, at both corners (the
+constraints document, register port section). A fall one core period or
+more ahead of an edge at the ``clk_cfg`` pin therefore acts from that edge. A
+fall closer to an edge may act from the following edge only, and an
+acknowledge at that first edge belongs to an access that the reset did not
+reach.
 
 Release 1.2's RTL differs in the first row. It learns of a core reset only
 through the synchronized core state, so for up to three ``clk_cfg`` cycles

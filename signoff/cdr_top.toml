@@ -114,7 +114,7 @@ reason = "asynchronous resets into each lane, whose own sign-off checks its rese
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
-reason = "asynchronous core and register-port resets, each into its own reset synchronizer"
+reason = "asynchronous core and register-port resets, each into its own reset synchronizer; rst_core_n also into the register port's copy of the core reset on clk_cfg, released after three clk_cfg edges, whose assertion holds the port's take, send and acknowledge at the next edge"
 
 [[crossing]]
 scheme = "static"
@@ -127,3 +127,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the register port's answer to a core reset: each of its decisions, undone alone, must fail the bench
+[[fault]]
+name = "ack_without_copy"
+build = "sed -i 's/assign ack_take = ack_ready && core_hold_n;/assign ack_take = ack_ready;/' rtl/top/cdr_cfg_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "take_without_copy"
+build = "sed -i 's/assign take = load && core_hold_n;/assign take = load;/' rtl/top/cdr_cfg_port.sv"
+fails = "bench"
+
+[[fault]]
+name = "wait_low_set_on_ack"
+build = "sed -i 's/wait_low <= cfg_req;/wait_low <= 1;/' rtl/top/cdr_cfg_port.sv"
+fails = "bench"

@@ -1,6 +1,7 @@
 rtl/common/cdr_pkg.sv
 rtl/common/cdr_clock_gate.sv
 rtl/common/cdr_reset_sync.sv
+rtl/common/cdr_reset_hold.sv
 rtl/common/cdr_sync2.sv
 rtl/lane/cdr_carry_save_sum.sv
 rtl/lane/cdr_elastic_buffer.sv

@@ -2,10 +2,13 @@
 // level, held in req_addr, req_we and req_wdata, and sent as a flip of
 // req_toggle. It completes when the synchronized ack_toggle matches, and
 // cfg_ack then pulses for one cycle. While clk_core is in reset the toggle is
-// cleared and a waiting request is kept, to be sent again afterwards.
+// cleared and a waiting request is kept, to be sent again afterwards. A copy
+// of the core reset on clk_cfg stops the take, send and acknowledge from the
+// first edge of a core reset, ahead of the synchronized core state.
 module cdr_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_hold_n,
 
   // management controller
   input  logic        cfg_req,
@@ -32,8 +35,11 @@ module cdr_cfg_port (
   logic pending;
   logic sent;
   logic wait_low;
+  logic core_open;
   logic take;
+  logic load;
   logic send;
+  logic ack_ready;
   logic ack_take;
 
   // acknowledge synchronizers
@@ -56,9 +62,17 @@ module cdr_cfg_port (
   // core reset clears ack_toggle and core_state together, and their
   // synchronizers can resolve a cycle apart, so core_up is always low by the
   // time such a change reaches ack_seen.
-  assign take = core_up && cfg_req && !wait_low && !pending;
-  assign send = core_up && (take || (pending && !sent)) && (ack_seen == req_toggle);
-  assign ack_take = core_up && pending && sent && (ack_seen == req_toggle);
+  // core_hold_n falls with rst_core_n, asynchronously. It only holds the take,
+  // send and acknowledge, each decided in one flop, while the request fields
+  // and the read data load on terms without it, so an edge that sees the fall
+  // half-way can neither lose nor double a request. The acknowledge is decided
+  // in cfg_ack alone, and pending and sent clear one edge later.
+  assign core_open = core_up && core_hold_n;
+  assign load = core_up && cfg_req && !wait_low && !pending;
+  assign take = load && core_hold_n;
+  assign send = core_open && (take || (pending && !sent)) && (ack_seen == req_toggle);
+  assign ack_ready = core_up && pending && sent && !cfg_ack && (ack_seen == req_toggle);
+  assign ack_take = ack_ready && core_hold_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +89,7 @@ module cdr_cfg_port (
       cfg_state <= core_up;
       if (take) begin
         pending <= 1'b1;
-      end else if (ack_take) begin
+      end else if (cfg_ack) begin
         pending <= 1'b0;
       end
       if (!core_up) begin
@@ -84,23 +98,23 @@ module cdr_cfg_port (
       end else if (send) begin
         sent <= 1'b1;
         req_toggle <= !req_toggle;
-      end else if (ack_take) begin
+      end else if (cfg_ack) begin
         sent <= 1'b0;
       end
-      if (ack_take) begin
-        wait_low <= 1'b1;
+      if (cfg_ack) begin
+        wait_low <= cfg_req;
       end else if (!cfg_req) begin
         wait_low <= 1'b0;
       end
       cfg_ack <= ack_take;
-      if (ack_take) begin
+      if (ack_ready) begin
         cfg_rdata <= ack_rdata;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       req_addr <= cfg_addr;
       req_we <= cfg_we;
       req_wdata <= cfg_wdata;
@@ -112,5 +126,14 @@ module cdr_cfg_port (
   // cycle it reaches ack_sync nor in the next.
   a_reset_not_ack: assert property (@(posedge clk)
     $past(ack_sync != ack_seen) && !core_up |-> !ack_take && !(cfg_ack && ack_seen == req_toggle));
+
+  // From the first edge of a core reset no request is taken and no
+  // acknowledge rises, and an acknowledge lasts one cycle.
+  a_reset_holds_port: assert property (@(posedge clk) disable iff (!rst_n)
+    !core_hold_n |=> !pending || $past(pending));
+  a_reset_no_ack: assert property (@(posedge clk) disable iff (!rst_n)
+    !core_hold_n |=> !cfg_ack);
+  a_ack_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    cfg_ack |=> !cfg_ack);
 
 endmodule

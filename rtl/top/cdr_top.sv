@@ -118,6 +118,7 @@ module cdr_top
   logic                              ack_toggle;
   logic [31:0]                       ack_rdata;
   logic                              core_state;
+  logic                              core_hold_n;
 
   // The level estimate and the top's own scan inputs have no load in the RTL.
   logic [LANES-1:0][LEVEL_BITS-1:0]  unused_level;
@@ -136,6 +137,14 @@ module cdr_top
     .rst_in_n(rst_cfg_n),
     .test_mode(test_mode),
     .rst_out_n(cfg_rst_n)
+  );
+
+  // the core reset on clk_cfg, for the register port
+  cdr_reset_hold u_rst_core_cfg (
+    .clk(clk_cfg),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_hold_n)
   );
 
   // lanes
@@ -386,6 +395,7 @@ module cdr_top
   cdr_cfg_port u_cfg_port (
     .clk(clk_cfg),
     .rst_n(cfg_rst_n),
+    .core_hold_n(core_hold_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),

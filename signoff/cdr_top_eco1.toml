@@ -1,178 +1,0 @@
-include = "signoff/cdr_top.limits.toml"
-design = "build/cdr_top_eco1/src/design.json"
-patience = 3
-
-[files]
-synth = "build/cdr_top_eco1/synth/cdr_top.v"
-def = "build/cdr_top_eco1/cdr_top.final.def"
-gds = "build/cdr_top_eco1/cdr_top.gds"
-
-# ECO 1 on release 1.2's routed top
-# Every start cell keeps its place. The cells removed are release 1.2's
-# next-state logic of pending and wait_low and the inverters that served it,
-# which the new cells replace.
-[frozen]
-start = "build/cdr_top/cdr_top.final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_67270_", "_67271_", "_67272_", "_67273_", "_67320_", "_67321_", "_67322_", "_67323_", "_67324_"]
-reason = "the register port's next-state logic that the change replaces is removed once nothing reads it"
-
-# The change needs 30 cells: the three-stage copy of the core reset with its
-# gates and tie (9) and the port's new next-state logic (21). Its own nets are
-# 48, and the router takes some neighbours with them.
-[[goal]]
-figure = "cells_added"
-max = 32
-
-[[goal]]
-figure = "cells_removed"
-max = 12
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 70
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/cdr_top.func.sdc", "constraints/cdr_top_eco1.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cdr_top.shift.sdc"]
-# macros
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "cdr_lane"
-lef = "build/cdr_lane/cdr_lane.lef"
-gds = "build/cdr_lane/cdr_lane.gds"
-lib = { slow = "build/cdr_lane/cdr_lane_slow.lib", typical = "build/cdr_lane/cdr_lane_typical.lib", fast = "build/cdr_lane/cdr_lane_fast.lib" }
-
-# drivers and loads of the remaining ports, and the scan ports' budgets
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in"
-input_ns = [0.0, 0.100]
-
-[[timing.port]]
-name = "scan_out"
-output_ns = [0.0, 0.100]
-
-# shift keeps the functional port budgets
-[[timing.port]]
-name = "phy*_data*"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "phy*_valid"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "phy*_phase*"
-modes = ["shift"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = "mimo_*"
-modes = ["shift"]
-output_ns = [0.0, 0.310]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# structure
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
-         "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
-         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no writable register field lies above bit 15, so the register port never reads the upper half of its write data"
-
-# crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.req_toggle", "u_regfile.ack_toggle"]
-reason = "register-port request and acknowledge toggles, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.req_addr", "u_cfg_port.req_we", "u_cfg_port.req_wdata"]
-to = ["u_regfile.access_addr", "u_regfile.access_we", "u_regfile.access_wdata"]
-reason = "request fields, changed with the request toggle and held until the acknowledge, and taken only after the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.ack_rdata"]
-to = ["u_cfg_port.cfg_rdata"]
-reason = "read data, changed with the acknowledge toggle and held until the next access, and taken only after the synchronized toggle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.cfg_state", "u_regfile.core_state"]
-reason = "each port side's reset state, a level, into the other side"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regfile.lane_ctrl", "u_regfile.lane_ctrl_toggle"]
-to = ["u_lane*.lane_ctrl", "u_lane*.lane_ctrl_toggle"]
-reason = "lane control and its toggle into each lane, whose own sign-off checks the toggle's synchronizer and the qualified capture on rclk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "phy*_rst_n"]
-to = ["u_lane*.core_rst_n", "u_lane*.phy_rst_n"]
-reason = "asynchronous resets into each lane, whose own sign-off checks its reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n"]
-reason = "asynchronous core and register-port resets, each into its own reset synchronizer; rst_core_n also into the register port's copy of the core reset on clk_cfg, released after three clk_cfg edges, whose assertion holds the port's take, send and acknowledge at the next edge"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls, held for the whole of functional use and changed only between shift and capture with the clocks held"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# release 1.2's register port in the patched copy must fail the bench
-[[fault]]
-name = "release12_cfg_port"
-build = "cp rtl/top/cdr_cfg_port.sv rtl/top/cdr_top.sv build/cdr_top_eco1/src/rtl/top/"
-fails = "bench"
-
-# the change's own decisions, each undone alone, must fail the bench
-[[fault]]
-name = "ack_without_copy"
-build = "sed -i 's/assign ack_take = ack_ready && core_hold_n;/assign ack_take = ack_ready;/' build/cdr_top_eco1/src/rtl/top/cdr_cfg_port.sv"
-fails = "bench"
-
-[[fault]]
-name = "wait_low_set_on_ack"
-build = "sed -i 's/wait_low <= cfg_req;/wait_low <= 1;/' build/cdr_top_eco1/src/rtl/top/cdr_cfg_port.sv"
-fails = "bench"
