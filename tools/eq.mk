@@ -1,4 +1,4 @@
-# Equivalence of the placed lane and its RTL, included by tools.mk
+# Equivalence of the placed lane and the routed top with their RTL, included by tools.mk
 
 EQCHECK ?= eqcheck
 EQ_THREADS ?= 8
@@ -27,20 +27,18 @@ define EQUIVALENCE_LANE
 	  exit $$status; }
 endef
 
-# The ECO's routed top against the patched RTL, with the lanes and the SRAMs as
-# boxes. Its netlist comes from release 1.2's synthesis and the ECO script, not
-# from the patched synthesis, whose stages serve only as hints. The job runs in
-# another folder, so the libraries go into it by their real paths.
-define EQUIVALENCE_ECO1
-	rm -rf $(ECO1_EQ)/inputs/stages $(ECO1_EQ)/inputs/reference.* $(ECO1_EQ)/job.yaml \
-	  $(ECO1_EQ)/report.json $(ECO1_EQ)/eqcheck.log $(ECO1_EQ)/eqcheck.out
-	cp -r $(ECO1)/synth/stages $(ECO1_EQ)/inputs/stages
-	$(GATESYN) ref --top cdr_top $(addprefix --lib ,$(ECO1_EQ_LIBS)) $(addprefix --remove-port ,$(ECO1_SCAN_OUTPUTS)) \
-	  --findings $(ECO1_EQ)/inputs/reference.findings -o $(ECO1_EQ)/inputs/reference.v $(ECO1_TOP_SOURCES) \
-	  > $(ECO1_EQ)/reference.log 2>&1 || { tail -20 $(ECO1_EQ)/reference.log; false; }
-	sed -e "s|@LIBERTY@|$(call eq_liberty,$(foreach lib,$(ECO1_EQ_LIBS),$(or $(realpath $(lib)),$(lib))))|" \
-	  -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@BUDGET_S@|$(EQ_BUDGET_S)|' tools/eq_top_eco1.yaml.in > $(ECO1_EQ)/job.yaml
-	cd "$$(realpath $(ECO1_EQ))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+# The routed top against its RTL, with the lanes and the SRAMs as boxes. The
+# job runs in another folder, so the libraries go into it by their real paths.
+define EQUIVALENCE_TOP
+	rm -rf $(TOP_EQ)/inputs/stages $(TOP_EQ)/inputs/reference.* $(TOP_EQ)/job.yaml \
+	  $(TOP_EQ)/report.json $(TOP_EQ)/eqcheck.log $(TOP_EQ)/eqcheck.out
+	cp -r $(TOP)/synth/stages $(TOP_EQ)/inputs/stages
+	$(GATESYN) ref --top cdr_top $(addprefix --lib ,$(TOP_EQ_LIBS)) $(addprefix --remove-port ,$(TOP_SCAN_OUTPUTS)) \
+	  --findings $(TOP_EQ)/inputs/reference.findings -o $(TOP_EQ)/inputs/reference.v $(TOP_SOURCES) \
+	  > $(TOP_EQ)/reference.log 2>&1 || { tail -20 $(TOP_EQ)/reference.log; false; }
+	sed -e "s|@LIBERTY@|$(call eq_liberty,$(foreach lib,$(TOP_EQ_LIBS),$(or $(realpath $(lib)),$(lib))))|" \
+	  -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@BUDGET_S@|$(EQ_BUDGET_S)|' tools/eq_top.yaml.in > $(TOP_EQ)/job.yaml
+	cd "$$(realpath $(TOP_EQ))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict:' eqcheck.out || tail -20 eqcheck.out; \
 	  grep -h -o '"\(compare_points_compared\|differences_found\|open\)": *[0-9]*' report.json; \
 	  exit $$status; }
