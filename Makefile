@@ -47,6 +47,15 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
+# From the clock tree on, both levels may use the kit's delay cells (HB*),
+# which the general bar on *xp* cells excludes. At the top the PHY inputs need
+# about 50 ps of hold delay at the fast corner ahead of each lane's pin, which
+# plain buffers gave as 5,500 cells that the 4 um south strip could not route.
+# In the lane, hold repair with plain buffers took 72 um2 (851 cells), and the
+# delay cells give the same delay in less, which the spares need.
+ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                 O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 # files and settings of one level's layout
 flow_results = $(1)/flow/results/asap7/$(2)/base
 layout_scripts = flow/$(1)/config.mk flow/scripts/scan_swap.tcl flow/scripts/place_report.tcl \
@@ -96,13 +105,13 @@ LANE_ROUTE_STAGES = do-cts do-route do-finish do-gds
 LANE_ROUTE_SCRIPTS = flow/scripts/lane_final_report.tcl flow/scripts/lane_clock_report.tcl
 
 $(LANE)/route.sig: $(LANE)/cdr_lane.place.def FORCE
-	$(call signature,$(LANE)/cdr_lane.place.odb $(LANE_SDC) $(call layout_scripts,cdr_lane) $(LANE_ROUTE_SCRIPTS),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(LANE_TOOL_SETTINGS) $(LANE_ROUTE_STAGES))
+	$(call signature,$(LANE)/cdr_lane.place.odb $(LANE_SDC) $(call layout_scripts,cdr_lane) $(LANE_ROUTE_SCRIPTS),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(ROUTE_DONT_USE) $(LANE_TOOL_SETTINGS) $(LANE_ROUTE_STAGES))
 
 $(LANE)/cdr_lane.final.def: $(LANE)/route.sig
 	cp $(LANE)/cdr_lane.place.odb $(LANE_RESULTS)/3_place.odb
 	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE)/flow \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE)/synth/cdr_lane.v SDC_FILE=$(CURDIR)/$(LANE_SDC) \
-	  LANE_CONSTRAINTS=$(CURDIR)/$(LANE_SDC) $(LAYOUT_SETTINGS) $(LANE_TOOL_SETTINGS) \
+	  LANE_CONSTRAINTS=$(CURDIR)/$(LANE_SDC) $(LAYOUT_SETTINGS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" $(LANE_TOOL_SETTINGS) \
 	  $(LANE_ROUTE_STAGES) > $(LANE)/route.log 2>&1 || { tail -30 $(LANE)/route.log; false; }
 	cp $(LANE_RESULTS)/6_final.odb $(LANE)/cdr_lane.final.odb
 	cp $(LANE_RESULTS)/6_final.v $(LANE)/cdr_lane.final.v
@@ -173,11 +182,19 @@ handoff-lane: views-lane
 check-lane-final: $(LANE)/cdr_lane.final.def
 	CHECK_DESIGN=$(LANE)/cdr_lane.final.odb CHECK_CONFIG=flow/cdr_lane/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	$(call spare_report,$(LANE)/cdr_lane.final.odb,$(LANE_SPARE_PLAN),$(LANE)/spares_final.txt)
 	! grep '^FAIL' $(LANE)/final_timing.rpt
+
+# the spare cells of a level against its plan: database, plan, report
+LANE_SPARE_PLAN = flow/scripts/lane_spare_plan.tcl
+TOP_SPARE_PLAN = flow/scripts/top_spare_plan.tcl
+spare_report = SPARE_DB=$(1) SPARE_PLAN=$(2) REPORT_OUT=$(3) $(LAYOUT_SCRIPT) scripts/spare_report.tcl > $(basename $(3)).log 2>&1 \
+  || { grep -h FAIL $(basename $(3)).log | tee -a $(3); echo "FAIL: spare report ($(basename $(3)).log)"; false; }
 
 check-lane: $(LANE)/cdr_lane.place.def
 	CHECK_DESIGN=$(LANE)/cdr_lane.place.odb CHECK_CONFIG=flow/cdr_lane/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	$(call spare_report,$(LANE)/cdr_lane.place.odb,$(LANE_SPARE_PLAN),$(LANE)/spares_place.txt)
 
 check-logs-lane: $(LANE)/cdr_lane.place.def
 	scripts/check_flow_logs.sh $(FLOW_LOG_FAULTS) $(LANE)/synth/synth.log $(LANE)/place.log
@@ -241,22 +258,16 @@ $(TOP)/cdr_top.place.def: $(TOP)/place.sig
 check-top: $(TOP)/cdr_top.place.def
 	CHECK_DESIGN=$(TOP)/cdr_top.place.odb CHECK_CONFIG=flow/cdr_top/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	$(call spare_report,$(TOP)/cdr_top.place.odb,$(TOP_SPARE_PLAN),$(TOP)/spares_place.txt)
 
 # clock trees and global route, from the repaired placement, with the
 # congestion at the notch edge and above the lanes
 grt-top: $(TOP)/cdr_top.grt.odb
 
-# The PHY inputs need about 50 ps of hold delay at the fast corner ahead of
-# each lane's pin, which plain buffers gave as 5,500 cells that the 4 um south
-# strip could not route. From the clock tree on, the top may use the kit's
-# delay cells (HB*), which the general bar on *xp* cells excludes.
-TOP_ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-                     O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
-
 TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP)/flow \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth/cdr_top.v SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   TOP_CONSTRAINTS=$(CURDIR)/$(TOP_SDC) LANE_GDS=$(CURDIR)/$(LANE)/cdr_lane.gds \
-  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) DONT_USE_CELLS="$(TOP_ROUTE_DONT_USE)" $(TOP_TOOL_SETTINGS)
+  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) DONT_USE_CELLS="$(ROUTE_DONT_USE)" $(TOP_TOOL_SETTINGS)
 TOP_ROUTE_SCRIPTS = flow/scripts/top_final_report.tcl flow/scripts/top_clock_sinks.tcl
 
 $(TOP)/grt.sig: $(TOP)/cdr_top.place.def FORCE
@@ -339,10 +350,28 @@ $(TOP)/cdr_top.final.def: $(TOP)/finish.sig
 check-top-final: $(TOP)/cdr_top.final.def
 	CHECK_DESIGN=$(TOP)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	$(call spare_report,$(TOP)/cdr_top.final.odb,$(TOP_SPARE_PLAN),$(TOP)/spares_final.txt)
 	! grep '^FAIL' $(TOP)/final_timing.rpt
 
 check-logs-top: $(TOP)/cdr_top.place.def
 	scripts/check_flow_logs.sh $(FLOW_LOG_FAULTS) $(TOP)/synth/synth.log $(TOP)/place.log
+
+# the routed netlist, and its copy against the RTL
+TOP_EQ = $(TOP)/eq
+TOP_SCAN_OUTPUTS = scan_out
+TOP_EQ_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
+
+.PHONY: eq-top
+
+$(TOP_EQ)/inputs/cdr_top.v: $(TOP)/cdr_top.final.def
+	mkdir -p $(@D)
+	PLACED_DB=$(TOP)/cdr_top.final.odb PLACED_NETLIST=$(TOP_EQ)/cdr_top.final.v \
+	  EQUIVALENCE_NETLIST=$@ REMOVED_PORTS="$(TOP_SCAN_OUTPUTS)" \
+	  $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl > $(TOP_EQ)/netlist.log 2>&1 \
+	  || { tail -20 $(TOP_EQ)/netlist.log; false; }
+
+eq-top: $(TOP_EQ)/inputs/cdr_top.v $(TOP)/synth/cdr_top.v
+	$(EQUIVALENCE_TOP)
 
 # the top's hand-off: its own views, beside the lane's, and a GDS and netlist
 # that hold the lanes. The abstract's obstructions follow the L of the die and
@@ -472,7 +501,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
-CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top ci-bench-eco1 \
+CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top \
            place-lane check-logs-lane eq-lane ci-early-lane \
            place-top ci-early-top \
            check-lane check-top
@@ -506,20 +535,18 @@ ci-early-top: $(TOP)/cdr_top.place.def
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_early
 
 # ---------------------------------------------------------------------------
-# sign-off of every level: both levels to GDS, ECO 1 on the routed top and the
-# views of the lane and of the ECO's top, one whole run of the sign-off command
-# on the lane and then on the ECO's top, and the project's own reports and
-# checks on the ECO's top. Every step runs even after one has failed.
+# sign-off of every level: both levels to GDS with their views, one whole run
+# of the sign-off command on the lane and then on the top, and the project's
+# own reports and checks. Every step runs even after one has failed.
 
 .PHONY: signoff signoff-lane signoff-top
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory route-top handoff-lane eco1-src eco1-synth eco1 handoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory route-top handoff-lane handoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k reports-eco1 eq-eco1 check-lane-final check-top-final check-eco1-final \
-	  check-scripts-selftest check-eco1-selftest || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k reports eq-top check-lane-final check-top-final check-scripts-selftest || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change
@@ -531,158 +558,6 @@ signoff-lane:
 
 signoff-top:
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top
-
-# ---------------------------------------------------------------------------
-# ECO 1, release 1.3: the register port answers a core reset at once
-#
-# Release 1.2's RTL and layout scripts stay as they are, so that the targets
-# above still rebuild its databases. The RTL and bench changes are patches in
-# eco/, applied to a copy, and the ECO is a script on release 1.2's routed top.
-
-ECO1 = $(BUILD)/cdr_top_eco1
-ECO1_SRC = $(ECO1)/src
-ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO1_COPIED = rtl tb model tests design.json
-ECO1_SDC = constraints/cdr_top_eco1.func.sdc
-# The copy's sources are listed when a rule runs, since the patches can add files.
-eco1_sources = $(filter-out %/cdr_pkg.sv,$(sort $(shell ls $(addprefix $(ECO1_SRC)/rtl/,$(addsuffix /*.sv,$(1))) 2>/dev/null)))
-ECO1_TOP_SOURCES = $(ECO1_SRC)/rtl/common/cdr_pkg.sv $(call eco1_sources,common top)
-ECO1_XCHECK_SOURCES = $(ECO1_SRC)/rtl/common/cdr_pkg.sv $(call eco1_sources,common lane top) $(wildcard tb/models/*.sv)
-ECO1_RESULTS = $(call flow_results,$(ECO1),cdr_top)
-ECO1_LAYOUT = $(subst WORK_HOME=$(CURDIR)/$(TOP)/flow,WORK_HOME=$(CURDIR)/$(ECO1)/flow,$(TOP_LAYOUT))
-
-# the ECO's top in place of the base's, for the hand-off and the reports
-ECO1_AS_TOP = TOP=$(ECO1) TOP_SDC_DIR=$(ECO1)/constraints TOP_SDC=$(ECO1)/constraints/cdr_top.func.sdc
-
-.PHONY: eco1-src eco1-synth eco1 pictures-eco1 handoff-eco1 signoff-eco1 reports-eco1 check-eco1-final check-eco1-selftest \
-        ci-bench-eco1
-
-# the patched copy, whose design description points at its own files
-eco1-src: $(ECO1_SRC)/design.json
-
-$(ECO1)/src.sig: FORCE
-	$(call signature,$(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort),patch -p1)
-
-$(ECO1_SRC)/design.json: $(ECO1)/src.sig
-	@test -n "$(ECO1_PATCHES)" || { echo "FAIL: no patch in eco/"; exit 1; }
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -a $(ECO1_COPIED) $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/eco_design.py --design $@ --copy $(ECO1_SRC)
-
-# the patched top, synthesized as the base, for equivalence
-eco1-synth: $(ECO1)/synth/cdr_top.v
-
-$(ECO1)/synth.sig: $(ECO1_SRC)/design.json $(LANE)/cdr_lane_slow.lib FORCE
-	$(call signature,$(ECO1_TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(LANE)/cdr_lane_slow.lib $(SRAM_LIB),$(SYNTHESIZE) $(SLOW_LIBS))
-
-$(ECO1)/synth/cdr_top.v: $(ECO1)/synth.sig
-	mkdir -p $(@D)
-	printf '%s\n' $(abspath $(ECO1_TOP_SOURCES)) > $(@D)/sources.f
-	SYNTH_MACRO_LIBS="$(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" \
-	  $(SYNTHESIZE) cdr_top $(@D)/sources.f $(TOP_SDC) $@ > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; false; }
-	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
-
-# the change on release 1.2's routed top, and the finish stage as the base's
-eco1: $(ECO1)/cdr_top.final.def
-
-$(ECO1)/eco.sig: $(TOP)/cdr_top.final.def FORCE
-	$(call signature,$(TOP)/cdr_top.final.odb $(TOP_SDC) $(ECO1_SDC) flow/scripts/top_eco1.tcl,$(LAYOUT_SCRIPT) \
-	  $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_FILL_CELLS))
-
-$(ECO1)/cdr_top.eco.odb: $(ECO1)/eco.sig
-	mkdir -p $(ECO1)/eco
-	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" START_DB=$(TOP)/cdr_top.final.odb BASE_SDC=$(TOP_SDC) \
-	  ECO1_SDC=$(ECO1_SDC) ECO_DIR=$(ECO1)/eco ECO_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_eco1.tcl > $(ECO1)/eco/eco1.log 2>&1 || { tail -30 $(ECO1)/eco/eco1.log; false; }
-	grep -E '^ECO1' $(ECO1)/eco/eco1.log
-
-$(ECO1)/finish.sig: $(ECO1)/cdr_top.eco.odb FORCE
-	$(call signature,$< $(TOP)/cdr_top.final.sdc $(ECO1_SDC) $(LANE)/cdr_lane.gds,$(ECO1_LAYOUT) $(TOP_FINISH_STAGES))
-
-$(ECO1)/cdr_top.final.def: $(ECO1)/finish.sig
-	rm -rf $(ECO1)/flow $(ECO1)/constraints
-	mkdir -p $(ECO1_RESULTS) $(ECO1)/constraints
-	cp $(ECO1)/cdr_top.eco.odb $(ECO1_RESULTS)/5_route.odb
-	cat $(TOP)/cdr_top.final.sdc $(ECO1_SDC) > $(ECO1_RESULTS)/5_route.sdc
-	cat $(TOP_SDC) $(ECO1_SDC) > $(ECO1)/constraints/cdr_top.func.sdc
-	cp constraints/cdr_top.shift.sdc $(ECO1)/constraints/
-	$(ECO1_LAYOUT) $(TOP_FINISH_STAGES) > $(ECO1)/finish.log 2>&1 || { tail -30 $(ECO1)/finish.log; false; }
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO1)/cdr_top.final.odb
-	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/cdr_top.final.v
-	cp $(ECO1_RESULTS)/6_final.spef $(ECO1)/cdr_top.final.spef
-	cp $(ECO1_RESULTS)/6_final.sdc $(ECO1)/cdr_top.final.sdc
-	cp $(ECO1_RESULTS)/6_final.gds $(ECO1)/cdr_top.gds
-	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
-	  LANE_SLOW_LIB=$(LANE)/cdr_lane_slow.lib LANE_FAST_LIB=$(LANE)/cdr_lane_fast.lib FINAL_DB=$(ECO1)/cdr_top.final.odb \
-	  FINAL_SDC=$(ECO1)/constraints/cdr_top.func.sdc FINAL_SPEF=$(ECO1)/cdr_top.final.spef DRC_REPORT=$(ECO1)/eco/eco1_drc.rpt \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_final_report.tcl > $(ECO1)/final_timing.rpt 2>&1 \
-	  || { tail -20 $(ECO1)/final_timing.rpt; false; }
-	grep -E '^(corner|clk_core|ok|FAIL|router)' $(ECO1)/final_timing.rpt
-	cp $(ECO1_RESULTS)/6_final.def $@
-
-# The start check must refuse a top that the ECO has already changed.
-check-eco1-selftest: $(ECO1)/cdr_top.eco.odb
-	@mkdir -p $(ECO1)/selftest
-	@if SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" START_DB=$(ECO1)/cdr_top.eco.odb BASE_SDC=$(TOP_SDC) \
-	  ECO1_SDC=$(ECO1_SDC) ECO_DIR=$(ECO1)/selftest ECO_DB=$(ECO1)/selftest/eco1.odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_eco1.tcl > $(ECO1)/selftest/eco1.log 2>&1; then \
-	  echo "selftest eco1: changed a top that was not release 1.2's"; exit 1; \
-	elif grep -q '^FAIL: start' $(ECO1)/selftest/eco1.log; then \
-	  echo "selftest eco1: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO1)/selftest/eco1.log)"; \
-	else echo "selftest eco1: failed without a FAIL line"; exit 1; fi
-	@if scripts/route_overflow.sh $(ECO1)/eco/eco1.log "start, as routed at release 1.2" $(ECO1)/selftest/overflow.txt \
-	  > /dev/null; then echo "selftest route_overflow: passed release 1.2's 2 tracks"; exit 1; \
-	else echo "selftest route_overflow: failed as expected: $$(grep -h -m1 FAIL $(ECO1)/selftest/overflow.txt)"; fi
-
-handoff-eco1: $(ECO1)/cdr_top.final.def
-	grep -v set_driving_cell $(ECO1)/constraints/cdr_top.func.sdc > $(ECO1)/cdr_top.views.sdc
-	$(MAKE) --no-print-directory top-handoff-files $(ECO1_AS_TOP)
-
-signoff-eco1: $(ECO1_SRC)/design.json $(ECO1)/synth/cdr_top.v
-	$(SIGNOFF) run signoff/cdr_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top_eco1
-
-# the project's reports on the ECO's top, with the base's scan stitch, which
-# the ECO leaves as it was
-ECO1_REPORTS = $(BUILD)/reports_eco1
-ECO1_REPORT_STEPS = report-gray report-vt report-clocks report-flat report-ir report-block-nets sim-xcheck sim-scan
-
-reports-eco1:
-	$(MAKE) --no-print-directory -k $(ECO1_REPORT_STEPS) $(ECO1_AS_TOP) REPORTS=$(ECO1_REPORTS) \
-	  IR_RUN_TOP=$(SIGNOFF_OUT)/cdr_top_eco1 TOP_STITCH_LOG=$(TOP_STITCH_LOG) \
-	  XCHECK_SOURCES="$(ECO1_XCHECK_SOURCES)"
-	scripts/route_overflow.sh $(ECO1)/eco/eco1.log "ECO's global route" $(ECO1_REPORTS)/overflow.txt
-
-check-eco1-final: $(ECO1)/cdr_top.final.def
-	CHECK_DESIGN=$(ECO1)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
-	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
-	! grep '^FAIL' $(ECO1)/final_timing.rpt
-
-# the ECO's routed netlist, and its copy against the patched RTL
-ECO1_EQ = $(ECO1)/eq
-ECO1_SCAN_OUTPUTS = scan_out
-ECO1_EQ_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
-
-.PHONY: eq-eco1
-
-$(ECO1_EQ)/inputs/cdr_top.v: $(ECO1)/cdr_top.final.def
-	mkdir -p $(@D)
-	PLACED_DB=$(ECO1)/cdr_top.final.odb PLACED_NETLIST=$(ECO1_EQ)/cdr_top.final.v \
-	  EQUIVALENCE_NETLIST=$@ REMOVED_PORTS="$(ECO1_SCAN_OUTPUTS)" \
-	  $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl > $(ECO1_EQ)/netlist.log 2>&1 \
-	  || { tail -20 $(ECO1_EQ)/netlist.log; false; }
-
-eq-eco1: $(ECO1_EQ)/inputs/cdr_top.v $(ECO1)/synth/cdr_top.v
-	$(EQUIVALENCE_ECO1)
-
-ci-bench-eco1: $(ECO1_SRC)/design.json
-	$(SIGNOFF) run signoff/cdr_top_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
@@ -707,14 +582,6 @@ $(PICTURES)/cdr_top_place.png: $(TOP)/cdr_top.place.def
 	  DEF=$< PICTURE=$@ openroad -no_init -exit flow/scripts/picture.tcl > $(@D)/cdr_top.log 2>&1
 
 # the routed top, drawn large and scaled down for the README
-# the hand-off top, ECO 1's, drawn as the routed top's picture
-pictures-eco1: $(ECO1)/cdr_top.final.def
-	mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(SRAM_LEF) $(LANE)/cdr_lane.lef" \
-	  DEF=$< PICTURE=$(PICTURES)/cdr_top_eco1_routed_large.png PICTURE_WIDTH=1280 openroad -no_init -exit flow/scripts/picture.tcl \
-	  > $(PICTURES)/cdr_top_eco1_routed.log 2>&1
-	convert $(PICTURES)/cdr_top_eco1_routed_large.png -resize 640x $(PICTURES)/cdr_top_eco1_routed.png
-
 $(PICTURES)/cdr_top_routed.png: $(TOP)/cdr_top.final.def
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(SRAM_LEF) $(LANE)/cdr_lane.lef" \
@@ -739,7 +606,7 @@ include tools/reports.mk
 
 REPORTS = $(BUILD)/reports
 REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-cells \
-               report-block-nets \
+               report-block-nets report-spares report-overflow \
                sim-xcheck sim-scan
 
 reports:
@@ -912,6 +779,20 @@ report-ir:
 	python3 scripts/ir_drop.py --level cdr_lane $(IR_RUN_LANE) $(LANE)/cdr_lane.final.def \
 	  --level cdr_top $(IR_RUN_TOP) $(TOP)/cdr_top.final.def --out $(REPORTS)/ir.txt
 
+# the spare cells of both routed levels against their plans
+.PHONY: report-spares report-overflow
+report-spares:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	$(call spare_report,$(LANE)/cdr_lane.final.odb,$(LANE_SPARE_PLAN),$(REPORTS)/spares_cdr_lane.txt) || status=1; \
+	$(call spare_report,$(TOP)/cdr_top.final.odb,$(TOP_SPARE_PLAN),$(REPORTS)/spares_cdr_top.txt) || status=1; \
+	grep -h -E '^(PASS|FAIL|spares|result)' $(REPORTS)/spares_cdr_lane.txt $(REPORTS)/spares_cdr_top.txt; exit $$status
+
+# the overflow that the top's global-route stage left
+report-overflow:
+	@mkdir -p $(REPORTS)
+	scripts/route_overflow.sh $(TOP)/grt.log "top's global-route stage" $(REPORTS)/overflow.txt
+
 # four-state reset check of the top's RTL
 XCHECK = $(REPORTS)/xcheck
 XCHECK_SOURCES = $(LANE_SOURCES) $(filter-out rtl/common/%,$(TOP_SOURCES)) $(wildcard tb/models/*.sv)
@@ -982,6 +863,9 @@ check-scripts-selftest: sim-workload
 	$(call scan_models,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v)
 	$(call scan_hookup,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v,$(LANE_STITCH_LOG))
 	$(call scan_build,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v)
+	SPARE_DB=$(call newest_db,cdr_lane) SPARE_BROKEN_DB=$(SELFTEST)/spare_broken.odb \
+	  $(REPORT_SCRIPT) scripts/spare_break.tcl > $(SELFTEST)/spare_break.log 2>&1 || { tail -5 $(SELFTEST)/spare_break.log; false; }
+	sed 's/^congestion overflow: .*/congestion overflow: 3.0 tracks in 3 gcells/' $(TOP)/grt.log > $(SELFTEST)/grt_overflow.log
 	@status=0; \
 	$(call expect_fail,REPORT_LEFS="$(LANE_LEFS)" $(call report_session,$(SELFTEST)/gray/renamed_sync.def,$(SLOW_LIBS),$(LANE_SDC),slow,,$(SELFTEST)/gray/gray.txt,scripts/gray_bus.tcl),gray); \
 	$(call expect_fail,python3 scripts/loop_latency.py --log $(SELFTEST)/late_workload.log --source selftest --spec doc/spec.rst --out $(SELFTEST)/latency.txt,latency); \
@@ -991,4 +875,6 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,$(FOUR_STATE_SIM) -f $(SELFTEST)/xcheck/sources.f --top xcheck_tb --seed 1,xcheck); \
 	$(call expect_fail,$(call scan_run,$(SELFTEST)/scan); cat $(SELFTEST)/scan/sim.log; grep -q 'SCAN PASS' $(SELFTEST)/scan/sim.log,scan); \
 	$(call expect_fail,$(call block_nets,$(SELFTEST)/block_nets/weak.def,$(SELFTEST)/block_nets/weak,$(SELFTEST)/block_nets/weak.def,selftest,$(LANE_LEFS) $(SRAM_LEF) $(LANE)/cdr_lane.lef),block_nets); \
+	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_session.log 2>&1; ! grep -h '^FAIL: tie inputs' $(SELFTEST)/spares_session.log,spares); \
+	$(call expect_fail,scripts/route_overflow.sh $(SELFTEST)/grt_overflow.log selftest $(SELFTEST)/overflow.txt,overflow); \
 	exit $$status

@@ -230,3 +230,175 @@ R11-9  none      A core reset pulse that ends before E1,     None needed: three 
                                                              states sets the reopening, as before.           the bench, so the third
                                                                                                              stage rests on reasoning.
 =====  ========  ==========================================  ==============================================  ==========================
+
+Spare cells (R-12)
+==================
+
+Before the spare-cell layout, a review that had no part in the plan worked three metal-only changes of ECO 1's size through the
+spare-cell plan, in the register port, the crosstalk stage and a lane, and
+recomputed the plan's utilization and clock-tree budgets. Delays are estimates
+from the kit's SS tables for RVT cells and the platform's wire estimate, not
+from a layout run.
+
+======  ========  ==============================================  ==============================================  ==============================
+ID      Severity  Failing case                                    Fix                                             Test or run
+======  ========  ==============================================  ==============================================  ==============================
+R12-1   high      Change (b) in the crosstalk stage, where the    The plan counts the reach at 115 to 155 ps a    Not covered. A trial change on
+                  top's worst setup paths lie at +11.2 ps (+6.6   spare at 45 um and 80 to 110 ps at 32 um, and   a copy of the routed release
+                  ps flat). A spare AND2x2 put between two        states for each region the slack that a         1.4 top, one spare put into
+                  ``clk_core`` registers at the 45 um reach,      metal-only change needs. For the crosstalk      one of the stage's hundred
+                  behind an x1 flop, takes 240 ps from the clock  stage it either gives stronger spares (x2       worst paths and timed by
+                  to the next D pin, against 125 ps beside them.  gates and a BUFx4) in denser clusters at its    sign-off, would cover it,
+                  An INVx1 or NAND2x1 adds about 155 ps and an    critical registers, or says that a change       recorded in runs/.
+                  AO22x1 130 ps, and at the lane's 32 um reach    there is metal-only only on paths with that
+                  80 to 110 ps. The wire alone is about 6 ps a    slack and a re-spin otherwise.
+                  net, which is the plan's 10 ps, and the rest
+                  is the x1 drivers' load. Tapping a net there
+                  also adds about 8 fF to its driver, so its
+                  existing paths slow by up to 55 ps. The plan
+                  gives no slack for the paths that such a
+                  change would touch.
+R12-2   high      Utilization on the plan's own figures. The      Area is recovered at its cause before the       Utilization of each level's
+                  top's 14 clusters hold 39.0 um2, 0.23 points    spares go in, at least 0.5 points at each       routed database with the
+                  of either 17,190 um2 (the plan) or 17,025 um2   level (about 85 um2 at the top and 21 um2 a     spares counted, in the spare
+                  (the floorplan section), so the routed 53.8%    lane), and the plan names the cause and the     report and the release run.
+                  becomes 54.03% against a limit of 54%. The      figure. The plan and the floorplan section use
+                  lane's six hold 16.7 um2 of 4,143 um2, 0.40     one placeable area for the top.
+                  points, so 57.6% becomes 58.0%, at its limit
+                  with no margin rather than a small one. Leaf
+                  buffers that the trees may add for the 42 and
+                  18 new sinks, and the spread between rebuilds,
+                  come on top.
+R12-3   medium    Change (a) of ECO 1's size in the register      The reach is measured to the nearest set of     The spare report gives for
+                  port. ECO 1 took 3 flops, 5 inverters, an OR2,  spares that together hold ECO 1's mix, or a     each region the largest
+                  a NAND2, a tie and 19 AND, AO and OA gates. A   cluster holds that whole mix (6 inverters and   distance from a register to
+                  cluster holds 3 flops, 4 inverters and 10 AND,  20 AND, AO and OA gates, about 3.9 um2).        the nearest spares that hold
+                  AO and OA gates, 21 cells, which is not about   Either costs area that R12-2 must find.         ECO 1's mix.
+                  ECO 1's mix. The change therefore takes both
+                  of the port's clusters (19 of their 20 AND, AO
+                  and OA gates and 5 of 8 inverters), and a
+                  second change there finds one such gate left.
+                  The flops have only QN and the mix has no AOI
+                  or OAI, so each flop used costs an inverter as
+                  a rule. The reach bounds only the nearest
+                  spare of each kind, so the distance to the
+                  second cluster is bounded at no level. At 90
+                  um, where clusters stand 45 um apart, an
+                  AND2x2 adds about 240 ps.
+R12-4   medium    Change (c) on the elastic buffer's read side.   Spare flops are one kind for each clock in the  The spare report with a reach
+                  The read register (264 flops) stands under its  reach. The lane's read region holds every       for each clock's flops, seen
+                  ``lane_word`` pins along the lane's 59 um       ``clk_core`` register, its cluster is placed    failing on the present lane
+                  north edge, and the one ``clk_core`` cluster    at the read register's median, and a second     regions.
+                  is placed at the middle of the bounding box of  one is added if the 32 um reach is not met.
+                  the read control, the read register and
+                  ``phy_phase``. The read register's ends are
+                  then 29.5 um away in x alone, and further if
+                  ``phy_phase`` stands by its south pins. The
+                  reach takes flops of any clock as one kind, so
+                  an ``rclk`` spare meets it, and the lane's
+                  read region leaves out the read register, the
+                  read pointer and its synchronizer. At the top
+                  a ``clk_core`` spare flop meets the port's
+                  flop reach in the same way.
+R12-5   medium    Change (a) on the port's take, send or          The plan gives the slack of R-12's path and of  Sign-off's timing of R-12's
+                  acknowledge, as ECO 1 was. These paths are not  the port's crossings at release 1.4, and        bound at both corners on a
+                  held to the 10 ns ``clk_cfg`` period but to     places the port's clusters beside ``pending``,  trial change. Not covered
+                  R-12's bound of 0.8889 ns from the              ``cfg_ack`` and the copy, so that a change      until then.
+                  ``rst_core_n`` pin through the copy's clear,    there stays within that slack.
+                  and the request and acknowledge crossings have
+                  the same bound. One spare at the 45 um reach
+                  adds 115 to 155 ps (R12-1) to a path that the
+                  interface put at about 1.2 ns before release
+                  1.4 bounds it. The plan's port margin is not
+                  given.
+R12-6   low       A change needs a flop on another clock than     The plan allows a spare flop's clock to move    The lane's final report
+                  its cluster's, for example a fourth             to a leaf of another tree within 30 um, with    (``clk_core`` insertion
+                  ``clk_core`` flop on the lane's read side. The  the lane's clock report run again, and the      window) and sign-off's clock
+                  plan has no answer, and a metal change touches  spare report lists each spare flop's clock.     checks on the changed lane.
+                  no clock net only when the clock matches.
+                  Moving an ``rclk`` spare's clock pin to a
+                  ``clk_core`` leaf 30 um away is metal only. By
+                  the platform's clock-wire estimate it adds
+                  about 4 ps at that sink and 7 to 16 ps at the
+                  leaf's other sinks (BUFx4 to BUFx2), inside
+                  the lane's 30 ps skew if the tree has that
+                  much left, and it delays those sinks against
+                  the insertion that the top balances against
+                  (105 +/- 15 ps). At the top ``clk_cfg`` has
+                  leaves only at the port.
+R12-7   medium    What the metal change must touch. A change      The plan states the metal-only flow. It clears  The ECO configuration's
+                  that needs a buffer, a hold delay, a larger     ``dont_touch`` on the used spares and their     ``[frozen]`` ``base_layers``
+                  drive, or a cell that legalization or filler    cluster's tie nets, connects, routes the        judgment and eqcheck on a
+                  insertion moves, is refused by the              changed nets incrementally and runs no repair,  trial change.
+                  ``base_layers`` judgment, and a cluster holds   placement or filler step, and it maps the
+                  no buffer or delay cell (only AND2x2, OR2x2     spare names to the patched RTL's registers. A
+                  and OA21x2 drive at x2). A flow that runs the   repair that the change needs uses spare gates
+                  repairs, detailed placement or filler           (an AND2x2 with a tied input as a buffer,
+                  insertion after the change alters cells. The    inverter pairs as delay).
+                  used spares and their tie nets are
+                  ``dont_touch``, and the database refuses to
+                  connect or disconnect a pin of such an
+                  instance or net (ODB-0369, 0370, 0372, 0373).
+                  Used spares keep names such as
+                  ``spare_core_3_dff0``, which the constraints'
+                  named registers, the crossing check and
+                  equivalence against the patched RTL must
+                  match.
+R12-8   medium    A used spare flop is on no chain. The           The plan says whether a used spare flop joins   Scan shift simulation and the
+                  specification puts every flop but the           a chain. If it does, the change's cells         floorplan check's chain trace
+                  synchronizer stages on a chain, and ECO 1's     include the mux and the ECO rewrites the        on the changed database.
+                  three flops were synchronizer stages, so it     stitching record. If not, the plan gives the
+                  set no precedent. Joining a chain in metal      reason and the chain check accepts the used
+                  needs a scan mux for each flop (an AO22 and an  spares by name.
+                  inverted ``scan_en``, where a cluster has two
+                  AO22 for three flops) and a cut in the chain.
+                  The chain's length and polarity then differ
+                  from its stitching record by one flop and one
+                  inversion (QN), which the scan shift
+                  simulation compares.
+R12-9   low       XOR and XNOR. The reason given is not borne     The plan names the view and run in which the    Spare report counts by kind,
+                  out by the installed kit, whose FF NLDM views   arcs are missing, or adds one XOR2x1 and one    and sign-off's hold at FF on a
+                  carry timing arcs for XOR2x1, XOR2x2, XNOR2x1   XNOR2x1 a cluster (0.35 um2, which R12-2 must   trial change through an XOR
+                  and XNOR2x2 at all three Vt, while XOR2xp5 is   find).                                          spare.
+                  on the platform's stock dont-use list. Without
+                  them a cluster makes one XOR from NAND2 and
+                  OA21, one XNOR from NOR2 and AO21, and two
+                  more from AO22 and two inverters each, which
+                  takes the inverters that the QN flops need.
+                  Each takes two levels. The port's toggle
+                  compares, the crosstalk stage's sign XOR and
+                  coefficient steps, and the read side's Gray
+                  pointer and compare use them, and a change of
+                  about eight XORs to the 4-bit Gray read
+                  pointer takes two to four of the lane's six
+                  clusters.
+R12-10  none      Worked and held. Every spare input is its own   None needed, beyond comparing the lane's        Spare report (ties, chains,
+                  pin on its cluster's tie net, so a change       ``clk_core`` spares with that tree's 300        clocks), the lane's final
+                  disconnects it alone. In metal the tie net is   sinks, not with all 3,700 registers.            report and sign-off's clock
+                  one routed tree over 42 gate pins, so a cut                                                     checks.
+                  may break a branch, which the router rejoins,
+                  still in metal. For a set instead of a reset,
+                  DFFASRHQNx1 has SETN and RESETN on the
+                  tie-high cell, either lifted alone, with
+                  recovery and removal arcs at both corners. A
+                  clock pin is 0.43 fF, 1.3 fF a cluster. The
+                  spares add 0.7% of the top's ``clk_core``
+                  sinks, about 7% of ``clk_cfg``'s 90 and 1% of
+                  the lane's 300 ``clk_core`` sinks, and among
+                  the registers they move neither skew nor the
+                  lane's 105 ps insertion. The kit's technology
+                  LEF has no antenna rules, so long new nets
+                  need no diode.
+======  ========  ==============================================  ==============================================  ==============================
+
+Release 1.4 answers two of these rows in its layout. For R12-2, the lane's
+hold repair may use the kit's delay cells from the clock tree on, with the
+port buffers held at their placed size, which took the routed lane from 58.2%
+to 57.5% with the spares in (run 16). The top has no such margin, and its
+routed utilization moved between 53.7% and 54.7% over the trials of run 16.
+R12-9's reason was wrong and is gone from the specification, and the mix
+still has no XOR. The spare report covers R12-10 and the counts, ties,
+chains, clocks and reach in CI and in ``make signoff``. The trial metal
+changes proposed for R12-1 and R12-3 to R12-8 have not been made, so those
+rows stay open, and the README lists them.
+

@@ -413,27 +413,27 @@ clears that side's toggle, synchronously. A request that was taken but not
 acknowledged when the core reset came is taken again after it ends, so it is
 served once, against the default registers.
 
-From release 1.3 (ECO 1 on the routed top) the ``clk_cfg`` side also holds a
-copy of the core reset, ``u_rst_core_cfg``. It is a reset synchronizer of three
-stages on ``clk_cfg``, asserted with ``rst_core_n`` and released on the third
-edge after it rises, and ``test_mode`` holds it inactive as it does the others.
-The copy holds the port's take, send and acknowledge from the first edge after
-the fall, so no request is taken and no ``cfg_ack`` rises while the core is in
-reset. It is the one foreign reset that acts on a running domain without a
-synchronizer, because the port must stop at once. Each decision that it holds
-is made in one flop (``pending`` for the take, ``cfg_ack`` for the
-acknowledge), and the request fields and the read data load on terms without
-it, so an edge that sees the fall half-way can neither lose nor double a
-request. ``pending``, ``sent`` and ``wait_low`` follow the registered
-``cfg_ack`` one edge later. Three stages are needed because ``core_up`` can
-stay high up to the third edge after a short reset pulse, and the copy must
-not release the port before it has fallen. A fall reaches the port's flops
-about 1.2 ns after it reaches the ``rst_core_n`` pin: up to 0.8889 ns into the
-copy's reset pins, then the clear of its last stage and a few gates. The clear
-arc is not timed, so the figure is an estimate, and the interface counts an
-edge less than 2 ns after the fall as one that may still see the port open.
-The interface gives the outcome of each reset. The top's hand-off views of
-release 1.3 come from the ECO's final database (``make handoff-eco1``).
+The ``clk_cfg`` side also holds a copy of the core reset, ``u_rst_core_cfg``,
+which came in with ECO 1 (release 1.3) and has been in the source since release
+1.4. It is a reset synchronizer of three stages on ``clk_cfg``, asserted with
+``rst_core_n`` and released on the third edge after it rises, and ``test_mode``
+holds it inactive as it does the others. The copy holds the port's take, send
+and acknowledge from the first edge after the fall, so no request is taken and
+no ``cfg_ack`` rises while the core is in reset. It is the one foreign reset
+that acts on a running domain without a synchronizer, because the port must
+stop at once. Each decision that it holds is made in one flop (``pending`` for
+the take, ``cfg_ack`` for the acknowledge), and the request fields and the read
+data load on terms without it, so an edge that sees the fall half-way can
+neither lose nor double a request. ``pending``, ``sent`` and ``wait_low``
+follow the registered ``cfg_ack`` one edge later. Three stages are needed
+because ``core_up`` can stay high up to the third edge after a short reset
+pulse, and the copy must not release the port before it has fallen.
+
+A fall of ``rst_core_n`` must reach the port's flops within one core period
+(0.8889 ns) from the pin, through the copy's asynchronous clear. The top's
+functional constraints bound that path (the constraints document, register
+port section), so sign-off times it at both corners. The interface gives the
+outcome of each reset.
 
 Timing-loop latency
 ===================
@@ -737,6 +737,82 @@ does not start. The chains of one clock shift while every other clock is
 stopped, with ``scan_en`` and ``test_mode`` at 1. A chain fails when its
 pattern comes out after the wrong number of cycles or with the other polarity,
 or when its output moves while its own clock is stopped.
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a later change of ECO 1's size can be
+made in metal alone. ECO 1 needed 30 cells: three flops with asynchronous
+reset, five inverters, two- to four-input AND gates, AO21, AO22 and OA21
+gates, an OR2, a NAND2 and a tie. A cluster holds those kinds in about two
+thirds of those numbers, 21 gates and flops with three tie cells of its own,
+so a change of ECO 1's size takes two clusters:
+
+==============  ==================  =====
+Kind            Cell                Count
+==============  ==================  =====
+flop            ``DFFASRHQNx1``     3
+inverter        ``INVx1``           4
+NAND2, NOR2     ``NAND2x1``,        2, 1
+                ``NOR2x1``
+AND2, 3, 4      ``AND2x2``,         3, 1, 1
+                ``AND3x1``,
+                ``AND4x1``
+OR2             ``OR2x2``           1
+AO21, AO22      ``AO21x1``,         2, 2
+                ``AO22x1``
+OA21            ``OA21x2``          1
+tie low, high   ``TIELOx1``,        2, 1
+                ``TIEHIx1``
+==============  ==================  =====
+
+A cluster takes 2.78 um2. XOR and XNOR gates are left out of the mix. An XOR
+is built from an AO22 and two inverters, or from a NAND2 and an OA21, at two
+levels. Every gate input sits on the cluster's first tie-low cell, the flops'
+D pins on the second and their reset and set pins on the tie-high cell, so a
+metal change lifts one pin off its tie without disturbing the rest. Outputs
+are left open. The gates and ties are dont_touch, so the repairs, the tree
+builder and the router leave them as placed.
+
+The flops' clock pins are on the tree of the clock that the nearby logic
+runs on, and the tree builder balances them with the other registers. A
+metal change then connects only D, Q and reset, and touches no clock net.
+The cost is a few sinks of load: 42 at the top (6 on ``clk_cfg``, 36 on
+``clk_core``) and 18 a lane (15 on ``rclk``, 3 on ``clk_core``), against
+about 5,500 and 3,700 registers. A spare flop on ``clk_core`` in the lane
+stands among the read side's registers, because a flop on the far side of
+the lane would lengthen the lane's ``clk_core`` tree, whose insertion the top
+balances against. No spare is on a scan chain: the spares are placed after
+the chains are stitched, and their flops have no scan input.
+
+==========  ========  ========================================  ========
+Level       Clusters  Where                                     Reach
+==========  ========  ========================================  ========
+top         2         register port, flops on ``clk_cfg``       45 um
+top         12        spread over the ``clk_core`` registers:   45 um
+                      register file, crosstalk stage, loop
+                      filter, deskew and MIMO output
+lane        5         spread over the lane's registers, flops   36 um
+                      on ``rclk``
+lane        1         read side, flops on ``clk_core``          36 um
+==========  ========  ========================================  ========
+
+The reach is the largest distance, along x plus along y from cell centre to
+cell centre, from any register of a region to the nearest spare of each kind.
+At the top the regions are the register port, the register file, the
+crosstalk stage, the loop filter and the deskew with the MIMO output; in the
+lane, each unit (control, input, rotation, slicer, timing error, elastic
+buffer and read side). The crosstalk stage's registers spread over most of
+the die, so the clusters for ``clk_core`` are placed over all of its
+registers together rather than region by region. A reach of 45 um adds about 10 ps of wire delay at SS by the platform's wire
+estimate, more behind a weak driver, which a change on a path with the
+port's or the control logic's margin can take. ECO 1's copy of
+the core reset stood up to 45 um from the port's registers.
+
+The spares count in the utilization: 2.78 um2 a cluster, 39 um2 at the top
+(0.23 points of 17,190 um2) and 17 um2 a lane (0.40 points of 4,143 um2).
+Release 1.3 was routed at 53.8% and 57.6%, so both levels stay inside their
+tolerance of 2 points, the lane by a small margin.
 
 Size
 ====

@@ -18,6 +18,7 @@ proc fail {message} {
 # macro, clock tree) are decided before these, and ECO cells by the stage that
 # added them.
 set rules {
+  spare      name   {^spare_}
   hold       name   {^hold\d+$}
   setup      name   {^(rebuffer|split|remap|clone|gate_clone)\d+$}
   electrical name   {^(load_slew|max_length|max_cap|max_fanout|fanout|wire)\d+$}
@@ -32,7 +33,7 @@ set rules {
   logic      name   {\$_}
   logic      name   {^u_[^/]*\.}
 }
-set classes {logic clock setup hold electrical port scan eco tap}
+set classes {logic clock setup hold electrical port scan eco spare tap}
 
 # ---------------------------------------------------------------------------
 # census of one database

@@ -410,7 +410,8 @@ if {[llength $above] == 0} {
   fail "[llength $above] shapes above [dict get $settings MAX_ROUTING_LAYER], such as [lrange [lsort -unique $above] 0 4]"
 }
 
-# scan: every flop outside the synchronizers is a scan flop or has a scan mux
+# scan: every flop outside the synchronizers and the spare clusters is a scan
+# flop or has a scan mux
 proc is_synchronizer {name} {
   expr {[regexp {(^|[./])u_sync_[^./]*[./](stage1|q)(\\?[\[$]|$)} $name]
     || [regexp {(^|[./])u_rst_[^./]*[./]} $name]}
@@ -433,13 +434,17 @@ set scan_flops 0
 set muxed 0
 set plain {}
 set synchronizers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master]} {
     continue
   }
-  if {[is_synchronizer $name]} {
+  # Spare flops stay off the chains, and the spare report judges them.
+  if {[string match spare_* $name]} {
+    incr spare_flops
+  } elseif {[is_synchronizer $name]} {
     incr synchronizers
     if {[string match SDF* $master] || [$block findInst "${name}_scan_mux"] ne "NULL"} {
       lappend plain "$name (synchronizer put on a chain)"
@@ -457,7 +462,7 @@ foreach inst [$block getInsts] {
     lappend plain $name
   }
 }
-set message "$scan_flops SDFH scan flops, $muxed reset flops behind a scan mux, $synchronizers synchronizer stages plain"
+set message "$scan_flops SDFH scan flops, $muxed reset flops behind a scan mux, $synchronizers synchronizer stages and $spare_flops spare flops plain"
 if {[llength $plain] == 0 && $scan_flops > 0} {
   pass $message
 } else {

@@ -1,23 +1,23 @@
 #!/bin/bash
-# Judges one global route's overflow as the ECO's log gives it: route_overflow.sh LOG LABEL OUT
+# Judges the overflow that a global-route log gives: route_overflow.sh LOG LABEL OUT
 set -u
 log=$1
 label=$2
 out=$3
 
-line=$(grep -h "^ECO1: $label: global-route overflow" "$log")
+line=$(grep -h "^congestion overflow: " "$log")
 if [[ -z $line || $(wc -l <<< "$line") -ne 1 ]]; then
-  echo "FAIL: no single global-route figure for '$label' in $log" | tee "$out"
+  echo "FAIL: no single global-route figure for the $label in $log" | tee "$out"
   exit 1
 fi
-tracks=$(sed -n 's/.*overflow \([0-9][0-9]*\) tracks in \([0-9][0-9]*\) gcells$/\1/p' <<< "$line")
+tracks=$(sed -n 's/^congestion overflow: \([0-9][0-9.]*\) tracks in \([0-9][0-9]*\) gcells$/\1/p' <<< "$line")
 if [[ -z $tracks ]]; then
   echo "FAIL: unparsed line: $line" | tee "$out"
   exit 1
 fi
 
-echo "$line" > "$out"
-if (( tracks > 0 )); then
+echo "$label: $line" > "$out"
+if awk -v t="$tracks" 'BEGIN { exit !(t > 0) }'; then
   echo "FAIL: $label: $tracks tracks of overflow" | tee -a "$out"
   exit 1
 fi

@@ -29,7 +29,11 @@ export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# spare clusters for metal-only changes (cells in spare_mix.tcl), placed once the chains are stitched
+export SPARES_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PLAN = $(FLOW_SCRIPTS)/lane_spare_plan.tcl
 
 # Hold inside the lane reads 4 to 6 ps worse in flat timing than alone, and the
 # scan paths between gated entry subtrees are the closest, so hold is repaired

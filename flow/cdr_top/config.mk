@@ -54,7 +54,11 @@ export TOP_MIMO_FENCE_DENSITY = 0.55
 export TOP_MIMO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # scan chains of the top's own, eleven on clk_core and one on clk_cfg
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# spare clusters for metal-only changes (cells in spare_mix.tcl), placed once the chains are stitched
+export SPARES_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PLAN = $(FLOW_SCRIPTS)/top_spare_plan.tcl
 export SCAN_FIRST_CHAIN = 40
 export SCAN_CHAIN_DOMAINS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg
 

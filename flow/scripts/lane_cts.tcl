@@ -4,6 +4,15 @@
 # and M6 at about 19, so the tree is sized with M5's values.
 set_wire_rc -clock -layer M5
 
+# Port buffers keep their size from here on. The kit's delay cells are allowed
+# from the tree on, for hold, and the resizer would otherwise swap the output
+# buffers for them, which slows the lane's outputs to the top.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Entry gate copies
 #
 # Each elastic-buffer entry gate drives 264 flops spread over the whole lane,
