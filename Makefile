@@ -295,8 +295,12 @@ $(TOP)/cdr_top.route.odb: $(TOP)/route.sig
 TOP_ECO = $(TOP)/eco
 TOP_FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(subst VT,,$(vt))))
 
-# PHY input delay cells go while their pin keeps this much hold at FF (ps)
-TOP_PHY_HOLD_KEEP = 6
+# PHY input delay cells go while their pin keeps this much hold at FF (ps).
+# The lane view's hold at those pins counts from the PHY port's edge, and flat
+# timing, which counts from the lanes' registers, shows about 110 ps more, so
+# 3 ps is kept. At 6 the flat design missed setup at SS by 2.5 ps on those
+# inputs (run 16), behind the lane's own hold delay.
+TOP_PHY_HOLD_KEEP = 3
 
 # the bound on the top's nets over the lanes and SRAMs, as the flow takes it
 BLOCK_NET_SLEW = $(shell sed -n 's/^export TOP_BLOCK_NET_SLEW = //p' flow/cdr_top/config.mk)

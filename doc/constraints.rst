@@ -287,6 +287,7 @@ lane   ``lane_ctrl``                                                            
 top    ``scan_en``                                                               any                                                                             scan enable                      5515  not set
 top    ``rst_core_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
 top    ``rst_core_n``                                                            ``u_lane{n}/core_rst_n``                                                        reset synchronizer               4     4
+top    ``rst_core_n``                                                            ``u_rst_core_cfg.stage*``                                                       reset synchronizer               3     not set
 top    ``rst_cfg_n``                                                             ``u_rst_cfg.stage*``                                                            reset synchronizer               2     not set
 top    ``phy{n}_rst_n``                                                          ``u_lane{n}/phy_rst_n``                                                         reset synchronizer               4     4
 top    ``u_regfile.lane_ctrl``, ``u_regfile.lane_ctrl_toggle``                   ``u_lane{n}/lane_ctrl``, ``u_lane{n}/lane_ctrl_toggle``                         qualified capture, synchronizer  40    40

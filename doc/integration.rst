@@ -10,15 +10,14 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The hand-off design is release 1.3: ECO 1 on release 1.2's routed top, which
-changes the register port's answer to a core reset (the interface's reset
-table) with 30 cells added and 9 removed beside the port, and leaves every
-other cell, the pins and the outline as they were. The figures below come
+The hand-off design is release 1.4, built from the source into which ECO 1
+was merged, with spare cells at both levels for a later change in metal
+alone. Its sign-off and report figures are in the README's table and the
+record of run 17 in ``runs/``. The figures in the sections below still come
 from the layout of release 1.2, which the whole sign-off runs 13L (lane) and
-13T (top) judged, and from the project's reports on it (run R5 in ``runs/``).
-The ECO's top (run 15T, reports R6) gave the same clock insertions, IR drop
-and slack. Each section names the ``make`` target that measures its figures
-again on a new layout.
+13T (top) judged, and from the project's reports on it (run R5), unless a
+section names a later run. Each section names the ``make`` target that
+measures its figures again on a new layout.
 
 Outline and pins
 ================
@@ -238,14 +237,29 @@ sum        VDD     2.45%              3%
 sum        VSS     2.36%              3%
 =========  ======  =======  ========  ========  =====
 
+Spare cells
+===========
+
+Each level carries spare clusters for a later change in metal alone: two
+clusters among the register port's registers with their flops on
+``clk_cfg`` and twelve over the top's ``clk_core`` logic, and in each lane
+five with their flops on ``rclk`` and one at the read side on ``clk_core``.
+A cluster holds three flops with asynchronous reset and set, 18 gates and
+three tie cells; its inputs sit on its own ties and its outputs are open.
+The spare flops are clock-tree sinks, so the views and the clock figures
+include them. Instances are named ``spare_GROUP_N_KIND`` (for example
+``spare_core_3_dff0``), and ``make report-spares`` lists them by kind and
+group with their reach to each region's registers. They are in no scan
+chain and take no part in the function, so the chip's tests and
+equivalence can leave them out.
+
 Hand-off views
 ==============
 
-``make handoff-lane`` writes the lane's views into ``build/cdr_lane/handoff``,
-and ``make handoff-eco1`` the top's from the ECO's final database into
-``build/cdr_top_eco1/handoff``; ``make signoff`` makes both. ``make handoff``
-still writes release 1.2's top into ``build/cdr_top/handoff``, which is not
-the hand-off. The views are generated, so none is kept in the repository.
+``make handoff-lane`` writes the lane's views into ``build/cdr_lane/handoff``
+and ``make handoff-top`` the top's into ``build/cdr_top/handoff``; ``make
+signoff`` makes both. The views are generated, so none is kept in the
+repository.
 
 ===============================  ============================================================
 File                             Contents

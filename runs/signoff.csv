@@ -29,18 +29,3 @@ cdr_top,setup_slack_ns,0.011184
 cdr_top,synth_cells,35158
 cdr_top,timed_endpoints,31405
 cdr_top,wire_length_um,442825
-cdr_top_eco1,bench_loop_latency_cycles,17
-cdr_top_eco1,bench_mimo_valid_pct,98.43
-cdr_top_eco1,cell_area_um2,6217.12
-cdr_top_eco1,core_area_um2,43157.3
-cdr_top_eco1,die_area_um2,43620.8
-cdr_top_eco1,excepted_endpoints,11424
-cdr_top_eco1,exceptions,45
-cdr_top_eco1,hold_slack_ns,0.00389
-cdr_top_eco1,max_delays_ns,0.8889
-cdr_top_eco1,period_ns,0.8889
-cdr_top_eco1,power_mw,166.288
-cdr_top_eco1,setup_slack_ns,0.011184
-cdr_top_eco1,synth_cells,36471
-cdr_top_eco1,timed_endpoints,31412
-cdr_top_eco1,wire_length_um,443020

@@ -132,6 +132,17 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength
   route_round $block $before {} 3
 }
 
+# fourth round, where the third one's routing took a net over a block near the
+# bound again (a BUFx3 net at 117.7 ps in run 16)
+set near_bound [routed_nets_over_limit $block [expr {0.9 * $::env(BLOCK_NET_SLEW)}]]
+puts "ECO: [llength $near_bound] nets over the blocks within 10% of the bound after the last round"
+if {[llength $near_bound] > 0} {
+  set before [placement_state $block]
+  global_route -start_incremental
+  repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) 50 $near_bound
+  route_round $block $before {} 4
+}
+
 # fill and supplies, as the flow leaves them
 filler_placement $::env(FILL_CELLS)
 global_connect
