@@ -27,6 +27,9 @@ export TOP_LANE_CHANNEL = 6
 export TOP_SOUTH_STRIP = 4
 export TOP_STRIP_HEIGHT = 30
 export TOP_WEST_EDGE = 48
+# release 1.2's outline, which the specification's die area holds; the merged
+# synthesis of release 1.4 would otherwise grow the west block by a row pair
+export TOP_OUTLINE_LOCK = 156.384 88.020
 export TOP_SRAM_PIN_CHANNEL = 6
 export TOP_SRAM_ROW_WEST = 20
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl

@@ -95,6 +95,14 @@ if {$notch_x < $sram_row_end} {
   set west_edge [snap [expr {($needed - $base) / ($notch_x - 2 * $inset)}] $row_pair]
 }
 set notch_x [snap $notch_x $site_width]
+
+# The outline is frozen once released: TOP_OUTLINE_LOCK gives the notch's
+# west edge and the west block's height (um), which then stand whatever the
+# synthesized area.
+if {[info exists ::env(TOP_OUTLINE_LOCK)] && $::env(TOP_OUTLINE_LOCK) ne ""} {
+  lassign $::env(TOP_OUTLINE_LOCK) notch_x west_edge
+  puts [format "Top outline: locked at notch x = %.3f um, west edge %.3f um" $notch_x $west_edge]
+}
 set height [expr {$lanes_top + $west_edge}]
 set notch_y [expr {$lanes_top + $strip}]
 
