@@ -118,7 +118,7 @@ Resets at the port
 ------------------
 
 ``rst_core_n`` must stay low for at least one ``clk_core`` period. The outcomes
-below are those of the hand-off design, release 1.4. Edges are ``clk_cfg``
+below are those of releases 1.3 and 1.4, whose register port is the same. Edges are ``clk_cfg``
 rising edges, counted from the fall or the rise of ``rst_core_n``.
 
 ==================================  ==========================================

@@ -485,7 +485,8 @@ register request, fields        toggle, qualified    0.8889 ns  top
 register acknowledge, rdata     toggle, qualified    0.8889 ns  top
 port-reset states               2 flops              0.8889 ns  top
 asynchronous reset inputs       reset synchronizer   0.8889 ns  both
-core reset copy on ``clk_cfg``  reset synchronizer   0.8889 ns  top, ECO 1
+core reset copy on ``clk_cfg``  reset synchronizer   0.8889 ns  top
+copy's clear to the port        asynchronous clear   0.8889 ns  top
 ==============================  ===================  =========  ==============
 
 Every domain has an asynchronous-assert, synchronous-release reset
@@ -809,10 +810,24 @@ estimate, more behind a weak driver, which a change on a path with the
 port's or the control logic's margin can take. ECO 1's copy of
 the core reset stood up to 45 um from the port's registers.
 
+No cluster starts in the top's south strip under the lanes, which holds the
+port buffers and the PHY inputs' hold delay. Placement puts about 80
+registers there (input words and queue entries next to the lanes' pins),
+and they lie outside the regions' bounds: the nearest spare is up to 105 um
+away, above the lanes, so a change that needs a spare at one of them takes a
+long wire.
+
 The spares count in the utilization: 2.78 um2 a cluster, 39 um2 at the top
 (0.23 points of 17,190 um2) and 17 um2 a lane (0.40 points of 4,143 um2).
-Release 1.3 was routed at 53.8% and 57.6%, so both levels stay inside their
-tolerance of 2 points, the lane by a small margin.
+Release 1.3 was routed at 53.8% and 57.6%, which left a lane no room for
+them. From the clock tree on, the lane's hold repair may use the kit's delay
+cells, which give its hold delay in less area than the plain buffers it took
+before (72 um2), and the lane's port buffers keep their placed size. As
+routed in run 17, the lane holds 57.5% and the top 53.9%, but the top's
+outline had grown by a row pair there. On release 1.2's outline, which the
+die area requires, the top reads 55.0%, so about 170 um2 of its cells must
+still be recovered, most readily in its setup repair, which grew by about
+98 um2 against release 1.3.
 
 Size
 ====

@@ -63,6 +63,19 @@ R5   625dd10  both, flat                own reports      +6.6      0         +8.
 15L  2879d43  lane (15's build)         sign-off, whole  +35.5     0         +9.0       0         0      2,364
 15T  2879d43  top, ECO 1 (15's build)   sign-off, whole  +11.2     0         +3.9       0         0      6,217
 R6   2879d43  both, flat, ECO 1 top     own reports      +6.6      0         +8.0       0         n/a    n/a
+16a  working  both, spares by region    GDS, flow        +21.3     0         +2.4       1         0      not measured
+16b  working  both, 2 + 12 clusters     GDS, flow        +27.4     0         +1.9       8         0      6,428
+16c  working  both, centres off macros  GDS, flow        +6.0      0         +2.9       13        0      6,589
+16d  working  both, lane delay cells    GDS, flow        +5.9      0         +2.4       34        0      6,461
+16e  working  both, SRAM keep-out       GDS, flow        +4.8      0         +4.4       39        0      6,505
+16f  9e5ee5f  both (16d again)          GDS, flow        +5.9      0         +2.4       34        0      6,461
+16L  9e5ee5f  lane (16f's build)        sign-off, whole  +18.9     0         +8.9       0         0      2,361
+16T  9e5ee5f  top (16f's build)         sign-off, part   +11.2     0         +1.9       n/a       n/a    n/a
+16g  a7299d0  both, ECO trim and round  GDS, flow        +5.9      0         +1.6       34        0      6,456
+17   a7299d0  both, clean make signoff  sign-off, whole  +11.5     0         +0.3       34        0      6,408
+17L  a7299d0  lane (17's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
+17T  a7299d0  top (17's build)          sign-off, whole  +11.5     0         +0.3       34        0      6,408
+R7   a7299d0  both, flat                own reports      +5.8      0         +8.6       34        n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -77,7 +90,9 @@ signoff`` from a clean clone of 3bcd20b), 12-read-data-and-block-nets.rst
 trials 12a to 12r), 13-release.rst (``make signoff`` from a clean clone of
 625dd10), 14-eco1.rst (ECO 1 on release 1.2's routed top; its overflow is
 the ECO's final global route), 15-release.rst (``make signoff`` from a clean
-clone of 2879d43, release 1.3).
+clone of 2879d43, release 1.3), 16-spares.rst (the spare cells and the trials
+16a to 16g), 17-release.rst (``make signoff`` from a clean clone of a7299d0;
+the top failed its die-area goal).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -89,3 +104,8 @@ layout of run 11. Trials 12a to 12r were made on trees that were not
 committed as such, on run 11's netlist; their changes landed in b6eedca to
 625dd10, and 12o to 12r give sign-off's slack alone (``--only
 slack,electrical``). R5 is the project's reports on the layout of run 13.
+Trials 16a to 16e were made on trees that were not committed as such; their
+changes landed in 9e5ee5f. 16T is a top sign-off run on 16f's build that was
+stopped after its timing, equivalence and power checks, before the rule deck.
+R7 is the project's reports in run 17; its overflow is the global-route
+stage's. Rows 16a to 16g give the flow's final report at the top.

@@ -1,31 +1,31 @@
 name,figure,value
 cdr_lane,bench_loop_latency_cycles,17
 cdr_lane,bench_mimo_valid_pct,98.43
-cdr_lane,cell_area_um2,2363.81
+cdr_lane,cell_area_um2,2361.45
 cdr_lane,core_area_um2,4143.34
 cdr_lane,die_area_um2,4284.07
 cdr_lane,excepted_endpoints,8534
 cdr_lane,exceptions,45
-cdr_lane,hold_slack_ns,0.008956
+cdr_lane,hold_slack_ns,0.008859
 cdr_lane,max_delays_ns,1.8889
 cdr_lane,period_ns,0.8889
-cdr_lane,power_mw,9.57922
-cdr_lane,setup_slack_ns,0.035517
+cdr_lane,power_mw,9.36023
+cdr_lane,setup_slack_ns,0.018896
 cdr_lane,synth_cells,10991
 cdr_lane,timed_endpoints,19349
-cdr_lane,wire_length_um,75970.3
+cdr_lane,wire_length_um,75618.3
 cdr_top,bench_loop_latency_cycles,17
 cdr_top,bench_mimo_valid_pct,98.43
-cdr_top,cell_area_um2,6214.81
-cdr_top,core_area_um2,43157.3
-cdr_top,die_area_um2,43620.8
-cdr_top,excepted_endpoints,11418
-cdr_top,exceptions,43
-cdr_top,hold_slack_ns,0.00389
+cdr_top,cell_area_um2,6407.98
+cdr_top,core_area_um2,43730.8
+cdr_top,die_area_um2,44196.6
+cdr_top,excepted_endpoints,11432
+cdr_top,exceptions,49
+cdr_top,hold_slack_ns,0.000347
 cdr_top,max_delays_ns,0.8889
 cdr_top,period_ns,0.8889
-cdr_top,power_mw,166.287
-cdr_top,setup_slack_ns,0.011184
-cdr_top,synth_cells,35158
-cdr_top,timed_endpoints,31405
-cdr_top,wire_length_um,442825
+cdr_top,power_mw,166.046
+cdr_top,setup_slack_ns,0.011533
+cdr_top,synth_cells,36630
+cdr_top,timed_endpoints,31412
+cdr_top,wire_length_um,461164
