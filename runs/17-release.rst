@@ -27,7 +27,9 @@ flow, in a working build) read::
   FAIL: utilization 55.0% (cells 6463 um2, SRAMs 2809 um2, placeable 16855 um2), target 52% +/- 2
 
 so release 1.4 needs about 170 um2 of the top's cells recovered before it
-can be made. Neither that nor a sign-off run of the locked outline was done.
+can be made. One trial on the locked outline repaired setup to 10 ps instead
+of 20 and read 55.1% (6,474 um2), so the setup margin is not what holds the
+area. No sign-off run of the locked outline was made.
 
 The top's three register-port faults each failed the bench, and ``equiv``
 and ``rtl`` proved the routed netlist, spares included, against the RTL.
