@@ -81,7 +81,10 @@ taps
 The setup repair grew most, by about 98 um2, which is where the locked
 outline's area has to come from.
 
-The top's scan shift, the top's equivalence run, the floorplan checks of
-the routed levels and the selftests were still running when this record was
-written, and their outcome is not recorded here.
+Scan shift passed through all 52 chains of the top (20,291 flops) and the
+lane's 10, ``make eq-top`` proved the routed top equal to its RTL, and the
+floorplan and spare checks of both routed levels passed. The selftests were
+still running when this record was written; on the identical build of
+trial 16g every selftest failed as expected, the spare and overflow checks'
+new ones among them.
 
