@@ -6,8 +6,9 @@ Run 17 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
 commit a7299d0 with an empty build folder, on 8 threads: both levels to GDS
 with the spares, the views of both levels, a whole sign-off run of the lane
 (17L) and then of the top (17T), the project's reports (R7), the top's
-equivalence run, the floorplan and spare checks and every selftest. It started at
-19:03 UTC. Both levels came out as trial 16g (runs/16-spares.rst), bit for
+equivalence run, the floorplan and spare checks and every selftest. It ran from
+19:03 to 21:02 UTC (119 minutes) and ended with exit status 2, from the
+top's sign-off and the overflow report. Both levels came out as trial 16g (runs/16-spares.rst), bit for
 bit in the flow's reports.
 
 The lane passed whole, and the top failed one goal::
@@ -83,8 +84,6 @@ outline's area has to come from.
 
 Scan shift passed through all 52 chains of the top (20,291 flops) and the
 lane's 10, ``make eq-top`` proved the routed top equal to its RTL, and the
-floorplan and spare checks of both routed levels passed. The selftests were
-still running when this record was written; on the identical build of
-trial 16g every selftest failed as expected, the spare and overflow checks'
-new ones among them.
+floorplan and spare checks of both routed levels passed. Every selftest failed as
+expected, the spare and overflow checks' new ones among them.
 
