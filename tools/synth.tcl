@@ -37,7 +37,12 @@ set_layout_estimate -figures {derate 0.05 aim 0.95}
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # the inner stages, written beside the netlist, guide the equivalence check
-synthesize -stages [file join [file dirname $netlist] stages]
+# effort: medium unless SYNTH_EFFORT names another
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages [file join [file dirname $netlist] stages]
 
 report_results
 report_cell_usage
