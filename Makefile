@@ -224,13 +224,13 @@ TOP_RESULTS = $(call flow_results,$(TOP),cdr_top)
 synth-top: $(TOP)/synth/cdr_top.v
 
 $(TOP)/synth.sig: $(LANE)/cdr_lane_slow.lib FORCE
-	$(call signature,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $< $(SRAM_LIB),$(SYNTHESIZE) $(SLOW_LIBS))
+	$(call signature,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $< $(SRAM_LIB),$(SYNTHESIZE_TOP) $(SLOW_LIBS))
 
 $(TOP)/synth/cdr_top.v: $(TOP)/synth.sig
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TOP_SOURCES)) > $(@D)/sources.f
 	SYNTH_MACRO_LIBS="$(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" \
-	  $(SYNTHESIZE) cdr_top $(@D)/sources.f $(TOP_SDC) $@ > $(@D)/synth.log 2>&1 \
+	  $(SYNTHESIZE_TOP) cdr_top $(@D)/sources.f $(TOP_SDC) $@ > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; false; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
@@ -241,13 +241,13 @@ TOP_MACRO_VIEWS = LANE_LEF=$(CURDIR)/$(LANE)/cdr_lane.lef LANE_SLOW_LIB=$(CURDIR
 
 $(TOP)/place.sig: $(TOP)/synth/cdr_top.v FORCE
 	$(call signature,$< $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_fast.lib \
-	  $(call layout_scripts,cdr_top),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(PLACE_STEPS))
+	  $(call layout_scripts,cdr_top) $(TOP_PLACE_SETTINGS),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(TOP_PLACE_TOOL_SETTINGS) $(PLACE_STEPS))
 
 $(TOP)/cdr_top.place.def: $(TOP)/place.sig
 	rm -rf $(TOP)/flow
 	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP)/flow \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth/cdr_top.v SDC_FILE=$(CURDIR)/$(TOP_SDC) \
-	  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) $(PLACE_STEPS) > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
+	  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) $(TOP_PLACE_TOOL_SETTINGS) $(PLACE_STEPS) > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP)/cdr_top.place.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/cdr_top.place.sdc
 	TIMING_LIBS="$(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -272,7 +272,7 @@ TOP_ROUTE_SCRIPTS = flow/scripts/top_final_report.tcl flow/scripts/top_clock_sin
 
 $(TOP)/grt.sig: $(TOP)/cdr_top.place.def FORCE
 	$(call signature,$(TOP)/cdr_top.place.odb $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib \
-	  $(LANE)/cdr_lane_fast.lib $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS) $(TOP_ROUTE_SETTINGS),$(TOP_LAYOUT) do-cts do-grt)
+	  $(LANE)/cdr_lane_fast.lib $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS) $(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS),$(TOP_LAYOUT) do-cts do-grt)
 
 $(TOP)/cdr_top.grt.odb: $(TOP)/grt.sig
 	cp $(TOP)/cdr_top.place.odb $(TOP_RESULTS)/3_place.odb
@@ -312,12 +312,12 @@ BLOCK_NET_RUN = $(shell sed -n 's/^export TOP_BLOCK_NET_RUN = //p' flow/cdr_top/
 TOP_ECO_BLOCK_NET_MARGIN = 30
 
 $(TOP)/eco.sig: $(TOP)/cdr_top.route.odb FORCE
-	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_phy_hold_trim.tcl flow/scripts/top_block_net_repair.tcl,$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS) $(TOP_PHY_HOLD_KEEP) $(BLOCK_NET_SLEW) $(BLOCK_NET_RUN) $(TOP_ECO_BLOCK_NET_MARGIN))
+	$(call signature,$< $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_phy_hold_trim.tcl flow/scripts/top_block_net_repair.tcl $(TOP_ECO_SETTINGS),$(LAYOUT_SCRIPT) $(SLOW_LIBS) $(FAST_LIBS) $(TOP_PHY_HOLD_KEEP) $(BLOCK_NET_SLEW) $(BLOCK_NET_RUN) $(TOP_ECO_BLOCK_NET_MARGIN))
 
 $(TOP)/cdr_top.eco.odb: $(TOP)/eco.sig
 	mkdir -p $(TOP_ECO)
 	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" ROUTED_DB=$(TOP)/cdr_top.route.odb ECO_SDC=$(TOP_SDC) \
-	  ECO_DIR=$(TOP_ECO) ECO_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ECO_DIR=$(TOP_ECO) ECO_DB=$@ ECO_SETTINGS_TCL=$(CURDIR)/$(TOP_ECO_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(TOP_FILL_CELLS)" PHY_HOLD_KEEP=$(TOP_PHY_HOLD_KEEP) \
 	  BLOCK_NET_SLEW=$(BLOCK_NET_SLEW) BLOCK_NET_RUN=$(BLOCK_NET_RUN) BLOCK_NET_MARGIN=$(TOP_ECO_BLOCK_NET_MARGIN) \
 	  $(LAYOUT_SCRIPT) flow/scripts/top_eco.tcl > $(TOP_ECO)/eco.log 2>&1 || { tail -30 $(TOP_ECO)/eco.log; false; }

@@ -8,6 +8,12 @@
 # here, so that the tree builder takes them for no macro tree, and get a
 # branch of their own once the tree stands (top_post_cts.tcl).
 
+# the router's own options for this step's timing repair, kept apart with the
+# other tool files
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

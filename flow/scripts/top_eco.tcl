@@ -104,10 +104,16 @@ set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 source [file join [file dirname [info script]] top_block_net_repair.tcl]
 repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) $::env(BLOCK_NET_MARGIN)
-# At its default rate for area the repair stopped 11 ps short on the routed
-# top; at 30 it sized the cells of those paths.
-set_opt_config -area_per_period 30
-repair_timing -setup -setup_margin 5 -verbose
+# the router's own settings for the ECO's repairs, kept apart with the other
+# tool files: the rate for area at which the repair sizes the cells of these
+# paths
+if {[info exists ::env(ECO_SETTINGS_TCL)]} {
+  source $::env(ECO_SETTINGS_TCL)
+}
+# Sign-off read the worst setup path 2.3 ps below this timer, and the later
+# rounds' routing moved it by a few ps more: at 5 ps in hand sign-off read
+# +3.2 ps (run 18, trial 18e), so 12 ps are kept.
+repair_timing -setup -setup_margin 12 -verbose
 route_round $block $before {} 1
 
 # second round: the PHY inputs' surplus hold delay, on the first round's wires
@@ -127,7 +133,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength
   if {[llength $near_bound] > 0} {
     repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) 50 $near_bound
   }
-  repair_timing -hold -hold_margin 1 -hold_missed_only -verbose
+  # At 1 ps in hand the round's own routing left a PHY pin at -0.8 ps (run
+  # 18, trial 18e), so 3 ps are kept, as the PHY trim keeps.
+  repair_timing -hold -hold_margin 3 -hold_missed_only -verbose
   repair_timing -setup -setup_margin 2 -verbose
   route_round $block $before {} 3
 }

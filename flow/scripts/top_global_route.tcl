@@ -5,6 +5,12 @@
 # tracks under it. M4 to M7 therefore keep 15% of their tracks in reserve for
 # detailed routing, not the platform's 25%. Set here, the placer keeps the
 # platform's figure.
+
+# the router's own options for this step's timing repair, kept apart with the
+# other tool files
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # the router's own settings, kept apart with the other tool files

@@ -8,6 +8,12 @@
 # that the placeable area (the core less lanes, channels, margins and SRAM pin
 # channels) carries the top's cells and SRAMs at TOP_UTILIZATION.
 
+# the router's own placement settings, kept apart with the other tool files
+# and read before the floorplan's first repair
+if {[info exists ::env(PLACE_SETTINGS_TCL)]} {
+  source $::env(PLACE_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
