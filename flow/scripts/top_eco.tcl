@@ -133,9 +133,12 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength
   if {[llength $near_bound] > 0} {
     repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) 50 $near_bound
   }
-  # At 1 ps in hand the round's own routing left a PHY pin at -0.8 ps (run
-  # 18, trial 18e), so 3 ps are kept, as the PHY trim keeps.
-  repair_timing -hold -hold_margin 3 -hold_missed_only -verbose
+  # Hold is repaired to 1 ps only: a buffer on a PHY input adds about three
+  # times as much delay at SS as at FF, where the flat design's setup counts
+  # from the lanes' registers. At 3 ps the flat design missed setup at SS by
+  # 1.3 ps on two PHY inputs (run 18). A pin that this round's own routing
+  # leaves short is mended by the last round below.
+  repair_timing -hold -hold_margin 1 -hold_missed_only -verbose
   repair_timing -setup -setup_margin 2 -verbose
   route_round $block $before {} 3
 }
@@ -149,6 +152,16 @@ if {[llength $near_bound] > 0} {
   global_route -start_incremental
   repair_nets_over_blocks $block $::env(BLOCK_NET_SLEW) $::env(BLOCK_NET_RUN) 50 $near_bound
   route_round $block $before {} 4
+}
+
+# last round, where the later routing left hold short: the few pins that
+# miss, at 1 ps (trial 18e's third round left a PHY pin at -0.8 ps)
+if {[sta::worst_slack_cmd min] < 0} {
+  puts "ECO: hold [format %.2f [sta::worst_slack_cmd min]] ps after the rounds above"
+  set before [placement_state $block]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 1 -hold_missed_only -verbose
+  route_round $block $before {} 5
 }
 
 # fill and supplies, as the flow leaves them
