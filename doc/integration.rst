@@ -10,15 +10,17 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The hand-off design stays release 1.3, ECO 1 on release 1.2's routed top
-(run 15), rebuilt in a clone of commit 2879d43. Release 1.4, built from the
-source into which ECO 1 was merged with spare cells at both levels, is not
-signed off yet: its top missed the die-area goal in run 17 (the README). The
-spare-cell section below describes release 1.4. The figures in the sections below still come
-from the layout of release 1.2, which the whole sign-off runs 13L (lane) and
-13T (top) judged, and from the project's reports on it (run R5), unless a
-section names a later run. Each section names the ``make`` target that
-measures its figures again on a new layout.
+The hand-off design is release 1.4, built from the source into which ECO 1
+was merged, with spare cells at both levels, and signed off in run 19
+(commit ff93bf7; the README gives its figures and the one item left open,
+the top's global-route overflow). Release 1.3, ECO 1 on release 1.2's
+routed top (run 15), is rebuilt in a clone of commit 2879d43. The outline
+and pins below are release 1.2's, which release 1.4 keeps. The other
+figures in the sections below still come from the layout of release 1.2,
+which the whole sign-off runs 13L (lane) and 13T (top) judged, and from the
+project's reports on it (run R5), unless a section names a later run. Each
+section names the ``make`` target that measures its figures again on a new
+layout.
 
 Outline and pins
 ================

@@ -825,9 +825,16 @@ cells, which give its hold delay in less area than the plain buffers it took
 before (72 um2), and the lane's port buffers keep their placed size. As
 routed in run 17, the lane holds 57.5% and the top 53.9%, but the top's
 outline had grown by a row pair there. On release 1.2's outline, which the
-die area requires, the top reads 55.0%, so about 170 um2 of its cells must
-still be recovered, most readily in its setup repair, which grew by about
-98 um2 against release 1.3.
+die area requires, the same flow read 55.0% (6,463 um2 of cells), and three
+causes were found (runs/18-top-area.rst): timing-driven placement and its
+repair buffered and sized paths far past the setup target, the repairs after
+the tree and after global route sized every cell of the top where a few
+ends failed, and the merged source's synthesis at medium effort came out
+132 um2 larger than release 1.2's. The placement now gives slack beyond the
+target back as area, the later repairs change only the cells of failing
+paths, and the top is synthesized at high effort. On the locked outline the
+routed top holds 53.4% (6,185 um2 of cells, spares included; 51.2% placed),
+and the lane 57.5%.
 
 Size
 ====

@@ -76,6 +76,21 @@ R6   2879d43  both, flat, ECO 1 top     own reports      +6.6      0         +8.
 17L  a7299d0  lane (17's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
 17T  a7299d0  top (17's build)          sign-off, whole  +11.5     0         +0.3       34        0      6,408
 R7   a7299d0  both, flat                own reports      +5.8      0         +8.6       34        n/a    n/a
+18s  15a66fb  top, locked outline       GDS, flow        +2.1      0         +1.9       16        0      6,416
+18a  working  top, slack for area       GDS, flow        +7.9      0         +1.6       21        0      6,302
+18b  working  top, 18a, area rate 1     GDS, flow        +3.7      0         +1.9       26        0      6,348
+18c  working  top, high-effort synth.   GDS, flow        +4.3      0         +1.2       22        0      6,356
+18d  working  top, 18a and high effort  GDS, flow        +4.9      0         +1.9       16        0      6,248
+18e  working  top, 18d, few-cell fixes  GDS, flow        +5.5      0         -0.8       15        0      6,138
+18e  working  top (18e's build)         sign-off, part   +3.2      0         -1.5       n/a       n/a    n/a
+18f  working  top, 18e, ECO margins     GDS, flow        +9.0      0         +3.1       15        0      6,140
+18f  working  top (18f's build)         sign-off, part   +8.0      0         +1.1       n/a       n/a    n/a
+18g  ff93bf7  top, ECO last hold round  GDS, flow        +9.7      0         +1.7       15        0      6,138
+18g  ff93bf7  top (18g's build)         sign-off, part   +8.0      0         +0.07      n/a       n/a    n/a
+19   ff93bf7  both, clean make signoff  sign-off, whole  +8.0      0         +0.07      15        0      6,138
+19L  ff93bf7  lane (19's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
+19T  ff93bf7  top (19's build)          sign-off, whole  +8.0      0         +0.07      15        0      6,138
+R8   ff93bf7  both, flat                own reports      +4.9      0         +8.5       15        n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -92,7 +107,9 @@ trials 12a to 12r), 13-release.rst (``make signoff`` from a clean clone of
 the ECO's final global route), 15-release.rst (``make signoff`` from a clean
 clone of 2879d43, release 1.3), 16-spares.rst (the spare cells and the trials
 16a to 16g), 17-release.rst (``make signoff`` from a clean clone of a7299d0;
-the top failed its die-area goal).
+the top failed its die-area goal), 18-top-area.rst (the top's cell area on
+the locked outline, with the trials 18a to 18g), 19-release.rst (``make
+signoff`` from a clean clone of ff93bf7).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -108,4 +125,10 @@ Trials 16a to 16e were made on trees that were not committed as such; their
 changes landed in 9e5ee5f. 16T is a top sign-off run on 16f's build that was
 stopped after its timing, equivalence and power checks, before the rule deck.
 R7 is the project's reports in run 17; its overflow is the global-route
-stage's. Rows 16a to 16g give the flow's final report at the top.
+stage's. Rows 16a to 16g give the flow's final report at the top. Run 18's
+trials (18-top-area.rst) were made in working trees of 15a66fb, each with a
+build folder of its own; 18s is 15a66fb itself rebuilt on this machine,
+the overflow is the global-route stage's, and the "sign-off, part" rows are
+``signoff run --only slack,electrical`` (18e also clocks). Their changes
+landed in 841ea4b, 8843510 and ff93bf7. R8 is the project's reports in run 19; its overflow
+is the global-route stage's.
