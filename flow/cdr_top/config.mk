@@ -58,6 +58,9 @@ export TOP_MIMO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # scan chains of the top's own, eleven on clk_core and one on clk_cfg
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+# cells that global placement pushed into the south strip and that the PHY
+# side does not hold there go above the lanes, before the scan stitch
+export SOUTH_STRIP_TCL = $(FLOW_SCRIPTS)/top_south_strip.tcl
 export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # spare clusters for metal-only changes (cells in spare_mix.tcl), placed once the chains are stitched
 export SPARES_TCL = $(FLOW_SCRIPTS)/spares.tcl
