@@ -12,7 +12,7 @@ constraints*.
 
 The hand-off design is release 1.4, built from the source into which ECO 1
 was merged, with spare cells at both levels. Both levels passed their whole
-sign-off runs in run 19 (commit ff93bf7), but the design is not signed off
+sign-off runs in run 20 (commit b5084b6), but the design is not signed off
 while one item stays open, the top's global-route overflow (the README
 gives the figures). Release 1.3, ECO 1 on release 1.2's
 routed top (run 15), is rebuilt in a clone of commit 2879d43. The outline

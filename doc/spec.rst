@@ -811,11 +811,12 @@ port's or the control logic's margin can take. ECO 1's copy of
 the core reset stood up to 45 um from the port's registers.
 
 No cluster starts in the top's south strip under the lanes, which holds the
-port buffers and the PHY inputs' hold delay. Placement puts about 80
-registers there (input words and queue entries next to the lanes' pins),
-and they lie outside the regions' bounds: the nearest spare is up to 105 um
-away, above the lanes, so a change that needs a spare at one of them takes a
-long wire.
+port buffers and the PHY inputs' hold delay, and the strip is exempt from
+the reach. Up to run 19 placement put 60 to 80 of the top's registers there
+(input words, queue entries and held weights), whose pins all lie above the
+lanes, up to 105 um from a spare. Since run 20 a hook after global placement
+moves every cell that the PHY side does not hold there to just above the
+lanes (runs/18-top-area.rst), and no register of the top lies in the strip.
 
 The spares count in the utilization: 2.78 um2 a cluster, 39 um2 at the top
 (0.23 points of 17,190 um2) and 17 um2 a lane (0.40 points of 4,143 um2).
@@ -833,7 +834,7 @@ ends failed, and the merged source's synthesis at medium effort came out
 132 um2 larger than release 1.2's. The placement now gives slack beyond the
 target back as area, the later repairs change only the cells of failing
 paths, and the top is synthesized at high effort. On the locked outline the
-routed top holds 53.4% (6,185 um2 of cells, spares included; 51.2% placed),
+routed top holds 53.4% (6,199 um2 of cells, spares included, in run 20),
 and the lane 57.5%.
 
 Size

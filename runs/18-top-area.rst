@@ -8,9 +8,10 @@ Release 1.4 needs the routed top within the plan's 52% +/- 2 on release
 separate working trees of commit 15a66fb, each with its own build folder and
 a copy of the same routed lane, on 8 threads, and judged by the flow's final
 report, the routed floorplan check and the cell census
-(``make report-cells``). Trials 18e, 18f and 18g also got sign-off's slack
+(``make report-cells``). Trials 18e to 18h also got sign-off's slack
 check (``signoff run --only``). Trial 18g is the layout of commit ff93bf7,
-which run 19 rebuilt from a clean clone.
+which run 19 rebuilt from a clean clone, and trial 18h that of commit
+b5084b6, which run 20 rebuilt.
 
 Where the area goes
 ===================
@@ -85,6 +86,8 @@ Trial  Change (on 15a66fb)                       Utilization  Area      Setup,  
        5) and 3 ps of hold in its third round
 18g    18f with the third round back at 1 ps     53.4%        6,138     +9.7       +1.7        15 in 14
        and a last hold round where one misses
+18h    18g, and cells that placement would put   53.4%        6,151     +21.1      +0.8        1 in 1
+       into the south strip go above the lanes
 =====  ========================================  ===========  ========  =========  ==========  ==========
 
 18b was worse than 18a, so the rate was left at the router's default. 18c
@@ -125,6 +128,7 @@ Trial  Setup, SS (worst mode)        Hold, FF (worst mode)         Other
 18g    +8.0 ps                       +0.07 ps, ``phy2_data[82]``   electrical pass
                                      (eight PHY pins under 1.1
                                      ps)
+18h    +26.3 ps                      +0.30 ps                      electrical pass
 =====  ============================  ============================  =====================
 
 18e's 23 ends under 15 ps all run from ``in_word`` registers into the
@@ -138,6 +142,31 @@ there adds about three times as much delay at SS as at FF. In 18g the
 round keeps 1 ps again and a last round mends the pins that still miss (one
 round of two nets in 18g); flat timing: func SS setup +4.9 ps, FF hold
 +8.5 ps, shift SS +378.6 ps and FF +8.5 ps, all met.
+
+The south strip
+===============
+
+Run 19's worst setup path (+8.0 ps) started at ``in_word[461]``, which
+stood in the south strip under lane 1 (y = 1.1 um): its data came from the
+lane's north pin (y = 76 um) and went back up to the crosstalk stage above
+the lanes, through a chain of placement, length and slew buffers (75 um of
+wire each way). Run 19's placement held 64 registers in the strip (26 input
+words, 16 crosstalk queue entries, 19 held weights and rows, 3 spare flops),
+none of which the PHY side needs there. Global placement leaves cells over
+the lanes, and detailed placement puts those over a lane's lower half into
+the strip. Trial 18h's hook (``flow/scripts/top_south_strip.tcl``) moves,
+after global placement and before the scan stitch, every cell in the strip
+or over a lane to the same x just above the lanes, unless a south-edge port
+or a lane pin on a lane's lower half holds it, directly or through nets of
+at most eight pins: of 1,347 such cells 1,106 stayed and 241 moved (91
+registers), and no functional register was left in the strip. A first
+version that moved only the cells already in the strip moved 78 (43
+registers); detailed placement then put 19 registers from over the lanes
+into the strip again, and sign-off read +17.1 ps setup, +0.15 ps hold and
+19 tracks of overflow. With 18h sign-off read +26.3 ps setup and +0.30 ps
+hold, the flat design +5.7 ps setup at SS and +8.6 ps hold at FF, and the
+global-route stage 1 track of overflow in 1 gcell (M4, x = 27.36 um, y =
+132.81 um, the first SRAM's pin edge).
 
 Not run on the trials: the whole sign-off runs, the project's other
 reports, and the lane, which did not change (its synthesis ran again and

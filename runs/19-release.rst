@@ -75,5 +75,5 @@ total less  6,408.0         6,137.7
 taps
 ==========  ==============  ==============
 
-Both runs renewed runs/signoff.csv (``--record``). The top's pictures in
-runs/ are this run's layout.
+Both runs renewed runs/signoff.csv (``--record``), which run 20 renewed
+again; the top's pictures in runs/ are run 20's.

@@ -91,6 +91,12 @@ R7   a7299d0  both, flat                own reports      +5.8      0         +8.
 19L  ff93bf7  lane (19's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
 19T  ff93bf7  top (19's build)          sign-off, whole  +8.0      0         +0.07      15        0      6,138
 R8   ff93bf7  both, flat                own reports      +4.9      0         +8.5       15        n/a    n/a
+18h  b5084b6  top, south strip cleared  GDS, flow        +21.1     0         +0.8       1         0      6,151
+18h  b5084b6  top (18h's build)         sign-off, part   +26.3     0         +0.30      n/a       n/a    n/a
+20   b5084b6  both, clean make signoff  sign-off, whole  +26.3     0         +0.30      1         0      6,151
+20L  b5084b6  lane (20's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
+20T  b5084b6  top (20's build)          sign-off, whole  +26.3     0         +0.30      1         0      6,151
+R9   b5084b6  both, flat                own reports      +5.7      0         +8.6       1         n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -108,8 +114,9 @@ the ECO's final global route), 15-release.rst (``make signoff`` from a clean
 clone of 2879d43, release 1.3), 16-spares.rst (the spare cells and the trials
 16a to 16g), 17-release.rst (``make signoff`` from a clean clone of a7299d0;
 the top failed its die-area goal), 18-top-area.rst (the top's cell area on
-the locked outline, with the trials 18a to 18g), 19-release.rst (``make
-signoff`` from a clean clone of ff93bf7).
+the locked outline and its south strip, with the trials 18a to 18h),
+19-release.rst (``make signoff`` from a clean clone of ff93bf7),
+20-release.rst (``make signoff`` from a clean clone of b5084b6).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -130,5 +137,5 @@ trials (18-top-area.rst) were made in working trees of 15a66fb, each with a
 build folder of its own; 18s is 15a66fb itself rebuilt on this machine,
 the overflow is the global-route stage's, and the "sign-off, part" rows are
 ``signoff run --only slack,electrical`` (18e also clocks). Their changes
-landed in 841ea4b, 8843510 and ff93bf7. R8 is the project's reports in run 19; its overflow
-is the global-route stage's.
+landed in 841ea4b, 8843510 and ff93bf7, and 18h's in b5084b6. R8 and R9 are the project's reports in runs 19 and
+20; their overflow is the global-route stage's.
