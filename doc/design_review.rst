@@ -394,8 +394,14 @@ R12-10  none      Worked and held. Every spare input is its own   None needed, b
 Release 1.4 answers two of these rows in its layout. For R12-2, the lane's
 hold repair may use the kit's delay cells from the clock tree on, with the
 port buffers held at their placed size, which took the routed lane from 58.2%
-to 57.5% with the spares in (run 16). The top has no such margin, and its
-routed utilization moved between 53.7% and 54.7% over the trials of run 16.
+to 57.5% with the spares in (run 16). The top on its locked outline read
+55.0% with the spares; its area was recovered at three causes (placement's
+buffering and sizing past the setup target, repairs after placement that
+sized every cell, the merged source's synthesis draw), and it holds 53.4% in
+the release run, 0.6 points inside the tolerance rather than the 0.5 points
+asked for before the spares (runs 18 and 20). Its routed utilization moved
+between 53.7% and 54.7% over the trials of run 16, so that margin is not
+held against another draw.
 R12-9's reason was wrong and is gone from the specification, and the mix
 still has no XOR. The spare report covers R12-10 and the counts, ties,
 chains, clocks and reach in CI and in ``make signoff``. The trial metal
