@@ -408,3 +408,146 @@ chains, clocks and reach in CI and in ``make signoff``. The trial metal
 changes proposed for R12-1 and R12-3 to R12-8 have not been made, so those
 rows stay open, and the README lists them.
 
+Address-error flag (R-13)
+=========================
+
+A review that had no part in the change worked release 1.5's address-error
+flag (ECO 2) through the requirements, the change request, the specification
+and the interface, and through a trial of the change's metal edit on a copy of
+a trial layout of the top that differs from release 1.4's. In that layout
+``spare_core_7`` was the nearer cluster; on release 1.4's routed top it is
+``spare_core_6``, and run 21 gives that layout's figures. The listed set is
+0x000 to 0x008, 0x010 to 0x01A, 0x020 to 0x025 and 0x028 to 0x02B, 30
+addresses. E1 is the first ``clk_cfg`` edge after ``rst_core_n`` falls. Delays
+are estimates from the kit's SS and FF tables with the platform's wire
+estimate from placement, not layout figures.
+
+======  ========  ==================================================  ==============================================  ==============================
+ID      Severity  Failing case                                        Fix                                             Test or run
+======  ========  ==================================================  ==============================================  ==============================
+R13-1   medium    An unlisted read of 0x009 is served by the core,    The row gives its outcome for a fall at least   ``unlisted_address`` with
+                  which sets bit 10, and its acknowledge toggle is    one core period before the acknowledge edge,    ``rst_core_n`` swept across an
+                  back, so ``ack_take`` is high before E1.            and says that for a later fall the ``cfg_ack``  unlisted read. The window is
+                  ``rst_core_n`` falls 0.5 ns before E1. The          at E1 belongs to an access that the reset       reasoning only, because a
+                  interface's port section says that such a fall may  undid, so bit 10 ends clear and the controller  zero-delay simulation acts at
+                  act from E2 only, so ``cfg_ack`` rises at E1,       is not told.                                    E1.
+                  ``pending`` clears and the access is not served
+                  again. The core reset clears bit 10, which then
+                  reads 0 although the fall came before the access's
+                  ``cfg_ack``. The sticky table's row says that the
+                  access is served after the reset and sets bit 10
+                  then.
+R13-2   low       With ``phy0_rst_n`` held low, the controller reads  The row says that a lane reset itself neither   ``unlisted_address`` with an
+                  0x009. The port and the register file are not in    sets nor clears bit 10 and that an unlisted     unlisted read while
+                  that reset, so the access sets bit 10, but the row  access during it sets it as usual. The          ``phy0_rst_n`` is low and in
+                  for ``phy{n}_rst_n`` says that bit 10 neither sets  first-cycle row covers each of the three        the first cycle after it
+                  nor clears while it is low. The row for an access   resets.                                         rises.
+                  in the first cycle after a reset names either
+                  reset, and no row gives the outcome of an access
+                  in the first cycle after ``phy{n}_rst_n`` ends.
+R13-3   low       A write to ``ID`` (0x000), ``STATUS``,              One sentence under the register map says that   ``unlisted_address``, with a
+                  ``LOOP_STARTS`` or ``PHASE[n]``, a read of          only the address decides, so a write to a       write to every read-only and a
+                  ``LAG_COMMIT`` (0x006) or ``DELAY_COMMIT``, and a   read-only register, a read of a write-only one  read of every write-only
+                  write of bits 31 to 16 are all accesses that the    and unused fields of a listed register set no   address.
+                  map does not serve, yet they touch listed           flag, and that a read of a write-only register
+                  addresses. The RTL and the metal change leave bit   returns 0.
+                  10 clear for them and a read of 0x006 returns 0,
+                  while the interface states neither outcome, so a
+                  testbench written from it cannot check them.
+R13-4   none      Worked and held. Every boundary (0x008/0x009,       None needed.                                    ``unlisted_address`` over both
+                  0x00F/0x010, 0x01A/0x01B, 0x01F/0x020,                                                              sides of each boundary and
+                  0x025/0x026, 0x027/0x028, 0x02B/0x02C, 0x3FF) and                                                   0x040, 0x203 and 0x3FF.
+                  all 1,024 addresses were worked through the RTL                                                     eqcheck of the changed netlist
+                  decode and through the 21 gates of the metal                                                        against the patched RTL.
+                  change. Both flag exactly the 994 addresses
+                  outside the listed set. The high bits cannot alias
+                  a block (0x040, 0x203, 0x3FF), because both
+                  decodes take a9 to a6 low, and the ``STICKY``
+                  select needs all ten bits.
+R13-5   none      Worked and held. A set needs an unlisted address    None needed.                                    ``unlisted_address``, with a
+                  and a clear needs 0x003, which is listed, so they                                                   write of 1 to bit 10 right
+                  are exclusive as functions of ``access_addr``                                                       after an unlisted access, and
+                  alone and never fall in one cycle. The metal                                                        eqcheck.
+                  change still lets the set win (AO21 with the set
+                  on its B input), as the change request asks, and
+                  equivalence does not depend on the order.
+R13-6   none      Worked and held. ``rst_core_n`` alone, a fall at    None needed.                                    ``unlisted_address`` with each
+                  least one core period before the edge, mid-traffic                                                  reset alone, during an
+                  and overlapping ``rst_cfg_n`` give the rows'                                                        unlisted access and in the
+                  outcomes. The flag's reset pin goes to the net of                                                   first cycle after it ends, and
+                  the ten other flags (one reset root), so it clears                                                  the four-state reset
+                  and releases with them, and the first access after                                                  simulation.
+                  the reset is served at F4 or F5, many core cycles
+                  after the release. For ``rst_cfg_n`` alone, a
+                  request whose toggle is already in the core's
+                  synchronizer may be served or dropped, as a write
+                  is in the port's table.
+R13-7   none      Worked and held. The change takes 21 gates and one  None needed.                                    eqcheck of the changed netlist
+                  flop: 2 AND4, 2 NOR2, 1 AND3, 4 INV, 3 AND2, 4                                                      against the patched RTL, and
+                  AO21, 2 NAND2, 1 OR2 and 2 AO22. A cluster holds                                                    the ``base_layers`` judgment
+                  one AND4, one NOR2 and two AO21, so two clusters                                                    of the ECO's sign-off.
+                  are needed, as they are for an independent mapping
+                  (three AND4 terms, two NOR2 and four AO21 from the
+                  QN outputs). ``spare_core_7`` (13 um from the
+                  address flops) gives the flop and 17 gates and
+                  keeps only 2 flops and an OA21, and
+                  ``spare_core_6`` gives an AND4, a NOR2 and two
+                  AO21, 38 um from ``spare_core_7``. The flop must
+                  come from a ``clk_core`` cluster, because the
+                  port's clusters are on ``clk_cfg`` and the flag
+                  would then need a crossing. ``spare_core_7_dff0``
+                  is on the flags' clock tree and is renamed
+                  ``u_regfile.sticky[10]$_DFF_PP0_``.
+R13-8   none      Worked and held. The longest new path runs from     None needed, though the slack left on the       Sign-off's setup and hold at
+                  ``access_addr[4]`` through an INV and an AO22 in    address paths is small.                         both corners on the routed ECO
+                  ``spare_core_7``, 38 um to an AO21x1 in                                                             database.
+                  ``spare_core_6``, 38 um back and through four more
+                  gates to the flag, 534 ps of data path and +295 ps
+                  of slack at SS against the 888.9 ps period.
+                  ``ack_rdata[10]`` gains one AO21 (44 ps) at +95
+                  ps, and hold at FF is +42 ps on the flag and +46
+                  ps on ``ack_rdata[10]``. The address flops' x1
+                  outputs now run to both clusters, so existing
+                  paths through them lose 22 to 79 ps, and the worst
+                  (``access_addr[0]`` to ``u_xtalk.coef_up[19]``)
+                  falls from +64 to +27 ps by the same estimate,
+                  about the top's worst slack.
+R13-9   medium    The used flop is on no chain, but the               The specification states that the flag stays    Floorplan check and scan shift
+                  specification's scan section still puts every flop  off the chains, because joining needs a scan    simulation of all 52 chains on
+                  but the synchronizer stages on a chain, and no      mux (an AO22 and an inverted ``scan_en``), no   the changed database.
+                  document gives the reason, as R12-8 asked. The      AO22 is left in ``spare_core_7``, and the
+                  floorplan check's flop census lists                 chain's length and polarity would change. The
+                  ``u_regfile.sticky[10]$_DFF_PP0_``, a               floorplan check accepts that flop by name. The
+                  ``DFFASRHQNx1`` that is neither a spare by name     52 chains keep their stitching records and
+                  nor behind a ``_scan_mux``, among the flops left    must still shift.
+                  out, and fails. The flag's faults and those of the
+                  gates that feed only the flag (about 150 stuck-at
+                  faults, about 0.05% of the top's) cannot be tested
+                  by scan, and the flag is an X into
+                  ``ack_rdata[10]`` in a capture with
+                  ``access_valid`` high at 0x003.
+R13-10  medium    The spare report on the trial's database fails 4    The ECO's configuration gives the report the    Spare report on the routed ECO
+                  of 15 items: counts (335 of 336,                    list of used spares and the renamed flop,       database in ``make signoff``.
+                  ``spare_core_7_dff0`` missing after its rename),    which it judges as used, connected and off the
+                  tie inputs (660 of 711), tie nets (the flag's SETN  ties, and it judges every other spare as
+                  on ``spare_core_7_hi``) and outputs (21 spares      before.
+                  drive loads). ``make signoff`` runs that report on
+                  the routed top, so the release cannot pass.
+R13-11  low       The report's reach still counts used spares, so it  The reach counts free spares only, and the      Spare report on the routed ECO
+                  prints 31.9 to 36.9 um for the register file after  specification says that the register file's     database.
+                  the change. Counting only free spares, the nearest  reach is about 48 um for those kinds after ECO
+                  AND4, AO21 and NOR2 are about 47, 48 and 46 um      2.
+                  from the farthest register-file registers, past
+                  the plan's 45 um, and ``spare_core_7`` keeps only
+                  two flops and an OA21. A next change in the
+                  register file pays for that distance (R12-1).
+R13-12  none      Worked and held. The clear is ``access_valid``,     None needed.                                    ``unlisted_address``, with a
+                  address 0x003, ``access_we`` and                                                                    read of ``STICKY`` before and
+                  ``access_wdata[10]``, from the flops' QN through a                                                  after a clear.
+                  NOR2 and a NAND2. The read term ``access_valid``
+                  and address 0x003 and the flag is ORed into
+                  ``ack_rdata[10]``'s next state, which release 1.4
+                  leaves 0 for that address and holds when no access
+                  is served. A read of ``STICKY`` then shows bit 10
+                  from the access after the one that set it.
+======  ========  ==================================================  ==============================================  ==============================
