@@ -33,7 +33,25 @@ set rules {
   logic      name   {\$_}
   logic      name   {^u_[^/]*\.}
 }
-set classes {logic clock setup hold electrical port scan eco spare tap}
+set classes {logic clock setup hold electrical port scan eco used_spare spare tap}
+
+# Spares that a metal-only change took, by their current names (SPARE_USED:
+# one "spare_name current_name" a line), are counted apart from the free ones.
+set used_spares [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    fail "no list of used spares $::env(SPARE_USED)"
+  }
+  set handle [open $::env(SPARE_USED)]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] == 2} {
+      dict set used_spares [lindex $line 1] [lindex $line 0]
+    } elseif {[string trim $line] ne ""} {
+      fail "unparsed line of $::env(SPARE_USED): $line"
+    }
+  }
+  close $handle
+}
 
 # ---------------------------------------------------------------------------
 # census of one database
@@ -126,6 +144,8 @@ if {[info exists ::env(CELLS_DB)]} {
       set class macro
     } elseif {[dict exists $clock_cells $name]} {
       set class clock
+    } elseif {[dict exists $used_spares $name]} {
+      set class used_spare
     } else {
       set index 0
       foreach {rule_class field pattern} $rules {
@@ -181,11 +201,19 @@ if {[llength $stages] < 2} {
 set placed [lindex $stages 0]
 set routed [lindex $stages end]
 
-# the stage that added each routed cell
+# the stage that added each routed cell; a used spare that was renamed is
+# the cell that it was
+set renamed_from [dict create]
+dict for {current spare} $used_spares {
+  if {$current ne $spare} {
+    dict set renamed_from $current $spare
+  }
+}
 set added_at [dict create]
 dict for {name record} $cells($routed) {
+  set earlier [expr {[dict exists $renamed_from $name] ? [dict get $renamed_from $name] : $name}]
   foreach stage $stages {
-    if {[dict exists $cells($stage) $name]} {
+    if {[dict exists $cells($stage) $name] || [dict exists $cells($stage) $earlier]} {
       dict set added_at $name $stage
       break
     }
@@ -222,16 +250,21 @@ foreach stage [list $placed $routed] {
 dict for {name record} $cells($routed) {
   set class [class_of $name $record]
   set stage [dict get $added_at $name]
+  set earlier [expr {[dict exists $cells($placed) $name] || ![dict exists $renamed_from $name] ? $name : [dict get $renamed_from $name]}]
   if {$stage ne $placed} {
     incr added($class,$stage)
-  } elseif {[lindex [dict get $cells($placed) $name] 1] ne [lindex $record 1]} {
+  } elseif {[lindex [dict get $cells($placed) $earlier] 1] ne [lindex $record 1]} {
     incr resized($class)
-    set change [expr {[lindex $record 2] - [lindex [dict get $cells($placed) $name] 2]}]
+    set change [expr {[lindex $record 2] - [lindex [dict get $cells($placed) $earlier] 2]}]
     set resized_area($class) [expr {[info exists resized_area($class)] ? $resized_area($class) + $change : $change}]
   }
 }
+set renamed_to [dict create]
+dict for {current spare} $renamed_from {
+  dict set renamed_to $spare $current
+}
 dict for {name record} $cells($placed) {
-  if {![dict exists $cells($routed) $name]} {
+  if {![dict exists $cells($routed) $name] && !([dict exists $renamed_to $name] && [dict exists $cells($routed) [dict get $renamed_to $name]])} {
     incr removed([lindex $record 0])
   }
 }

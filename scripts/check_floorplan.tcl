@@ -1,8 +1,9 @@
 # Holds a placed level to its floorplan and scan targets
 #
 # CHECK_DESIGN names the placed .odb (or a .def, read over the LEFs in
-# CHECK_LEFS), and CHECK_CONFIG the level's flow settings. Every failed check
-# prints FAIL, and the script exits 1 if any did.
+# CHECK_LEFS), and CHECK_CONFIG the level's flow settings. After a metal-only
+# change, SPARE_USED may name the file of used spares (plan name and current
+# name a line). Every failed check prints FAIL, and the script exits 1 if any did.
 
 set failures 0
 proc fail {message} {
@@ -430,19 +431,43 @@ proc data_driver {net} {
   return ""
 }
 
+# used spares by current name, taken as text to keep odb's escaped brackets
+set used_spares [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {[catch {open $::env(SPARE_USED)} file]} {
+    fail "cannot read SPARE_USED ($::env(SPARE_USED))"
+  } else {
+    foreach line [split [read $file] "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} {
+        continue
+      }
+      if {[regexp {^(\S+)\s+(\S+)$} $line -> spare current]} {
+        dict set used_spares $current $spare
+      } else {
+        fail "[file tail $::env(SPARE_USED)]: '$line' is not a spare and its current name"
+      }
+    }
+    close $file
+  }
+}
+
 set scan_flops 0
 set muxed 0
 set plain {}
 set synchronizers 0
 set spare_flops 0
+set used_spare_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master]} {
     continue
   }
-  # Spare flops stay off the chains, and the spare report judges them.
-  if {[string match spare_* $name]} {
+  # Spare flops stay off the chains, used ones too, and the spare report judges them.
+  if {[dict exists $used_spares $name]} {
+    incr used_spare_flops
+  } elseif {[string match spare_* $name]} {
     incr spare_flops
   } elseif {[is_synchronizer $name]} {
     incr synchronizers
@@ -462,7 +487,11 @@ foreach inst [$block getInsts] {
     lappend plain $name
   }
 }
-set message "$scan_flops SDFH scan flops, $muxed reset flops behind a scan mux, $synchronizers synchronizer stages and $spare_flops spare flops plain"
+if {[dict size $used_spares] == 0} {
+  set message "$scan_flops SDFH scan flops, $muxed reset flops behind a scan mux, $synchronizers synchronizer stages and $spare_flops spare flops plain"
+} else {
+  set message "$scan_flops SDFH scan flops, $muxed reset flops behind a scan mux, $synchronizers synchronizer stages, $spare_flops free spare flops plain and $used_spare_flops used spare flops plain, on no chain"
+}
 if {[llength $plain] == 0 && $scan_flops > 0} {
   pass $message
 } else {

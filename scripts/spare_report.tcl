@@ -1,8 +1,9 @@
 # Spare cells of one level against its spare plan
 #
-# SPARE_DB names the level's .odb and SPARE_PLAN its plan. Every item prints
-# PASS or FAIL, and the script exits 1 if any item failed or an input could
-# not be read.
+# SPARE_DB names the level's .odb and SPARE_PLAN its plan. After a metal-only
+# change, SPARE_USED may name a file of the spares it used, one a line as
+# plan name and current name. Every item prints PASS or FAIL, and the script
+# exits 1 if any item failed or an input could not be read.
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -18,7 +19,11 @@ foreach name {SPARE_DB SPARE_PLAN REPORT_OUT} {
     fail "$name is not set"
   }
 }
-foreach name {SPARE_DB SPARE_PLAN} {
+set inputs {SPARE_DB SPARE_PLAN}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  lappend inputs SPARE_USED
+}
+foreach name $inputs {
   if {![file readable $::env($name)]} {
     fail "cannot read $name ($::env($name))"
   }
@@ -140,6 +145,37 @@ foreach group $spare_groups {
   }
 }
 
+# used spares: plan name -> current name, and back
+set used [dict create]
+set used_by_current [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set file [open $::env(SPARE_USED)]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    # Names are taken as text, not as Tcl lists, to keep odb's escaped brackets.
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> spare current]} {
+      fail "[file tail $::env(SPARE_USED)]: '$line' is not a spare and its current name"
+    }
+    if {![dict exists $planned $spare]} {
+      fail "[file tail $::env(SPARE_USED)]: $spare is not a spare of the plan"
+    }
+    if {[dict exists $used $spare] || [dict exists $used_by_current $current]} {
+      fail "[file tail $::env(SPARE_USED)]: $spare or $current is listed twice"
+    }
+    dict set used $spare $current
+    dict set used_by_current $current $spare
+  }
+  if {[dict size $used] == 0} {
+    fail "[file tail $::env(SPARE_USED)] lists no spare"
+  }
+}
+set left_out [expr {[dict size $used] ? ", [dict size $used] used spares left out" : ""}]
+
 # spares in the database
 set found [dict create]
 set extra {}
@@ -157,6 +193,25 @@ foreach inst [$block getInsts] {
     dict set found $name $inst
   }
 }
+# a renamed spare counts under its plan name
+set renamed_left {}
+dict for {spare current} $used {
+  if {$current eq $spare} {
+    continue
+  }
+  if {[dict exists $found $spare]} {
+    lappend renamed_left $spare
+  }
+  set inst [$block findInst $current]
+  if {$inst eq "NULL"} {
+    dict unset found $spare
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $planned $spare] 3]} {
+    dict unset found $spare
+    lappend wrong_cell "$current as $spare ([[$inst getMaster] getName])"
+  } else {
+    dict set found $spare $inst
+  }
+}
 if {[dict size $found] + [llength $extra] + [llength $wrong_cell] == 0} {
   fail "no spare cells (spare_*) in [file tail $::env(SPARE_DB)]"
 }
@@ -165,33 +220,56 @@ if {[dict size $found] + [llength $extra] + [llength $wrong_cell] == 0} {
 set roles [concat $kinds tielo tielo_d tiehi]
 set want [dict create]
 set have [dict create]
+set taken [dict create]
 dict for {name record} $planned {
   lassign $record group_name prefix kind
   dict incr want $group_name,$kind
   if {[dict exists $found $name]} {
     dict incr have $group_name,$kind
+    if {[dict exists $used $name]} {
+      dict incr taken $group_name,$kind
+    }
   }
 }
 set group_names [lmap group $spare_groups {lindex $group 0}]
 say ""
-say "spares by kind and group, found/planned"
-say [format "%-8s %s %11s" kind [join [lmap group $group_names {format %11s $group}] ""] total]
+if {[dict size $used] == 0} {
+  say "spares by kind and group, found/planned"
+  say [format "%-8s %s %11s" kind [join [lmap group $group_names {format %11s $group}] ""] total]
+} else {
+  say "spares by kind and group, found/planned, and of those found the used and the free"
+  say [format "%-8s %s %11s %5s %5s" kind [join [lmap group $group_names {format "%11s %5s %5s" $group used free}] ""] \
+    total used free]
+}
 set total_want 0
 set total_have 0
+set total_taken 0
 foreach role $roles {
   set row {}
   set role_want 0
   set role_have 0
+  set role_taken 0
   foreach group $group_names {
     set planned_count [expr {[dict exists $want $group,$role] ? [dict get $want $group,$role] : 0}]
     set found_count [expr {[dict exists $have $group,$role] ? [dict get $have $group,$role] : 0}]
-    lappend row [format %11s $found_count/$planned_count]
+    set used_count [expr {[dict exists $taken $group,$role] ? [dict get $taken $group,$role] : 0}]
+    if {[dict size $used] == 0} {
+      lappend row [format %11s $found_count/$planned_count]
+    } else {
+      lappend row [format "%11s %5d %5d" $found_count/$planned_count $used_count [expr {$found_count - $used_count}]]
+    }
     incr role_want $planned_count
     incr role_have $found_count
+    incr role_taken $used_count
   }
-  say [format "%-8s %s %11s" $role [join $row ""] $role_have/$role_want]
+  if {[dict size $used] == 0} {
+    say [format "%-8s %s %11s" $role [join $row ""] $role_have/$role_want]
+  } else {
+    say [format "%-8s %s %11s %5d %5d" $role [join $row ""] $role_have/$role_want $role_taken [expr {$role_have - $role_taken}]]
+  }
   incr total_want $role_want
   incr total_have $role_have
+  incr total_taken $role_taken
 }
 set missing {}
 foreach name [dict keys $planned] {
@@ -200,6 +278,9 @@ foreach name [dict keys $planned] {
   }
 }
 set message "$total_have of $total_want planned spares in place ([llength $group_names] groups, [llength $prefixes] clusters)"
+if {[dict size $used] > 0} {
+  append message ", $total_taken of them used and [expr {$total_have - $total_taken}] free"
+}
 if {[llength $missing] > 0} {
   append message ", [llength $missing] missing such as [some $missing]"
 }
@@ -220,25 +301,125 @@ dict for {name inst} $found {
 verdict [expr {[llength $unplaced] == 0}] \
   "placement: [expr {[dict size $found] - [llength $unplaced]}] of [dict size $found] spares placed[expr {[llength $unplaced] ? ", unplaced: [some $unplaced]" : ""}]"
 
-# reach from each region's registers to the nearest spare of each kind
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# used spares
+# The database keeps no record of where a spare stood before the change, so a
+# used cell is held to its cluster instead: no farther from the cluster's
+# tielo cell than the farthest free spare of any cluster stands from its own.
+if {[dict size $used] > 0} {
+  set spread 0.0
+  dict for {name inst} $found {
+    set prefix [lindex [dict get $planned $name] 1]
+    if {![dict exists $used $name] && [dict exists $found ${prefix}_tielo] && [$inst isPlaced]} {
+      set spread [expr {max($spread, [distance [centre $inst] [centre [dict get $found ${prefix}_tielo]]])}]
+    }
+  }
+  set used_faults {}
+  set used_lines {}
+  dict for {spare current} $used {
+    lassign [dict get $planned $spare] group_name prefix kind master clock
+    if {$current ne $spare && $spare in $renamed_left} {
+      lappend used_faults "$spare still stands beside $current"
+    }
+    set inst [$block findInst $current]
+    if {$inst eq "NULL"} {
+      lappend used_faults "no cell $current for $spare"
+      lappend used_lines [format "%-22s %-7s %-36s %s" $spare $kind $current missing]
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend used_faults "$current is [[$inst getMaster] getName], not $master"
+    }
+    if {![$inst isPlaced]} {
+      lappend used_faults "$current unplaced"
+      lappend used_lines [format "%-22s %-7s %-36s %s" $spare $kind $current unplaced]
+      continue
+    }
+    lassign [centre $inst] x y
+    lappend used_lines [format "%-22s %-7s %-36s %7.2f %7.2f" $spare $kind $current $x $y]
+    if {![dict exists $found ${prefix}_tielo]} {
+      lappend used_faults "$current has no ${prefix}_tielo to stand by"
+    } elseif {[distance [list $x $y] [centre [dict get $found ${prefix}_tielo]]] > $spread} {
+      lappend used_faults [format "%s %.1f um from %s_tielo" $current [distance [list $x $y] [centre [dict get $found ${prefix}_tielo]]] $prefix]
+    }
+
+    # at least one input off the ties, and an output with a load
+    set ties_of_cluster [list ${prefix}_lo ${prefix}_lo_d ${prefix}_hi]
+    set inputs_off 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ($clock ne "" && $pin eq "CLK")} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set load_name [[$load getInst] getName]
+          if {$load_name eq $current || ![$load isInputSignal]} {
+            continue
+          }
+          # a used tie counts as such only where it feeds more than its cluster's free spares
+          if {$kind in {tielo tielo_d tiehi} && [dict exists $found $load_name] && ![dict exists $used $load_name]
+              && [lindex [dict get $planned $load_name] 1] eq $prefix} {
+            continue
+          }
+          incr loaded
+        }
+        incr loaded [llength [$net getBTerms]]
+      } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties_of_cluster)} {
+        incr inputs_off
+      }
+    }
+    if {$inputs_off == 0 && $kind ni {tielo tielo_d tiehi}} {
+      lappend used_faults "$current has every input on its ties"
+    }
+    if {$loaded == 0} {
+      lappend used_faults "$current drives no load"
+    }
+  }
+
+  say ""
+  say "used spares, centre (um)"
+  say [format "%-22s %-7s %-36s %7s %7s" spare kind "current name" x y]
+  foreach line $used_lines {
+    say $line
+  }
+  verdict [expr {[llength $used_faults] == 0}] \
+    [format "used: %d spares, each on its planned cell within %.1f um of its cluster's tie, with an input off the ties and a load%s" \
+      [dict size $used] $spread [expr {[llength $used_faults] ? ", faults: [some $used_faults]" : ""}]]
+}
+
+# reach from each region's registers to the nearest spare of each kind
 foreach kind $kinds {
   set kind_places($kind) {}
+  set free_places($kind) {}
 }
 dict for {name inst} $found {
   set kind [lindex [dict get $planned $name] 2]
   if {[info exists kind_places($kind)] && [$inst isPlaced]} {
     lappend kind_places($kind) [centre $inst]
+    if {![dict exists $used $name]} {
+      lappend free_places($kind) [centre $inst]
+    }
   }
 }
 # registers in the plan's exempt areas lie outside the regions' bounds and are reported apart
 set registers [dict create]
 set kept_out {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+      && ![dict exists $used_by_current [$inst getName]]} {
     lassign [centre $inst] x y
     set inside 0
     foreach exempt $spare_reach_exempt {
@@ -253,6 +434,27 @@ foreach inst [$block getInsts] {
       dict set registers [$inst getName] $inst
     }
   }
+}
+
+# largest distance from any of the places {name x y} to the nearest of the spares {x y}, and where
+proc farthest {places spares} {
+  set worst -1.0
+  set farthest ""
+  foreach place $places {
+    lassign $place name x y
+    set nearest ""
+    foreach spare $spares {
+      set distance [distance [list $x $y] $spare]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+      set farthest $name
+    }
+  }
+  list $worst $farthest
 }
 
 say ""
@@ -274,6 +476,7 @@ foreach region $spare_regions {
   if {[llength $places] == 0} {
     fail "region $region_name ($patterns) holds no register"
   }
+  set region_places($region_name) $places
   set row {}
   set over {}
   foreach kind $kinds {
@@ -282,21 +485,7 @@ foreach region $spare_regions {
       lappend over "$kind (no spare placed)"
       continue
     }
-    set worst -1.0
-    foreach place $places {
-      lassign $place name x y
-      set nearest ""
-      foreach spare $kind_places($kind) {
-        set distance [expr {abs($x - [lindex $spare 0]) + abs($y - [lindex $spare 1])}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      if {$nearest > $worst} {
-        set worst $nearest
-        set farthest $name
-      }
-    }
+    lassign [farthest $places $kind_places($kind)] worst farthest
     lappend row [format %7.1f $worst]
     if {$worst > $bound} {
       lappend over [format "%s %.1f um at %s" $kind $worst $farthest]
@@ -308,27 +497,35 @@ foreach region $spare_regions {
       [expr {[llength $over] ? ", over: [some $over]" : ""}]]]
 }
 if {[llength $kept_out]} {
-  set worst -1.0
-  foreach place $kept_out {
-    lassign $place name x y
-    set nearest ""
-    foreach kind $kinds {
-      foreach spare $kind_places($kind) {
-        set distance [expr {abs($x - [lindex $spare 0]) + abs($y - [lindex $spare 1])}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-    }
-    if {$nearest ne "" && $nearest > $worst} {
-      set worst $nearest
-      set farthest $name
-    }
-  }
+  lassign [farthest $kept_out [concat {*}[lmap kind $kinds {set kind_places($kind)}]]] worst farthest
   say [format "%-9s %9d %6s %7.1f um to the nearest spare, at %s (no bound)" exempt [llength $kept_out] - $worst $farthest]
 }
 foreach line $region_lines {
   verdict {*}$line
+}
+
+# what the change left: the same registers to the nearest free spare, for the record only
+if {[dict size $used] > 0} {
+  say ""
+  say "largest distance (um) from a register of the region to the nearest free spare of each kind,"
+  say "without a bound, the [dict size $used] used spares taken out"
+  say [format "%-9s %9s %6s %s" region registers bound [join [lmap kind $kinds {format %7s $kind}] ""]]
+  foreach region $spare_regions {
+    set region_name [lindex $region 0]
+    set row {}
+    foreach kind $kinds {
+      if {[llength $free_places($kind)] == 0} {
+        lappend row [format %7s none]
+      } else {
+        lappend row [format %7.1f [lindex [farthest $region_places($region_name) $free_places($kind)] 0]]
+      }
+    }
+    say [format "%-9s %9d %6s %s" $region_name [llength $region_places($region_name)] - [join $row ""]]
+  }
+  if {[llength $kept_out]} {
+    lassign [farthest $kept_out [concat {*}[lmap kind $kinds {set free_places($kind)}]]] worst farthest
+    say [format "%-9s %9d %6s %7.1f um to the nearest free spare, at %s" exempt [llength $kept_out] - $worst $farthest]
+  }
 }
 
 # clock nets: every net on a clock pin, and back through the cells that drive one
@@ -409,7 +606,7 @@ proc clock_source {net} {
   return [list "" $cells $inverters "a path of over 64 cells"]
 }
 
-# pins of every spare
+# pins of every spare; a used one is judged above and here only for its clock and supplies
 set tie_faults {}
 set clock_faults {}
 set clock_input_faults {}
@@ -426,14 +623,15 @@ dict for {name inst} $found {
   lassign [dict get $planned $name] group_name prefix kind master clock
   set tie [expr {$kind in {tielo tielo_d tiehi}}]
   set flop [expr {$clock ne ""}]
-  if {$flop} {
+  set free [expr {![dict exists $used $name]}]
+  if {$free && $flop} {
     if {![$inst isDoNotTouch]} {
       incr free_flops
     }
     if {[$block findInst ${name}_scan_mux] ne "NULL"} {
       lappend scan_faults "$name has a scan mux"
     }
-  } elseif {![$inst isDoNotTouch]} {
+  } elseif {$free && ![$inst isDoNotTouch]} {
     lappend touchable $name
   }
   foreach iterm [$inst getITerms] {
@@ -449,11 +647,11 @@ dict for {name inst} $found {
       }
       continue
     }
-    if {$pin in {SI SE}} {
+    if {$free && $pin in {SI SE}} {
       lappend scan_faults "$name/$pin"
     }
     if {[$iterm isOutputSignal]} {
-      if {$tie || $net eq "NULL"} {
+      if {!$free || $tie || $net eq "NULL"} {
         continue
       }
       if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
@@ -479,6 +677,9 @@ dict for {name inst} $found {
     if {$net ne "NULL" && ([dict exists $clock_nets $net_name] || [$net getSigType] eq "CLOCK")} {
       lappend clock_input_faults "$name/$pin on $net_name"
     }
+    if {!$free} {
+      continue
+    }
     if {$flop && $pin eq "D" && $net ne "NULL"} {
       set driver [net_driver $net]
       if {$driver ne "" && [string match *_scan_mux [[$driver getInst] getName]]} {
@@ -494,8 +695,10 @@ dict for {name inst} $found {
 }
 
 # each tie net: its own tie cell, no port, loads of its own cluster only
+# A used spare may keep some pins on its ties, and a net may have lost loads to the change.
 set net_faults {}
 set tie_loads 0
+set used_tie_loads 0
 dict for {net_name tie} $tie_nets {
   lassign $tie tie_name prefix
   set net [$block findNet $net_name]
@@ -509,11 +712,19 @@ dict for {net_name tie} $tie_nets {
     if {[$iterm isOutputSignal]} {
       lappend drivers $load
     } elseif {[$iterm isInputSignal]} {
-      incr tie_loads
+      if {[dict exists $used_by_current $load]} {
+        set load [dict get $used_by_current $load]
+        incr used_tie_loads
+      } else {
+        incr tie_loads
+      }
       if {![dict exists $found $load] || [lindex [dict get $planned $load] 1] ne $prefix} {
-        lappend net_faults "$net_name loads $load/[[$iterm getMTerm] getName]"
+        lappend net_faults "$net_name loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
+  }
+  if {[dict exists $used $tie_name]} {
+    set tie_name [dict get $used $tie_name]
   }
   if {$drivers ne [list $tie_name]} {
     lappend net_faults "$net_name driven by [expr {[llength $drivers] ? [join $drivers { and }] : {nothing}}], not $tie_name"
@@ -525,22 +736,22 @@ dict for {net_name tie} $tie_nets {
 
 say ""
 verdict [expr {[llength $tie_faults] == 0}] \
-  "tie inputs: [expr {$tie_inputs - [llength $tie_faults]}] of $tie_inputs spare inputs (clock pins aside) on their own cluster's tie[expr {[llength $tie_faults] ? ", off it: [some $tie_faults]" : ""}]"
+  "tie inputs: [expr {$tie_inputs - [llength $tie_faults]}] of $tie_inputs spare inputs (clock pins aside) on their own cluster's tie$left_out[expr {[llength $tie_faults] ? ", off it: [some $tie_faults]" : ""}]"
 verdict [expr {[llength $net_faults] == 0}] \
-  "tie nets: [dict size $tie_nets] nets driven by their own cluster's tie cell, $tie_loads loads[expr {[llength $net_faults] ? ", faults: [some $net_faults]" : ""}]"
+  "tie nets: [dict size $tie_nets] nets driven by their own cluster's tie cell, $tie_loads loads$left_out[expr {[dict size $used] ? " ($used_tie_loads of their pins still on a tie)" : ""}][expr {[llength $net_faults] ? ", faults: [some $net_faults]" : ""}]"
 set depth_range [expr {[llength $clock_depths] ? "[tcl::mathfunc::min {*}$clock_depths] to [tcl::mathfunc::max {*}$clock_depths]" : "no"}]
 verdict [expr {[llength $clock_faults] == 0}] \
   "flop clocks: [llength $clock_depths] spare flops reach their planned clock port through $depth_range buffers and inverters[expr {[llength $clock_faults] ? ", faults: [some $clock_faults]" : ""}]"
 verdict [expr {[llength $driving] == 0}] \
-  "outputs: no spare output drives a load ([llength $driving] do[expr {$dangling ? ", $dangling on loadless nets" : ""}])[expr {[llength $driving] ? ": [some $driving]" : ""}]"
+  "outputs: no spare output drives a load ([llength $driving] do[expr {$dangling ? ", $dangling on loadless nets" : ""}])$left_out[expr {[llength $driving] ? ": [some $driving]" : ""}]"
 verdict [expr {[llength $scan_faults] == 0}] \
-  "scan: no spare with a scan pin or behind a scan mux[expr {[llength $scan_faults] ? ", faults: [some $scan_faults]" : ""}]"
+  "scan: no spare with a scan pin or behind a scan mux$left_out[expr {[llength $scan_faults] ? ", faults: [some $scan_faults]" : ""}]"
 verdict [expr {[llength $clock_input_faults] == 0}] \
   "clock nets: no spare input but the flops' clock pins on one of [dict size $clock_nets] clock nets[expr {[llength $clock_input_faults] ? ", on one: [some $clock_input_faults]" : ""}]"
 verdict [expr {[llength $supply_faults] == 0}] \
   "supplies: [expr {$supply_pins - [llength $supply_faults]}] of $supply_pins supply pins on supply nets[expr {[llength $supply_faults] ? ", off them: [some $supply_faults]" : ""}]"
 verdict [expr {[llength $touchable] == 0}] \
-  "dont_touch: every spare gate and tie, [llength $touchable] without it, $free_flops spare flops left free for the tree builder[expr {[llength $touchable] ? ": [some $touchable]" : ""}]"
+  "dont_touch: every spare gate and tie, [llength $touchable] without it, $free_flops spare flops left free for the tree builder$left_out[expr {[llength $touchable] ? ": [some $touchable]" : ""}]"
 
 say ""
 if {$failures > 0} {
