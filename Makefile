@@ -761,6 +761,7 @@ report-latency-eco2: $(ECO2_SRC)/design.json
 report-cells-eco2: $(ECO2)/cdr_top.final.def
 	@mkdir -p $(ECO2_REPORTS)/cells
 	@$(MAKE) --no-print-directory report-cells $(ECO2_AS_TOP) REPORTS=$(ECO2_REPORTS) SPARE_USED=$(abspath $(ECO2_SPARES_USED)) \
+	  SPARE_USED_DB=$(ECO2)/cdr_top.final.odb \
 	  TOP_CELL_STAGES="release_1.4:$(BUILD)/cdr_top/cdr_top.final.odb final:$(ECO2)/cdr_top.final.odb"
 
 report-spares-eco2: $(ECO2)/cdr_top.final.def

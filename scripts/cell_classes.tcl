@@ -36,9 +36,13 @@ set rules {
 set classes {logic clock setup hold electrical port scan eco used_spare spare tap}
 
 # Spares that a metal-only change took, by their current names (SPARE_USED:
-# one "spare_name current_name" a line), are counted apart from the free ones.
+# one "spare_name current_name" a line), are counted apart from the free ones
+# in the changed database (SPARE_USED_DB) and in the table.
 set used_spares [dict create]
 if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![info exists ::env(SPARE_USED_DB)] || $::env(SPARE_USED_DB) eq ""} {
+    fail "SPARE_USED is set without SPARE_USED_DB"
+  }
   if {![file readable $::env(SPARE_USED)]} {
     fail "no list of used spares $::env(SPARE_USED)"
   }
@@ -144,7 +148,7 @@ if {[info exists ::env(CELLS_DB)]} {
       set class macro
     } elseif {[dict exists $clock_cells $name]} {
       set class clock
-    } elseif {[dict exists $used_spares $name]} {
+    } elseif {[dict exists $used_spares $name] && [file normalize $::env(CELLS_DB)] eq [file normalize $::env(SPARE_USED_DB)]} {
       set class used_spare
     } else {
       set index 0
