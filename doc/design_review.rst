@@ -404,9 +404,48 @@ between 53.7% and 54.7% over the trials of run 16, so that margin is not
 held against another draw.
 R12-9's reason was wrong and is gone from the specification, and the mix
 still has no XOR. The spare report covers R12-10 and the counts, ties,
-chains, clocks and reach in CI and in ``make signoff``. The trial metal
-changes proposed for R12-1 and R12-3 to R12-8 have not been made, so those
-rows stay open, and the README lists them.
+chains, clocks and reach in CI and in ``make signoff``.
+
+ECO 2 (release 1.5, runs/21-eco2.rst) is the first change made on the spares
+in metal alone, in the register file. It answers the open rows by
+measurement as follows.
+
+======  ========  ============================================================
+ID      Status    Figure or reason
+======  ========  ============================================================
+R12-1   closed    A spare gate beside its driver and load takes 19 to 63 ps at
+                  SS with sign-off's parasitics, and 63 to 119 ps with its
+                  wire when it drives the 40 um to another cluster. A tap on a
+                  register's x1 output 16 um away cost that register's paths
+                  49 ps. The specification's spare section now gives these
+                  figures and, for each region, what a metal-only change
+                  there can take against its worst slack at release 1.4.
+R12-3   closed    The change took 14 gates of ``spare_core_6`` (16.2 um from
+                  the address flops) and the flop and 10 gates of
+                  ``spare_core_7`` (24.2 um, about 40 um from the first).
+                  They keep 3 and 2 flops, no AND2 or AND4, and the register
+                  file's worst reach to a free spare rose to 40.6 um.
+R12-4   open      The lane is not changed by ECO 2, so its read side was not
+                  tried.
+R12-5   closed    R-12's path has +261.9 ps at SS before and after the change,
+                  and at least +581.8 ps at FF, where the port's D pins' worst
+                  path starts at ``scan_en``. The copy's clear pins keep
+                  +603.5 and +748.5 ps, the request fields +632.0 ps and the
+                  port's synchronizers +693.0 ps at SS.
+R12-6   open      The lane is not changed by ECO 2, and the change needed no
+                  flop on another clock.
+R12-7   closed    The metal-only flow is written (``flow/scripts/top_eco2*``)
+                  and was run: dont_touch cleared and set again around the
+                  rewiring, no repair, placement, tree or filler step, every
+                  other net held while 45 nets route on M2 to M4. ``frozen``
+                  holds ``base_layers`` and the layers from V4 up. The used
+                  flop keeps its spare name, which the constraints, the
+                  crossing check and both equivalence checks accept.
+R12-8   closed    The flag's flop stays off the chains (the specification's
+                  scan section gives the reason and the coverage lost). The
+                  floorplan check counts it as a used spare, and the scan
+                  shift simulation passes all 52 chains on the changed top.
+======  ========  ============================================================
 
 Address-error flag (R-13)
 =========================
@@ -551,3 +590,9 @@ R13-12  none      Worked and held. The clear is ``access_valid``,     None neede
                   is served. A read of ``STICKY`` then shows bit 10
                   from the access after the one that set it.
 ======  ========  ==================================================  ==============================================  ==============================
+
+The change as made differs from the trial that this review saw in three
+ways. The gates that tap the register file's flops all stand in the nearer
+cluster, the flag's flop keeps its spare name, and the OR into
+``ack_rdata[10]`` is an OA21 with one pin on the cluster's tie-high. Run 21
+gives the figures.

@@ -10,13 +10,16 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The hand-off design is release 1.4, built from the source into which ECO 1
-was merged, with spare cells at both levels. Both levels passed their whole
-sign-off runs in run 20 (commit b5084b6), but the design is not signed off
-while one item stays open, the top's global-route overflow (the README
-gives the figures). Release 1.3, ECO 1 on release 1.2's
-routed top (run 15), is rebuilt in a clone of commit 2879d43. The outline
-and pins below are release 1.2's, which release 1.4 keeps. The other
+The hand-off design is release 1.5: release 1.4's routed top with ECO 2,
+which adds the register port's address-error flag (``STICKY`` bit 10) in
+metal alone, from spare cells. Both levels passed their whole sign-off runs
+in run 22 (commit 2d9c1dc), and the design is signed off (the README gives
+the figures). Its netlist holds the 25 used spares under their spare names,
+and the flag's flop is on no scan chain. Release 1.4 (run 20, commit
+b5084b6), built from the source into which ECO 1 was merged, is its base and
+is rebuilt by ``make route-top``; release 1.3, ECO 1 on release 1.2's routed
+top (run 15), is rebuilt in a clone of commit 2879d43. The outline
+and pins below are release 1.2's, which releases 1.4 and 1.5 keep. The other
 figures in the sections below still come from the layout of release 1.2,
 which the whole sign-off runs 13L (lane) and 13T (top) judged, and from the
 project's reports on it (run R5), unless a section names a later run. Each
@@ -254,15 +257,21 @@ The spare flops are clock-tree sinks, so the views and the clock figures
 include them. Instances are named ``spare_GROUP_N_KIND`` (for example
 ``spare_core_3_dff0``), and ``make report-spares`` lists them by kind and
 group with their reach to each region's registers. They are in no scan
-chain and take no part in the function, so the chip's tests and
-equivalence can leave them out.
+chain. In release 1.4 none takes part in the function, so the chip's tests
+and equivalence can leave them out. In release 1.5, ECO 2 uses 25 of the
+top's spares, 14 of ``spare_core_6`` and 11 of ``spare_core_7``, for the
+address-error flag, and ``spare_core_7_dff0`` holds ``STICKY`` bit 10 under
+that name. Those 25 are logic of the block: equivalence pairs the flop with
+the patched RTL's register by its function, and the flop is on no chain.
+``make report-spares-eco2`` lists the used spares apart from the free ones.
 
 Hand-off views
 ==============
 
 ``make handoff-lane`` writes the lane's views into ``build/cdr_lane/handoff``
-and ``make handoff-top`` the top's into ``build/cdr_top/handoff``; ``make
-signoff`` makes both. The views are generated, so none is kept in the
+and ``make handoff-eco2`` those of the hand-off top, release 1.5, into
+``build/cdr_top_eco2/handoff``; ``make signoff`` makes both. ``make
+handoff-top`` writes release 1.4's top into ``build/cdr_top/handoff``. The views are generated, so none is kept in the
 repository.
 
 ===============================  ============================================================

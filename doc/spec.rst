@@ -805,10 +805,37 @@ crosstalk stage, the loop filter and the deskew with the MIMO output; in the
 lane, each unit (control, input, rotation, slicer, timing error, elastic
 buffer and read side). The crosstalk stage's registers spread over most of
 the die, so the clusters for ``clk_core`` are placed over all of its
-registers together rather than region by region. A reach of 45 um adds about 10 ps of wire delay at SS by the platform's wire
-estimate, more behind a weak driver, which a change on a path with the
-port's or the control logic's margin can take. ECO 1's copy of
-the core reset stood up to 45 um from the port's registers.
+registers together rather than region by region.
+
+ECO 2 (runs/21-eco2.rst) measured what the spares cost, at SS with sign-off's
+parasitics. A spare gate beside its driver and its load takes 19 to 63 ps,
+and one that drives the 40 um to another cluster 63 to 119 ps with its wire,
+because its x1 output drives about 7 fF there. A register's x1 output that
+gains a tap 16 um away slows that register's own paths: the register file's
+worst setup slack fell by 49 ps when three spare inputs joined one address
+bit. The plan's first estimate, 10 ps at the 45 um reach, counted the wire
+alone. A metal-only change that puts a spare gate into an existing path
+therefore needs about 40 ps of that path's slack beside a cluster and up to
+120 ps across clusters, and about 50 ps more on the paths of each register
+output that it taps without a buffer.
+
+=========  ==========================  ===========================================
+Region     Worst setup slack at SS,    What a metal-only change there can take
+           release 1.4 (ECO 2)
+=========  ==========================  ===========================================
+port       +261.9 ps (+261.9)          several spare stages, across clusters
+regfile    +121.2 ps (+72.3)           after ECO 2, one stage beside a cluster
+                                       on its worst paths, more elsewhere
+deskew     +78.2 ps (+78.2)            one stage beside a cluster, or one tap
+filter     +35.8 ps (+35.8)            none on its worst paths; only on paths
+                                       with 40 ps or more
+xtalk      +26.3 ps (+25.9)            none on its worst paths; only on paths
+                                       with 40 ps or more
+=========  ==========================  ===========================================
+
+Elsewhere in the filter and the crosstalk stage a change must first be shown
+to lie on paths with that much slack, and is a re-spin otherwise. ECO 1's
+copy of the core reset stood up to 45 um from the port's registers.
 
 No cluster starts in the top's south strip under the lanes, which holds the
 port buffers and the PHY inputs' hold delay, and the strip is exempt from

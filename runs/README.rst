@@ -97,6 +97,14 @@ R8   ff93bf7  both, flat                own reports      +4.9      0         +8.
 20L  b5084b6  lane (20's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
 20T  b5084b6  top (20's build)          sign-off, whole  +26.3     0         +0.30      1         0      6,151
 R9   b5084b6  both, flat                own reports      +5.7      0         +8.6       1         n/a    n/a
+21a  -        top, ECO 2 first mapping  sign-off, whole  n/a       n/a       n/a        n/a       0      6,151
+21b  -        top, ECO 2, renamed flop  sign-off, part   n/a       n/a       n/a        n/a       n/a    6,151
+21   a4d4292  top, ECO 2                ECO, flow        +21.1     0         +0.8       n/a       0      6,151
+21T  a4d4292  top, ECO 2 (21's build)   sign-off, whole  +25.9     0         +0.30      n/a       0      6,151
+22   2d9c1dc  both, clean make signoff  sign-off, whole  +25.9     0         +0.30      0         0      6,151
+22L  2d9c1dc  lane (22's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
+22T  2d9c1dc  top, ECO 2 (22's build)   sign-off, whole  +25.9     0         +0.30      0         0      6,151
+R10  2d9c1dc  both, flat                own reports      +5.7      0         +8.6       0         n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -116,7 +124,9 @@ clone of 2879d43, release 1.3), 16-spares.rst (the spare cells and the trials
 the top failed its die-area goal), 18-top-area.rst (the top's cell area on
 the locked outline and its south strip, with the trials 18a to 18h),
 19-release.rst (``make signoff`` from a clean clone of ff93bf7),
-20-release.rst (``make signoff`` from a clean clone of b5084b6).
+20-release.rst (``make signoff`` from a clean clone of b5084b6),
+21-eco2.rst (ECO 2 on release 1.4's routed top, release 1.5's change),
+22-release.rst (``make signoff`` from a clean clone of 2d9c1dc).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -138,4 +148,12 @@ build folder of its own; 18s is 15a66fb itself rebuilt on this machine,
 the overflow is the global-route stage's, and the "sign-off, part" rows are
 ``signoff run --only slack,electrical`` (18e also clocks). Their changes
 landed in 841ea4b, 8843510 and ff93bf7, and 18h's in b5084b6. R8 and R9 are the project's reports in runs 19 and
-20; their overflow is the global-route stage's.
+20; their overflow is the global-route stage's. Runs 21 and 22 are release 1.5, ECO 2
+on release 1.4's routed top (runs/21-eco2.rst). Trials 21a (the first
+mapping of the change, with its flop renamed) and 21b (the final mapping,
+flop renamed, ``--only frozen,goals``) were made on trees that were not
+committed as such; their changes landed in a4d4292. 21a's sign-off folder
+was overwritten by later runs, so only its failed goals and the layout
+tool's figures on its parasitics are recorded. The overflow of runs 22 and
+R10 is one whole global route of the hand-off design, not a global-route
+stage's figure.

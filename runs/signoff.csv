@@ -29,3 +29,18 @@ cdr_top,setup_slack_ns,0.026263
 cdr_top,synth_cells,35778
 cdr_top,timed_endpoints,31412
 cdr_top,wire_length_um,436775
+cdr_top_eco2,bench_loop_latency_cycles,17
+cdr_top_eco2,bench_mimo_valid_pct,98.43
+cdr_top_eco2,cell_area_um2,6151.43
+cdr_top_eco2,core_area_um2,43157.3
+cdr_top_eco2,die_area_um2,43620.8
+cdr_top_eco2,excepted_endpoints,11432
+cdr_top_eco2,exceptions,49
+cdr_top_eco2,hold_slack_ns,0.000299
+cdr_top_eco2,max_delays_ns,0.8889
+cdr_top_eco2,period_ns,0.8889
+cdr_top_eco2,power_mw,164.812
+cdr_top_eco2,setup_slack_ns,0.025917
+cdr_top_eco2,synth_cells,34354
+cdr_top_eco2,timed_endpoints,31415
+cdr_top_eco2,wire_length_um,437395
