@@ -695,6 +695,26 @@ check-eco2-selftest: $(ECO2)/cdr_top.eco.odb
 	elif grep -q '^FAIL: start' $(ECO2)/selftest/edit.log; then \
 	  echo "selftest eco2: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/edit.log)"; \
 	else echo "selftest eco2: failed without a FAIL line"; exit 1; fi
+	@sed 's/^\(    - spare_core_6_and40 [A-Za-z0-9_]* + PLACED ( \)\([0-9]*\)/\1108/' $(ECO2_WORK)/eco.def \
+	  > $(ECO2)/selftest/moved.def
+	@! cmp -s $(ECO2_WORK)/eco.def $(ECO2)/selftest/moved.def
+	@if SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" LEF_FILES="$(TOP_LEFS)" ECO_DEF=$(ECO2)/selftest/moved.def \
+	  START_DEF=$(BASE_TOP)/cdr_top.final.def DONT_TOUCH=$(ECO2_WORK)/dont_touch.txt SPARES_USED=$(ECO2_SPARES_USED) \
+	  ECO_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DIR=$(ECO2)/selftest \
+	  ECO_DB=$(ECO2)/selftest/moved.odb $(LAYOUT_SCRIPT) flow/scripts/top_eco2_check.tcl > $(ECO2)/selftest/check.log 2>&1; then \
+	  echo "selftest eco2 check: passed a moved cell"; exit 1; \
+	elif grep -q '^FAIL' $(ECO2)/selftest/check.log; then \
+	  echo "selftest eco2 check: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/check.log)"; \
+	else echo "selftest eco2 check: failed without a FAIL line"; exit 1; fi
+	@sed 's/^\(    - eco2_low_zero ( spare_core_6_and40 Y )\)/\1 ( spare_core_7_inv3 A )/' $(ECO2_WORK)/scratch.def \
+	  > $(ECO2)/selftest/rewired.def
+	@! cmp -s $(ECO2_WORK)/scratch.def $(ECO2)/selftest/rewired.def
+	@if python3 flow/scripts/eco_splice_def.py --patched $(ECO2_WORK)/patched.def --routed $(ECO2)/selftest/rewired.def \
+	  --nets $(ECO2_WORK)/touched_nets.txt --out $(ECO2)/selftest/spliced.def > $(ECO2)/selftest/splice.log 2>&1; then \
+	  echo "selftest splice: took a net with other pins"; exit 1; \
+	elif grep -q '^FAIL' $(ECO2)/selftest/splice.log; then \
+	  echo "selftest splice: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/splice.log)"; \
+	else echo "selftest splice: failed without a FAIL line"; exit 1; fi
 	@echo 'spare_core_0_inv0 spare_core_0_inv0' > $(ECO2)/selftest/spares_unused.txt
 	@if SPARE_USED=$(ECO2)/selftest/spares_unused.txt REPORT_DB=$(ECO2)/cdr_top.final.odb REPORT_LIBS="$(TOP_SLOW_LIBS)" \
 	  REPORT_SDC=$(TOP_SDC) REPORT_CORNER=slow REPORT_SPEF=$(ECO2)/cdr_top.final.spef REPORT_OUT=$(ECO2)/selftest/spare_paths.txt \
