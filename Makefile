@@ -715,6 +715,19 @@ check-eco2-selftest: $(ECO2)/cdr_top.eco.odb
 	elif grep -q '^FAIL' $(ECO2)/selftest/splice.log; then \
 	  echo "selftest splice: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/splice.log)"; \
 	else echo "selftest splice: failed without a FAIL line"; exit 1; fi
+	@echo 'u_regfile.ack_toggle$$_DFFE_PP0P_ u_regfile.ack_toggle$$_DFFE_PP0P_' > $(ECO2)/selftest/not_spare.txt
+	@if SPARE_USED=$(ECO2)/selftest/not_spare.txt CHECK_DESIGN=$(ECO2)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
+	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(ECO2)/selftest/floorplan.log 2>&1; then \
+	  echo "selftest floorplan: took a register for a used spare"; exit 1; \
+	elif grep -q '^FAIL' $(ECO2)/selftest/floorplan.log; then \
+	  echo "selftest floorplan: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/floorplan.log)"; \
+	else echo "selftest floorplan: failed without a FAIL line"; exit 1; fi
+	@if SPARE_USED=$(ECO2_SPARES_USED) CELLS_DB=$(ECO2)/cdr_top.final.odb CELLS_CONFIG=flow/cdr_top/config.mk \
+	  CELLS_CENSUS=$(ECO2)/selftest/cells.census $(REPORT_SCRIPT) scripts/cell_classes.tcl > $(ECO2)/selftest/cells.log 2>&1; then \
+	  echo "selftest cells: took a list of used spares without its database"; exit 1; \
+	elif grep -q '^FAIL' $(ECO2)/selftest/cells.log; then \
+	  echo "selftest cells: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/cells.log)"; \
+	else echo "selftest cells: failed without a FAIL line"; exit 1; fi
 	@echo 'spare_core_0_inv0 spare_core_0_inv0' > $(ECO2)/selftest/spares_unused.txt
 	@if SPARE_USED=$(ECO2)/selftest/spares_unused.txt REPORT_DB=$(ECO2)/cdr_top.final.odb REPORT_LIBS="$(TOP_SLOW_LIBS)" \
 	  REPORT_SDC=$(TOP_SDC) REPORT_CORNER=slow REPORT_SPEF=$(ECO2)/cdr_top.final.spef REPORT_OUT=$(ECO2)/selftest/spare_paths.txt \

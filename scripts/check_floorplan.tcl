@@ -442,7 +442,7 @@ if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
       if {$line eq "" || [string match #* $line]} {
         continue
       }
-      if {[regexp {^(\S+)\s+(\S+)$} $line -> spare current]} {
+      if {[regexp {^(spare_\S+)\s+(\S+)$} $line -> spare current]} {
         dict set used_spares $current $spare
       } else {
         fail "[file tail $::env(SPARE_USED)]: '$line' is not a spare and its current name"
