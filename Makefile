@@ -18,8 +18,7 @@ PICTURES = $(BUILD)/pictures
 # default: as far as the RTL goes
 all: $(if $(wildcard rtl/lane/cdr_lane.sv),place-lane check-lane handoff-lane) \
      $(if $(wildcard rtl/top/cdr_top.sv),place-top check-top route-top check-top-final) \
-     $(if $(wildcard rtl/lane/cdr_lane.sv),check-lane-final) \
-     $(if $(wildcard eco/*.patch),eco2 check-eco2-final)
+     $(if $(wildcard rtl/lane/cdr_lane.sv),check-lane-final)
 
 # libraries and cells shared by synthesis and layout
 VT_FLAVOURS = RVT LVT
@@ -506,7 +505,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
-CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top ci-bench-eco2 \
+CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top \
            place-lane check-logs-lane eq-lane ci-early-lane \
            place-top ci-early-top \
            check-lane check-top
@@ -540,20 +539,20 @@ ci-early-top: $(TOP)/cdr_top.place.def
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_early
 
 # ---------------------------------------------------------------------------
-# sign-off of every level: both levels to GDS, ECO 2 on the routed top and the
-# views of the lane and of the ECO's top, one whole run of the sign-off command
-# on the lane and then on the ECO's top, and the project's own reports and
-# checks on the ECO's top. Every step runs even after one has failed.
+# sign-off of every level: both levels to GDS and the lane's views, one whole
+# run of the sign-off command on the lane and then on the top, and the
+# project's own reports, equivalence and checks on the top. Every step runs
+# even after one has failed.
 
 .PHONY: signoff signoff-lane signoff-top
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory route-top handoff-lane eco2-synth eco2 handoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory route-top handoff-lane handoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	$(MAKE) --no-print-directory -k reports-eco2 eq-eco2 check-lane-final check-top-final check-eco2-final \
-	  check-scripts-selftest check-eco2-selftest || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k reports eq-top check-lane-final check-top-final \
+	  check-scripts-selftest || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change
@@ -565,270 +564,6 @@ signoff-lane:
 
 signoff-top:
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top
-
-# ---------------------------------------------------------------------------
-# ECO 2, release 1.5: STICKY bit 10 flags an access to an address that the
-# register map does not list
-#
-# Release 1.4's RTL and layout scripts stay as they are, so the targets above
-# still rebuild its databases. The RTL, bench and document changes are patches
-# in eco/, applied to a copy. The ECO changes release 1.4's routed top in metal
-# alone: spare cells are rewired, their nets are routed on the change's layers
-# with every other wire held, and the finish stage runs as the base's.
-
-ECO2 = $(BUILD)/cdr_top_eco2
-# release 1.4's top, which the ECO starts from, named apart from TOP, which
-# the ECO's own sub-makes point at the ECO's top
-BASE_TOP = $(BUILD)/cdr_top
-ECO2_SRC = $(ECO2)/src
-ECO2_WORK = $(ECO2)/eco
-ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO2_COPIED = rtl tb model tests doc design.json
-# The copy's sources are listed when a rule runs, since the patches can add files.
-eco2_sources = $(filter-out %/cdr_pkg.sv,$(sort $(shell ls $(addprefix $(ECO2_SRC)/rtl/,$(addsuffix /*.sv,$(1))) 2>/dev/null)))
-ECO2_TOP_SOURCES = $(ECO2_SRC)/rtl/common/cdr_pkg.sv $(call eco2_sources,common top)
-ECO2_XCHECK_SOURCES = $(ECO2_SRC)/rtl/common/cdr_pkg.sv $(call eco2_sources,common lane top) $(wildcard tb/models/*.sv)
-ECO2_RESULTS = $(call flow_results,$(ECO2),cdr_top)
-ECO2_LAYOUT = $(subst WORK_HOME=$(CURDIR)/$(TOP)/flow,WORK_HOME=$(CURDIR)/$(ECO2)/flow,$(TOP_LAYOUT))
-ECO2_SPARES_USED = $(ECO2_WORK)/spares_used.txt
-
-# The change's wires lie on M2 to M4, the layers of the nets that it taps, and
-# reach the pins through V1. V4 and everything above are held.
-ECO2_BOTTOM_LAYER = M2
-ECO2_TOP_LAYER = M4
-TOP_LEFS = $(LANE_LEFS) $(SRAM_LEF) $(LANE)/cdr_lane.lef
-
-# the ECO's top in place of the base's, for synthesis, equivalence, hand-off and reports
-ECO2_AS_TOP = TOP=$(ECO2) TOP_SOURCES="$(ECO2_TOP_SOURCES)"
-
-.PHONY: eco2-src eco2-synth eco2 handoff-eco2 signoff-eco2 reports-eco2 check-eco2-final check-eco2-selftest \
-        eq-eco2 eq-eco2-job ci-bench-eco2 report-latency-eco2 report-cells-eco2 report-spares-eco2 report-overflow-eco2
-
-# the patched copy, whose design description points at its own files
-eco2-src: $(ECO2_SRC)/design.json
-
-$(ECO2)/src.sig: FORCE
-	$(call signature,$(ECO2_PATCHES) $(shell find $(ECO2_COPIED) -type f | sort),patch -p1)
-
-$(ECO2_SRC)/design.json: $(ECO2)/src.sig
-	@test -n "$(ECO2_PATCHES)" || { echo "FAIL: no patch in eco/"; exit 1; }
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -a $(ECO2_COPIED) $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -s -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/eco_design.py --design $@ --copy $(ECO2_SRC)
-
-# the patched top, synthesized as the base, for equivalence
-eco2-synth: eco2-src
-	$(MAKE) --no-print-directory synth-top $(ECO2_AS_TOP)
-
-# the change on release 1.4's routed top: rewire the spares, route their nets
-# with every other wire held, splice that wiring into the patched design, and
-# check and time the result
-eco2: $(ECO2)/cdr_top.final.def
-
-ECO2_SCRIPTS = flow/scripts/top_eco2.tcl flow/scripts/top_eco2_route.tcl flow/scripts/eco_splice_def.py \
-               flow/scripts/top_eco2_check.tcl $(ECO2_WIRING_CHECK)
-
-$(ECO2)/eco.sig: $(BASE_TOP)/cdr_top.final.def FORCE
-	$(call signature,$(BASE_TOP)/cdr_top.final.odb $< $(TOP_SDC) $(ECO2_SCRIPTS),$(LAYOUT_SCRIPT) $(TOP_SLOW_LIBS) \
-	  $(TOP_FAST_LIBS) $(TOP_LEFS) $(ECO2_BOTTOM_LAYER) $(ECO2_TOP_LAYER))
-
-$(ECO2)/cdr_top.eco.odb: $(ECO2)/eco.sig
-	rm -rf $(ECO2_WORK)
-	mkdir -p $(ECO2_WORK)
-	START_DB=$(BASE_TOP)/cdr_top.final.odb TOUCHED_NETS=$(ECO2_WORK)/touched_nets.txt SPARES_USED=$(ECO2_SPARES_USED) \
-	  DONT_TOUCH=$(ECO2_WORK)/dont_touch.txt PATCHED_DB=$(ECO2_WORK)/patched.odb PATCHED_DEF=$(ECO2_WORK)/patched.def \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_eco2.tcl > $(ECO2_WORK)/edit.log 2>&1 || { tail -20 $(ECO2_WORK)/edit.log; false; }
-	ECO_DIR=$(ECO2_WORK) PATCHED_DB=$(ECO2_WORK)/patched.odb TOUCHED_NETS=$(ECO2_WORK)/touched_nets.txt \
-	  ECO_BOTTOM_LAYER=$(ECO2_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ROUTED_SCRATCH_DEF=$(ECO2_WORK)/scratch.def \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_eco2_route.tcl > $(ECO2_WORK)/route.log 2>&1 || { tail -20 $(ECO2_WORK)/route.log; false; }
-	python3 flow/scripts/eco_splice_def.py --patched $(ECO2_WORK)/patched.def --routed $(ECO2_WORK)/scratch.def \
-	  --nets $(ECO2_WORK)/touched_nets.txt --out $(ECO2_WORK)/eco.def
-	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" LEF_FILES="$(TOP_LEFS)" ECO_DEF=$(ECO2_WORK)/eco.def \
-	  START_DEF=$(BASE_TOP)/cdr_top.final.def DONT_TOUCH=$(ECO2_WORK)/dont_touch.txt \
-	  WIRING_CHECK_TCL=$(CURDIR)/$(ECO2_WIRING_CHECK) SPARES_USED=$(ECO2_SPARES_USED) ECO_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DIR=$(ECO2_WORK) ECO_DB=$@ \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_eco2_check.tcl > $(ECO2_WORK)/check.log 2>&1 || { tail -20 $(ECO2_WORK)/check.log; false; }
-	grep -h -E '^ECO2' $(ECO2_WORK)/edit.log $(ECO2_WORK)/route.log $(ECO2_WORK)/check.log | grep -v '^ECO2: cell '
-
-# extraction, final report and the GDS with the lanes', as the base's finish stage
-$(ECO2)/finish.sig: $(ECO2)/cdr_top.eco.odb FORCE
-	$(call signature,$< $(BASE_TOP)/cdr_top.final.sdc $(LANE)/cdr_lane.gds,$(ECO2_LAYOUT) $(TOP_FINISH_STAGES))
-
-$(ECO2)/cdr_top.final.def: $(ECO2)/finish.sig
-	rm -rf $(ECO2)/flow
-	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO2)/cdr_top.eco.odb $(ECO2_RESULTS)/5_route.odb
-	cp $(BASE_TOP)/cdr_top.final.sdc $(ECO2_RESULTS)/5_route.sdc
-	$(ECO2_LAYOUT) $(TOP_FINISH_STAGES) > $(ECO2)/finish.log 2>&1 || { tail -30 $(ECO2)/finish.log; false; }
-	cp $(ECO2_RESULTS)/6_final.odb $(ECO2)/cdr_top.final.odb
-	cp $(ECO2_RESULTS)/6_final.v $(ECO2)/cdr_top.final.v
-	cp $(ECO2_RESULTS)/6_final.spef $(ECO2)/cdr_top.final.spef
-	cp $(ECO2_RESULTS)/6_final.sdc $(ECO2)/cdr_top.final.sdc
-	cp $(ECO2_RESULTS)/6_final.gds $(ECO2)/cdr_top.gds
-	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
-	  LANE_SLOW_LIB=$(LANE)/cdr_lane_slow.lib LANE_FAST_LIB=$(LANE)/cdr_lane_fast.lib FINAL_DB=$(ECO2)/cdr_top.final.odb \
-	  FINAL_SDC=$(TOP_SDC) FINAL_SPEF=$(ECO2)/cdr_top.final.spef DRC_REPORT=$(ECO2_WORK)/route_drc.rpt \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_final_report.tcl > $(ECO2)/final_timing.rpt 2>&1 \
-	  || { tail -20 $(ECO2)/final_timing.rpt; false; }
-	grep -E '^(corner|clk_core|ok|FAIL|router)' $(ECO2)/final_timing.rpt
-	cp $(ECO2_RESULTS)/6_final.def $@
-
-# the ECO's top against its floorplan, scan and spare targets, with the used
-# spares named
-check-eco2-final: $(ECO2)/cdr_top.final.def
-	SPARE_USED=$(ECO2_SPARES_USED) CHECK_DESIGN=$(ECO2)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
-	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
-	SPARE_USED=$(ECO2_SPARES_USED) $(call spare_report,$(ECO2)/cdr_top.final.odb,$(TOP_SPARE_PLAN),$(ECO2)/spares_final.txt)
-	! grep '^FAIL' $(ECO2)/final_timing.rpt
-
-# The start check must refuse a top that the ECO has already changed.
-check-eco2-selftest: $(ECO2)/cdr_top.eco.odb
-	@rm -rf $(ECO2)/selftest; mkdir -p $(ECO2)/selftest
-	@if START_DB=$(ECO2)/cdr_top.eco.odb TOUCHED_NETS=$(ECO2)/selftest/touched_nets.txt \
-	  SPARES_USED=$(ECO2)/selftest/spares_used.txt DONT_TOUCH=$(ECO2)/selftest/dont_touch.txt PATCHED_DB=$(ECO2)/selftest/patched.odb \
-	  PATCHED_DEF=$(ECO2)/selftest/patched.def $(LAYOUT_SCRIPT) flow/scripts/top_eco2.tcl > $(ECO2)/selftest/edit.log 2>&1; then \
-	  echo "selftest eco2: changed a top that was not release 1.4's"; exit 1; \
-	elif grep -q '^FAIL: start' $(ECO2)/selftest/edit.log; then \
-	  echo "selftest eco2: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/edit.log)"; \
-	else echo "selftest eco2: failed without a FAIL line"; exit 1; fi
-	@sed 's/^\(    - spare_core_6_and40 [A-Za-z0-9_]* + PLACED ( \)\([0-9]*\)/\1108/' $(ECO2_WORK)/eco.def \
-	  > $(ECO2)/selftest/moved.def
-	@! cmp -s $(ECO2_WORK)/eco.def $(ECO2)/selftest/moved.def
-	@if SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" LEF_FILES="$(TOP_LEFS)" ECO_DEF=$(ECO2)/selftest/moved.def \
-	  START_DEF=$(BASE_TOP)/cdr_top.final.def DONT_TOUCH=$(ECO2_WORK)/dont_touch.txt SPARES_USED=$(ECO2_SPARES_USED) \
-	  ECO_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DIR=$(ECO2)/selftest \
-	  ECO_DB=$(ECO2)/selftest/moved.odb $(LAYOUT_SCRIPT) flow/scripts/top_eco2_check.tcl > $(ECO2)/selftest/check.log 2>&1; then \
-	  echo "selftest eco2 check: passed a moved cell"; exit 1; \
-	elif grep -q '^FAIL' $(ECO2)/selftest/check.log; then \
-	  echo "selftest eco2 check: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/check.log)"; \
-	else echo "selftest eco2 check: failed without a FAIL line"; exit 1; fi
-	@sed 's/^\(    - eco2_low_zero ( spare_core_6_and40 Y )\)/\1 ( spare_core_7_inv3 A )/' $(ECO2_WORK)/scratch.def \
-	  > $(ECO2)/selftest/rewired.def
-	@! cmp -s $(ECO2_WORK)/scratch.def $(ECO2)/selftest/rewired.def
-	@if python3 flow/scripts/eco_splice_def.py --patched $(ECO2_WORK)/patched.def --routed $(ECO2)/selftest/rewired.def \
-	  --nets $(ECO2_WORK)/touched_nets.txt --out $(ECO2)/selftest/spliced.def > $(ECO2)/selftest/splice.log 2>&1; then \
-	  echo "selftest splice: took a net with other pins"; exit 1; \
-	elif grep -q '^FAIL' $(ECO2)/selftest/splice.log; then \
-	  echo "selftest splice: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/splice.log)"; \
-	else echo "selftest splice: failed without a FAIL line"; exit 1; fi
-	@echo 'u_regfile.ack_toggle$$_DFFE_PP0P_ u_regfile.ack_toggle$$_DFFE_PP0P_' > $(ECO2)/selftest/not_spare.txt
-	@if SPARE_USED=$(ECO2)/selftest/not_spare.txt CHECK_DESIGN=$(ECO2)/cdr_top.final.odb CHECK_CONFIG=flow/cdr_top/config.mk \
-	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(ECO2)/selftest/floorplan.log 2>&1; then \
-	  echo "selftest floorplan: took a register for a used spare"; exit 1; \
-	elif grep -q '^FAIL' $(ECO2)/selftest/floorplan.log; then \
-	  echo "selftest floorplan: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/floorplan.log)"; \
-	else echo "selftest floorplan: failed without a FAIL line"; exit 1; fi
-	@if SPARE_USED=$(ECO2_SPARES_USED) CELLS_DB=$(ECO2)/cdr_top.final.odb CELLS_CONFIG=flow/cdr_top/config.mk \
-	  CELLS_CENSUS=$(ECO2)/selftest/cells.census $(REPORT_SCRIPT) scripts/cell_classes.tcl > $(ECO2)/selftest/cells.log 2>&1; then \
-	  echo "selftest cells: took a list of used spares without its database"; exit 1; \
-	elif grep -q '^FAIL' $(ECO2)/selftest/cells.log; then \
-	  echo "selftest cells: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/cells.log)"; \
-	else echo "selftest cells: failed without a FAIL line"; exit 1; fi
-	@echo 'spare_core_0_inv0 spare_core_0_inv0' > $(ECO2)/selftest/spares_unused.txt
-	@if SPARE_USED=$(ECO2)/selftest/spares_unused.txt REPORT_DB=$(ECO2)/cdr_top.final.odb REPORT_LIBS="$(TOP_SLOW_LIBS)" \
-	  REPORT_SDC=$(TOP_SDC) REPORT_CORNER=slow REPORT_SPEF=$(ECO2)/cdr_top.final.spef REPORT_OUT=$(ECO2)/selftest/spare_paths.txt \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(REPORT_SCRIPT) scripts/spare_paths.tcl > $(ECO2)/selftest/spare_paths.log 2>&1; then \
-	  echo "selftest spare_paths: passed a free spare as used"; exit 1; \
-	elif grep -q '^FAIL' $(ECO2)/selftest/spare_paths.log; then \
-	  echo "selftest spare_paths: failed as expected: $$(grep -h -m1 '^FAIL' $(ECO2)/selftest/spare_paths.log)"; \
-	else echo "selftest spare_paths: failed without a FAIL line"; exit 1; fi
-
-handoff-eco2: $(ECO2)/cdr_top.final.def
-	grep -v set_driving_cell $(TOP_SDC) > $(ECO2)/cdr_top.views.sdc
-	$(MAKE) --no-print-directory top-handoff-files $(ECO2_AS_TOP)
-
-signoff-eco2: eco2-synth
-	$(SIGNOFF) run signoff/cdr_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top_eco2
-
-ci-bench-eco2: $(ECO2_SRC)/design.json
-	$(SIGNOFF) run signoff/cdr_top_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco2
-
-# the ECO's routed netlist against the patched RTL, with the patched
-# synthesis's stages as hints. The job runs in a sub-make that names the ECO's
-# top as TOP and has no prerequisite, so that no layout rule of the base runs
-# on the ECO's folder.
-eq-eco2: eco2-synth $(ECO2)/cdr_top.final.def
-	mkdir -p $(ECO2)/eq/inputs
-	PLACED_DB=$(ECO2)/cdr_top.final.odb PLACED_NETLIST=$(ECO2)/eq/cdr_top.final.v \
-	  EQUIVALENCE_NETLIST=$(ECO2)/eq/inputs/cdr_top.v REMOVED_PORTS="$(TOP_SCAN_OUTPUTS)" \
-	  $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl > $(ECO2)/eq/netlist.log 2>&1 \
-	  || { tail -20 $(ECO2)/eq/netlist.log; false; }
-	$(MAKE) --no-print-directory eq-eco2-job $(ECO2_AS_TOP)
-
-eq-eco2-job:
-	$(EQUIVALENCE_TOP)
-
-# the project's reports on the ECO's top, with the base's scan stitch, which
-# the ECO leaves as it was
-ECO2_REPORTS = $(BUILD)/reports_eco2
-ECO2_REPORT_STEPS = report-gray report-vt report-clocks report-flat report-ir report-exceptions report-block-nets \
-                    sim-xcheck sim-scan
-
-reports-eco2:
-	@status=0; \
-	$(MAKE) --no-print-directory -k $(ECO2_REPORT_STEPS) $(ECO2_AS_TOP) REPORTS=$(ECO2_REPORTS) \
-	  IR_RUN_TOP=$(SIGNOFF_OUT)/cdr_top_eco2 TOP_STITCH_LOG=$(TOP_STITCH_LOG) \
-	  XCHECK_SOURCES="$(ECO2_XCHECK_SOURCES)" || status=1; \
-	$(MAKE) --no-print-directory -k report-latency-eco2 report-cells-eco2 report-spares-eco2 report-overflow-eco2 \
-	  report-spare-paths-eco2 || status=1; \
-	exit $$status
-
-# timing-loop latency on the patched RTL's workload, against the patched specification
-ECO2_BENCH = $(ECO2_REPORTS)/bench
-
-report-latency-eco2: $(ECO2_SRC)/design.json
-	mkdir -p $(ECO2_BENCH)
-	sed 's|^|$(ECO2_SRC)/|' $(ECO2_SRC)/tb/cdr_tb.verilator.f > $(ECO2_BENCH)/cdr_tb.verilator.f
-	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(ECO2_BENCH)/obj --top-module cdr_tb -o cdr_tb -f $(ECO2_BENCH)/cdr_tb.verilator.f \
-	  > $(ECO2_BENCH)/build.log 2>&1 || { tail -20 $(ECO2_BENCH)/build.log; false; }
-	$(ECO2_BENCH)/obj/cdr_tb +verilator+seed+1 +test=workload +period_ns=0.8889 > $(ECO2_BENCH)/workload.log 2>&1 \
-	  || { tail -20 $(ECO2_BENCH)/workload.log; false; }
-	python3 scripts/loop_latency.py --log $(ECO2_BENCH)/workload.log --spec $(ECO2_SRC)/doc/spec.rst \
-	  --out $(ECO2_REPORTS)/latency.txt --source "testbench workload on the patched RTL in Verilator ($(ECO2_BENCH)/workload.log)"
-
-# cells by class, release 1.4's routed top against the ECO's, the used spares apart
-report-cells-eco2: $(ECO2)/cdr_top.final.def
-	@mkdir -p $(ECO2_REPORTS)/cells
-	@$(MAKE) --no-print-directory report-cells $(ECO2_AS_TOP) REPORTS=$(ECO2_REPORTS) SPARE_USED=$(abspath $(ECO2_SPARES_USED)) \
-	  SPARE_USED_DB=$(ECO2)/cdr_top.final.odb \
-	  TOP_CELL_STAGES="release_1.4:$(BUILD)/cdr_top/cdr_top.final.odb final:$(ECO2)/cdr_top.final.odb"
-
-report-spares-eco2: $(ECO2)/cdr_top.final.def
-	@mkdir -p $(ECO2_REPORTS)
-	SPARE_USED=$(ECO2_SPARES_USED) $(call spare_report,$(ECO2)/cdr_top.final.odb,$(TOP_SPARE_PLAN),$(ECO2_REPORTS)/spares_cdr_top.txt)
-
-# the delay of each used spare's stage on its worst path, from the ECO sign-off
-# run's parasitics, and each region's worst slack before and after the change
-# on the flow's own extraction of both tops
-ECO2_SIGNOFF_SPEF = $(SIGNOFF_OUT)/cdr_top_eco2/parasitics
-spare_paths = $(call report_session,$(1),$(2),$(TOP_SDC),$(3),$(4),$(ECO2_REPORTS)/$(5).txt,scripts/spare_paths.tcl)
-
-report-spare-paths-eco2: $(ECO2)/cdr_top.final.def
-	@mkdir -p $(ECO2_REPORTS)
-	@status=0; \
-	SPARE_USED=$(ECO2_SPARES_USED) $(call spare_paths,$(ECO2)/cdr_top.final.odb,$(TOP_SLOW_LIBS),slow,$(ECO2_SIGNOFF_SPEF)/SS.spef,spare_paths_slow) || status=1; \
-	SPARE_USED=$(ECO2_SPARES_USED) $(call spare_paths,$(ECO2)/cdr_top.final.odb,$(TOP_FAST_LIBS),fast,$(ECO2_SIGNOFF_SPEF)/FF.spef,spare_paths_fast) || status=1; \
-	for corner in slow fast; do \
-	  libs="$(TOP_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
-	  REGION_SLACK=1 SPARE_PLAN=$(TOP_SPARE_PLAN) $(call spare_paths,$(BASE_TOP)/cdr_top.final.odb,$$libs,$$corner,$(BASE_TOP)/cdr_top.final.spef,regions_release14_$$corner) || status=1; \
-	  REGION_SLACK=1 SPARE_PLAN=$(TOP_SPARE_PLAN) $(call spare_paths,$(ECO2)/cdr_top.final.odb,$$libs,$$corner,$(ECO2)/cdr_top.final.spef,regions_eco2_$$corner) || status=1; \
-	done; exit $$status
-
-# One whole global route of the hand-off design, at the top's global-route
-# settings. It is not the base's stage figure, which routed the netlist before
-# the repairs after global route and before the change.
-report-overflow-eco2: $(ECO2)/cdr_top.final.def
-	@mkdir -p $(ECO2_REPORTS)
-	OVERFLOW_DB=$(ECO2)/cdr_top.final.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	  ROUTER_SETTINGS_TCL=$(CURDIR)/$(TOP_ROUTE_SETTINGS) \
-	  $(LAYOUT_SCRIPT) flow/scripts/top_overflow.tcl > $(ECO2_REPORTS)/overflow_route.log 2>&1 \
-	  || { tail -20 $(ECO2_REPORTS)/overflow_route.log; false; }
-	scripts/route_overflow.sh $(ECO2_REPORTS)/overflow_route.log "whole global route of the hand-off design" \
-	  $(ECO2_REPORTS)/overflow.txt
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
@@ -1051,7 +786,7 @@ report-ir:
 	  --level cdr_top $(IR_RUN_TOP) $(TOP)/cdr_top.final.def --out $(REPORTS)/ir.txt
 
 # the spare cells of both routed levels against their plans
-.PHONY: report-spares report-overflow
+.PHONY: report-spares report-overflow report-overflow-final
 report-spares:
 	@mkdir -p $(REPORTS)
 	@status=0; \
@@ -1063,6 +798,18 @@ report-spares:
 report-overflow:
 	@mkdir -p $(REPORTS)
 	scripts/route_overflow.sh $(TOP)/grt.log "top's global-route stage" $(REPORTS)/overflow.txt
+
+# One whole global route of the top's final netlist, at the top's global-route
+# settings; the stage figure above routes the netlist before the repairs that
+# follow global route.
+report-overflow-final: $(TOP)/cdr_top.final.def
+	@mkdir -p $(REPORTS)
+	OVERFLOW_DB=$(TOP)/cdr_top.final.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  ROUTER_SETTINGS_TCL=$(CURDIR)/$(TOP_ROUTE_SETTINGS) \
+	  $(LAYOUT_SCRIPT) flow/scripts/top_overflow.tcl > $(REPORTS)/overflow_final_route.log 2>&1 \
+	  || { tail -20 $(REPORTS)/overflow_final_route.log; false; }
+	scripts/route_overflow.sh $(REPORTS)/overflow_final_route.log "whole global route of the top's final netlist" \
+	  $(REPORTS)/overflow_final.txt
 
 # four-state reset check of the top's RTL
 XCHECK = $(REPORTS)/xcheck

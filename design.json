@@ -111,7 +111,7 @@
       "+test=workload_slow",
       "+test=registers",
       "+test=reset_core,core_reset_access",
-      "+test=reset_cfg",
+      "+test=reset_cfg,unlisted_address",
       "+test=reset_phy,reset_status,loss_reset_edge,overflow_reset_edge",
       "+test=lane_reset_edge",
       "+test=deskew_limits",

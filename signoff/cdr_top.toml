@@ -143,3 +143,25 @@ fails = "bench"
 name = "wait_low_set_on_ack"
 build = "sed -i 's/wait_low <= cfg_req;/wait_low <= 1;/' rtl/top/cdr_cfg_port.sv"
 fails = "bench"
+
+# the register file's address-error flag (STICKY bit 10): each of its
+# decisions, undone alone, must fail the bench
+[[fault]]
+name = "gap_01b_listed"
+build = '''sed -i '/address_listed = access_addr <= ADDR_LOOP_GAIN;/,/^  end$/ s/access_addr\[1:0\] < 2.(PAIRS)/access_addr[1:0] <= 2'"'"'(PAIRS)/' rtl/top/cdr_regfile.sv'''
+fails = "bench"
+
+[[fault]]
+name = "set_on_writes_only"
+build = '''sed -i 's/sticky_set\[2\*LANES+2\] = access_valid \&\& !address_listed;/sticky_set[2*LANES+2] = write \&\& !address_listed;/' rtl/top/cdr_regfile.sv'''
+fails = "bench"
+
+[[fault]]
+name = "cleared_by_any_sticky_write"
+build = '''sed -i "s/assign sticky_clear = write_sticky ? access_wdata\[STICKY_BITS-1:0\] : '0;/assign sticky_clear = write_sticky ? {1'b1, access_wdata[STICKY_BITS-2:0]} : '0;/" rtl/top/cdr_regfile.sv'''
+fails = "bench"
+
+[[fault]]
+name = "address_bit9_ignored"
+build = '''sed -i 's/address_listed = access_addr <= ADDR_LOOP_GAIN;/address_listed = access_addr[8:0] <= ADDR_LOOP_GAIN[8:0];/' rtl/top/cdr_regfile.sv'''
+fails = "bench"

@@ -1,189 +1,0 @@
-include = "signoff/cdr_top.limits.toml"
-design = "build/cdr_top_eco2/src/design.json"
-patience = 3
-
-[files]
-synth = "build/cdr_top_eco2/synth/cdr_top.v"
-def = "build/cdr_top_eco2/cdr_top.final.def"
-gds = "build/cdr_top_eco2/cdr_top.gds"
-
-# ECO 2 on release 1.4's routed top, in metal alone
-# The change routes on M1 to M4 with vias V1 to V3. Every wire of a net that
-# it did not touch is held, and so is every layer from V4 up.
-[frozen]
-start = "build/cdr_top/cdr_top.final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-# The change uses 25 spares and adds, removes, moves or resizes no cell. Its
-# nets: one for each used output (24 gates and the flag's QN), the 15 nets that
-# gain a pin (ten address bits, valid, direction, data bit 10, ack_rdata[10]'s
-# old next state and the flags' reset), and at most the three tie nets of
-# each of the two clusters, 46 in all.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 46
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/cdr_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cdr_top.shift.sdc"]
-
-# macros
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "cdr_lane"
-lef = "build/cdr_lane/cdr_lane.lef"
-gds = "build/cdr_lane/cdr_lane.gds"
-lib = { slow = "build/cdr_lane/cdr_lane_slow.lib", typical = "build/cdr_lane/cdr_lane_typical.lib", fast = "build/cdr_lane/cdr_lane_fast.lib" }
-
-# drivers and loads of the remaining ports, and the scan ports' budgets
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in"
-input_ns = [0.0, 0.100]
-
-[[timing.port]]
-name = "scan_out"
-output_ns = [0.0, 0.100]
-
-# shift keeps the functional port budgets
-[[timing.port]]
-name = "phy*_data*"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "phy*_valid"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "phy*_phase*"
-modes = ["shift"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = "mimo_*"
-modes = ["shift"]
-output_ns = [0.0, 0.310]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# structure
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
-         "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
-         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no writable register field lies above bit 15, so the register port never reads the upper half of its write data"
-
-# crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.req_toggle", "u_regfile.ack_toggle"]
-reason = "register-port request and acknowledge toggles, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.req_addr", "u_cfg_port.req_we", "u_cfg_port.req_wdata"]
-to = ["u_regfile.access_addr", "u_regfile.access_we", "u_regfile.access_wdata"]
-reason = "request fields, changed with the request toggle and held until the acknowledge, and taken only after the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.ack_rdata"]
-to = ["u_cfg_port.cfg_rdata"]
-reason = "read data, changed with the acknowledge toggle and held until the next access, and taken only after the synchronized toggle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.cfg_state", "u_regfile.core_state"]
-reason = "each port side's reset state, a level, into the other side"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regfile.lane_ctrl", "u_regfile.lane_ctrl_toggle"]
-to = ["u_lane*.lane_ctrl", "u_lane*.lane_ctrl_toggle"]
-reason = "lane control and its toggle into each lane, whose own sign-off checks the toggle's synchronizer and the qualified capture on rclk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "phy*_rst_n"]
-to = ["u_lane*.core_rst_n", "u_lane*.phy_rst_n"]
-reason = "asynchronous resets into each lane, whose own sign-off checks its reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n"]
-reason = "asynchronous core and register-port resets, each into its own reset synchronizer; rst_core_n also into the register port's copy of the core reset on clk_cfg, released after three clk_cfg edges, whose assertion holds the port's take, send and acknowledge at the next edge"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls, held for the whole of functional use and changed only between shift and capture with the clocks held"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# release 1.4's register file in the patched copy, and the change's own
-# decisions each undone alone, must fail the bench
-[[fault]]
-name = "release14_regfile"
-build = "cp rtl/top/cdr_regfile.sv build/cdr_top_eco2/src/rtl/top/"
-fails = "bench"
-
-[[fault]]
-name = "gap_01b_listed"
-build = '''sed -i '/address_listed = access_addr <= ADDR_LOOP_GAIN;/,/^  end$/ s/access_addr\[1:0\] < 2.(PAIRS)/access_addr[1:0] <= 2'"'"'(PAIRS)/' build/cdr_top_eco2/src/rtl/top/cdr_regfile.sv'''
-fails = "bench"
-
-[[fault]]
-name = "set_on_writes_only"
-build = '''sed -i 's/sticky_set\[2\*LANES+2\] = access_valid \&\& !address_listed;/sticky_set[2*LANES+2] = write \&\& !address_listed;/' build/cdr_top_eco2/src/rtl/top/cdr_regfile.sv'''
-fails = "bench"
-
-[[fault]]
-name = "cleared_by_any_sticky_write"
-build = '''sed -i "s/assign sticky_clear = write_sticky ? access_wdata\[STICKY_BITS-1:0\] : '0;/assign sticky_clear = write_sticky ? {1'b1, access_wdata[STICKY_BITS-2:0]} : '0;/" build/cdr_top_eco2/src/rtl/top/cdr_regfile.sv'''
-fails = "bench"
-
-[[fault]]
-name = "address_bit9_ignored"
-build = '''sed -i 's/address_listed = access_addr <= ADDR_LOOP_GAIN;/address_listed = access_addr[8:0] <= ADDR_LOOP_GAIN[8:0];/' build/cdr_top_eco2/src/rtl/top/cdr_regfile.sv'''
-fails = "bench"
