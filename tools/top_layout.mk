@@ -19,6 +19,3 @@ TOP_TOOL_SETTINGS = CTS_ARGS="$(TOP_CTS_ARGS)" ROUTER_SETTINGS_TCL=$(CURDIR)/$(T
 
 # the router's own settings for the ECO on the routed top
 TOP_ECO_SETTINGS = tools/top_eco_settings.tcl
-
-# the router's own wiring check, sourced by ECO 2's check step
-ECO2_WIRING_CHECK = tools/eco_wiring_check.tcl
