@@ -612,7 +612,7 @@ include tools/reports.mk
 
 REPORTS = $(BUILD)/reports
 REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-cells \
-               report-block-nets report-spares report-overflow \
+               report-block-nets report-spares report-overflow report-power report-activity \
                sim-xcheck sim-scan
 
 reports:
@@ -668,6 +668,28 @@ sim-workload: $(BENCH)/obj/cdr_tb
 report-latency: sim-workload
 	python3 scripts/loop_latency.py --log $(BENCH)/workload.log --spec doc/spec.rst --out $(REPORTS)/latency.txt \
 	  --source "testbench workload on the RTL in Verilator ($(BENCH)/workload.log)"
+
+# Register and SRAM-port activity over the workload on the RTL, for the top and
+# for lane 0, whose copy gives the lane's power at sign-off. The window is
+# sign-off's as well: the whole run, reset included.
+.PHONY: report-activity
+ACTIVITY = $(REPORTS)/activity
+ACTIVITY_RUN = +test=workload +period_ns=0.8889
+ACTIVITY_SRAMS = --sram fakeregfile_64x64 --sram-port wen_in:wclk --sram-port ren_in:rclk --sram-count 12
+activity_report = python3 scripts/register_activity.py --design $(1) --vcd $(ACTIVITY)/workload.vcd $(2) \
+  --source "testbench $(ACTIVITY_RUN) on the RTL in the simulator ($(ACTIVITY)/workload.log)" \
+  --out $(REPORTS)/activity_$(3).txt
+
+report-activity:
+	@rm -f $(ACTIVITY)/workload.vcd $(REPORTS)/activity_cdr_top.txt $(REPORTS)/activity_cdr_lane.txt; mkdir -p $(ACTIVITY)
+	cat $(BENCH_SIM_LIST) > $(ACTIVITY)/sources.f
+	echo tests/activity_dump.sv >> $(ACTIVITY)/sources.f
+	$(call bench_sim,$(ACTIVITY)) $(ACTIVITY_RUN) +activity_vcd=$(ACTIVITY)/workload.vcd > $(ACTIVITY)/workload.log 2>&1 \
+	  || { tail -20 $(ACTIVITY)/workload.log; echo "FAIL: workload run with the register dump"; false; }
+	@test "$$(tail -n 1 $(ACTIVITY)/workload.log)" = "BENCH PASS" \
+	  || { echo "FAIL: the workload run does not end with BENCH PASS ($(ACTIVITY)/workload.log)"; false; }
+	$(call activity_report,design.json,$(ACTIVITY_SRAMS),cdr_top)
+	$(call activity_report,designs/cdr_lane.json,,cdr_lane)
 
 # SLVT share of each level and of the whole design
 report-vt:
@@ -785,6 +807,34 @@ report-ir:
 	python3 scripts/ir_drop.py --level cdr_lane $(IR_RUN_LANE) $(LANE)/cdr_lane.final.def \
 	  --level cdr_top $(IR_RUN_TOP) $(TOP)/cdr_top.final.def --out $(REPORTS)/ir.txt
 
+# power on the workload by group and by unit, from the last whole sign-off run
+# of each level: its activity, its typical extraction and its macro views.
+# The session defines no clock, so that clock pins keep the workload's
+# activity, and ports take sign-off's drivers and loads. It runs in OpenROAD,
+# whose timer takes each pin's transition density as the sign-off run wrote it.
+POWER_RUN_LANE ?= $(SIGNOFF_OUT)/cdr_lane
+POWER_RUN_TOP ?= $(SIGNOFF_OUT)/cdr_top
+POWER_LANE_DEF ?= $(LANE)/cdr_lane.final.def
+POWER_TOP_DEF ?= $(TOP)/cdr_top.final.def
+POWER_LANE_LEF ?= $(LANE)/cdr_lane.lef
+POWER_SRAM_MW = 2.0
+POWER_PORTS = POWER_DRIVER=BUFx4_ASAP7_75t_R POWER_LOAD_PF=0.010
+power_cells = POWER_LEFS="$(1)" POWER_DEF=$(2) POWER_LIBS="$(TYPICAL_LIBS) $(wildcard $(3)/power/macro*.lib)" \
+  POWER_SPEF=$(3)/parasitics/TT.spef POWER_ACTIVITY=$(3)/activity/activity.tcl POWER_OUT=$(REPORTS)/power/$(4).tsv \
+  $(POWER_PORTS) openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit scripts/power_breakdown.tcl \
+  > $(REPORTS)/power/$(4).log 2>&1 || { grep -h '^FAIL\|^Error' $(REPORTS)/power/$(4).log; false; }
+
+.PHONY: report-power
+report-power:
+	@mkdir -p $(REPORTS)/power
+	$(call power_cells,$(LANE_LEFS),$(POWER_LANE_DEF),$(POWER_RUN_LANE),cdr_lane)
+	$(call power_cells,$(LANE_LEFS) $(SRAM_LEF) $(POWER_LANE_LEF),$(POWER_TOP_DEF),$(POWER_RUN_TOP),cdr_top)
+	python3 scripts/power_table.py --cells $(REPORTS)/power/cdr_lane.tsv --report $(POWER_RUN_LANE)/report.json \
+	  --title "lane power on the workload ($(POWER_RUN_LANE))" --out $(REPORTS)/power_cdr_lane.txt
+	python3 scripts/power_table.py --cells $(REPORTS)/power/cdr_top.tsv --report $(POWER_RUN_TOP)/report.json \
+	  --sram-mw $(POWER_SRAM_MW) --lane-report $(POWER_RUN_LANE)/report.json --lanes 4 \
+	  --title "top power on the workload, lanes included ($(POWER_RUN_TOP))" --out $(REPORTS)/power_cdr_top.txt
+
 # the spare cells of both routed levels against their plans
 .PHONY: report-spares report-overflow report-overflow-final
 report-spares:
@@ -885,6 +935,12 @@ check-scripts-selftest: sim-workload
 	  $(REPORT_SCRIPT) scripts/spare_break.tcl > $(SELFTEST)/spare_break.log 2>&1 || { tail -5 $(SELFTEST)/spare_break.log; false; }
 	sed 's/^congestion overflow: .*/congestion overflow: 3.0 tracks in 3 gcells/' $(TOP)/grt.log > $(SELFTEST)/grt_overflow.log
 	echo 'spare_core_0_inv0 spare_core_0_inv0' > $(SELFTEST)/spares_unused.txt
+	printf 'instance\tcell\tclass\tunit\tinternal_w\tswitching_w\tleakage_w\tclock_pin_w\n' > $(SELFTEST)/power_one.tsv
+	cp $(SELFTEST)/power_one.tsv $(SELFTEST)/power_cut.tsv
+	printf 'u_a\tINVx1_ASAP7_75t_R\tlogic\tu_a\t1e-3\t1e-3\t0\t0\n' >> $(SELFTEST)/power_one.tsv
+	printf 'u_a\tINVx1_ASAP7_75t_R\tlogic\tu_a\t1e-3\n' >> $(SELFTEST)/power_cut.tsv
+	echo '{"figures": {"power_mw": 100.0}}' > $(SELFTEST)/power_report.json
+	: > $(SELFTEST)/empty.vcd
 	@status=0; \
 	$(call expect_fail,REPORT_LEFS="$(LANE_LEFS)" $(call report_session,$(SELFTEST)/gray/renamed_sync.def,$(SLOW_LIBS),$(LANE_SDC),slow,,$(SELFTEST)/gray/gray.txt,scripts/gray_bus.tcl),gray); \
 	$(call expect_fail,python3 scripts/loop_latency.py --log $(SELFTEST)/late_workload.log --source selftest --spec doc/spec.rst --out $(SELFTEST)/latency.txt,latency); \
@@ -897,4 +953,7 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_session.log 2>&1; ! grep -h '^FAIL: tie inputs' $(SELFTEST)/spares_session.log,spares); \
 	$(call expect_fail,SPARE_USED=$(SELFTEST)/spares_unused.txt SPARE_DB=$(call newest_db,cdr_top) SPARE_PLAN=$(TOP_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares_used.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_used_session.log 2>&1; ! grep -h '^FAIL: used' $(SELFTEST)/spares_used_session.log,spares_used); \
 	$(call expect_fail,scripts/route_overflow.sh $(SELFTEST)/grt_overflow.log selftest $(SELFTEST)/overflow.txt,overflow); \
+	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_cut.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_cut.txt,power_fields); \
+	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_one.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_one.txt,power_sum); \
+	$(call expect_fail,python3 scripts/register_activity.py --design design.json --vcd $(SELFTEST)/empty.vcd --source selftest $(ACTIVITY_SRAMS) --out $(SELFTEST)/activity.txt,activity); \
 	exit $$status
