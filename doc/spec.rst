@@ -635,6 +635,133 @@ M6. The top adds M7 straps that land on the lanes' M6 and on its own M5 and
 M6, and M5 straps cross the SRAMs' M4 supply pins. The 3% static-drop limit is
 split into 1% for a lane and 2% for the top, and each SRAM counts 2 mW.
 
+Power
+=====
+
+Power is judged on the workload run of the testbench at the signed-off
+period, with the final netlist and its parasitics at TT, as sign-off's power
+check measures it. Sign-off counts each SRAM at 2 mW on top of its Liberty
+figure and each lane at its own run's figure. ``make report-power`` splits
+that figure into groups and units (run 23, on release 1.5's routed lane and
+top from run 22). A register's clock-pin share is what its power loses with
+its clock pin held still, and every other cell counts for the unit of the
+nearest register or SRAM that it feeds.
+
+=====================  ==========  ============  ==========
+Group (mW)             Top         One lane      Share of
+                       own cells                 block
+=====================  ==========  ============  ==========
+SRAM clock pins        72.63       none          44.1%
+SRAM accesses          1.00        none          0.6%
+SRAM fixed figure      24.00       none          14.6%
+clock network          3.48        1.37          5.4%
+register clock pins    8.71        3.12          12.9%
+register data          1.71        1.38          4.4%
+combinational logic    14.27       3.49          17.1%
+leakage                1.57        0.00          1.0%
+total                  127.37      9.36          164.81
+=====================  ==========  ============  ==========
+
+The block's 164.81 mW is the top's own 127.37 mW and four lanes. By unit, the
+deskew takes 105.3 mW (the SRAMs 99.2 of it), the crosstalk stage 9.6, the
+top's input and strip registers 4.1, the clock tree 3.5, the port buffers
+2.2, the loop filter 2.2 and the register file 0.4. In a lane, the slicer
+takes 2.37 mW, the elastic buffer 2.33, the rotation 1.50, the clock tree
+1.37, the timing error 0.69 and the port buffers 0.51.
+
+The kit's SRAM view charges each edge of each clock pin whether its port is
+enabled or not, so the SRAM clocks alone are 44% of the block. The workload
+enables each read and write port on 91.1% of ``clk_core`` cycles; the rest
+is the start after each reset and restart. Of the registers,
+``make report-activity`` gives the share of cycles on which each takes a new
+value (run 23):
+
+=============================  ======  =================================
+Registers                      Bits    Cycles with a new value
+=============================  ======  =================================
+top input and strip registers  1,420   91.9%
+deskew                         835     87.4% (``mimo_data`` 91.1%)
+loop filter                    390     84.8%
+crosstalk queue entries        1,024   38.6%, 26.2%, 13.9% and 0% by lane
+rest of the crosstalk stage    1,570   about 60%
+register file                  267     0.1%
+register port (``clk_cfg``)    86      3.8%
+lane datapath (input to        1,269   91 to 100%
+timing error, on ``rclk``)
+lane elastic-buffer entries    2,112   11.6% each, already gated
+=============================  ======  =================================
+
+Recovery plan
+-------------
+
+Only the clocks of idle SRAM ports and held registers are worth gating. The
+datapath registers of both levels take a new value on nine cycles in ten or
+more, where a gate would cost more than it saves. Each register group is
+gated through the clock-gate wrapper with an enable that the logic already
+forms, and the gate's test pin is ``scan_en``, so every gated register
+shifts. Register gates are copied after placement into one gate for each
+group of about 16 flops, placed among them, as the lane does with its
+elastic-buffer entries. Each SRAM pin's gate stands beside that SRAM on its
+clock branch.
+
+==============================  ==========================================  ==========
+Cause                           Fix                                         Saving
+                                                                            (mW)
+==============================  ==========================================  ==========
+SRAM clocks run while their     gate ``wclk`` by the line's write and       6.4
+ports are idle (8.9% of         ``rclk`` by the common read, one gate for
+cycles)                         each of the 24 pins
+crosstalk queue entries         one gate for each lane's queue, enabled     1.2
+clocked every cycle, new on     on a write or a pop, which is exactly when
+0 to 38.6% of them              an entry can change
+register file settings, access  three gates: the settings on a write, the   0.3
+fields, read data and lane      access fields and read data on an access,
+control, new on 0.1%            the lane control on a send
+clock nets behind gated flops   follows from the gates                      0.3
+the gates' own power            24 SRAM gates; the copies stand in for      -0.05
+                                leaf buffers
+total                                                                       8.2
+==============================  ==========================================  ==========
+
+Each saving is the group's figure from run 23 times the share of cycles on
+which its gate stays shut, from the enables in the workload. The clock-net
+figure takes the leaf nets as 60% of the clock network's power, shared by
+the sinks they drive. The plan saves about 8.2 mW, 5.0% of release 1.5's
+164.8 mW, all at the top, so sign-off's goals are 156.61 mW for the top with
+the lanes and 9.361 mW for a lane (release 1.5's figures less the estimate).
+
+The plan stays under 10%, because most of the block's power is either fixed
+or busy. The larger changes weighed and not taken:
+
+- Fewer SRAM clock edges. Each access clocks a whole 64-bit macro, and a
+  line must store 192 bits a cycle, so three write and three read edges a
+  cycle are the least. Writing two words at once needs twice the macros, each
+  clocked half as often, which saves nothing.
+- SRAM storage that a lane's delay does not use. A lane's depth is set by its
+  delay plus its lead over the slowest lane, and every access clocks the
+  macro whatever the address, so unused words cost nothing to gate. Bypassing
+  the SRAMs of a lane with a small delay would need a register queue as deep
+  as its lead, up to 64 words of 192 bits, far beyond the die area.
+- The SRAMs' fixed 2 mW each (24 mW) is sign-off's setting, not the design's.
+- The lanes (37.4 mW). Their datapath registers take a new value on 91 to
+  100% of cycles and the elastic buffer is already gated. Removing pipeline
+  stages would move the lanes' word timing at their ports and the loop
+  latency, and would not meet timing at 1.125 GHz.
+- Registers loaded with unchanged data, by comparing old and new values
+  (three of the six crosstalk weight registers, 204 bits, hold on 99.99% of
+  cycles in this workload). The compare costs about 90 cells a register and
+  depends on the coefficients, and saves about 0.3 mW. The lag pipeline of the
+  crosstalk stage (102 bits) has no enable of its own. ``mimo_data`` (768
+  bits) could load only after a read, for 0.1 mW, but its flops stand in
+  fences at their pins with their clock arrival set by the floorplan.
+- Logic whose result is not used on a cycle. The crosstalk stage and the
+  loop filter work on every valid word, which is 91% of cycles.
+- Cell sizes where slack allows. Placement already gives slack beyond the
+  setup target back as area, and the SLVT share is 0%. Leakage is 1% of the
+  block.
+- The clock tree. The top's tree is 2.1% of the block, and most of it drives
+  registers that take a new value on most cycles.
+
 Clock trees
 ===========
 

@@ -105,6 +105,7 @@ R9   b5084b6  both, flat                own reports      +5.7      0         +8.
 22L  2d9c1dc  lane (22's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
 22T  2d9c1dc  top, ECO 2 (22's build)   sign-off, whole  +25.9     0         +0.30      0         0      6,151
 R10  2d9c1dc  both, flat                own reports      +5.7      0         +8.6       0         n/a    n/a
+23   c30ffe5  both, power, 22's build   own reports      n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -126,7 +127,9 @@ the locked outline and its south strip, with the trials 18a to 18h),
 19-release.rst (``make signoff`` from a clean clone of ff93bf7),
 20-release.rst (``make signoff`` from a clean clone of b5084b6),
 21-eco2.rst (ECO 2 on release 1.4's routed top, release 1.5's change),
-22-release.rst (``make signoff`` from a clean clone of 2d9c1dc).
+22-release.rst (``make signoff`` from a clean clone of 2d9c1dc),
+23-power-breakdown.rst (release 1.5's power by group and unit, and the
+register activity).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -156,4 +159,6 @@ committed as such; their changes landed in a4d4292. 21a's sign-off folder
 was overwritten by later runs, so only its failed goals and the layout
 tool's figures on its parasitics are recorded. The overflow of runs 22 and
 R10 is one whole global route of the hand-off design, not a global-route
-stage's figure.
+stage's figure. Run 23 is the power breakdown and the register
+activity of release 1.5 (runs/23-power-breakdown.rst), on run 22's
+databases and sign-off runs.
