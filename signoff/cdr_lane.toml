@@ -6,6 +6,12 @@ synth = "build/cdr_lane/synth/cdr_lane.v"
 def = "build/cdr_lane/cdr_lane.final.def"
 gds = "build/cdr_lane/cdr_lane.gds"
 
+# release 1.6's power recovery: release 1.5's figure for a lane less the
+# plan's estimate (the specification's power section)
+[[goal]]
+figure = "power_mw"
+max = 9.361
+
 # modes
 [[mode]]
 name = "func"

@@ -7,6 +7,12 @@ synth = "build/cdr_top/synth/cdr_top.v"
 def = "build/cdr_top/cdr_top.final.def"
 gds = "build/cdr_top/cdr_top.gds"
 
+# release 1.6's power recovery: release 1.5's figure for the top with its lanes less the
+# plan's estimate (the specification's power section)
+[[goal]]
+figure = "power_mw"
+max = 156.61
+
 # modes
 [[mode]]
 name = "func"
