@@ -596,3 +596,226 @@ ways. The gates that tap the register file's flops all stand in the nearer
 cluster, the flag's flop keeps its spare name, and the OR into
 ``ack_rdata[10]`` is an OA21 with one pin on the cluster's tie-high. Run 21
 gives the figures.
+
+Power recovery (R-14)
+=====================
+
+A review that had no part in the plan worked release 1.6's power recovery (the
+specification's power section) through the RTL, the constraints and the
+scripts of the top's clock, before any RTL was written. It took every gate
+through each reset alone, mid-traffic and in the first cycle after it, scan
+shift and capture, a lane whose ``rclk`` stops and restarts, the delay lines at
+D = 0 and 58, across a ``DELAY`` write and a restart, and the enables' timing at
+both corners, and it recomputed the estimate from run 23. Delays come from the
+kit's SS and FF tables and from timing queries, with extracted parasitics, on
+the top's merged base layout built with release 1.4's scripts, so they are
+estimates for release 1.6. Activity is counted from run 23's workload dump
+(7,321 ``clk_core`` cycles).
+
+======  ========  ==================================================  ==============================================  ==============================
+ID      Severity  Failing case                                        Fix                                             Test or run
+======  ========  ==================================================  ==============================================  ==============================
+R14-1   high      The top's clock script takes every SRAM clock pin   The script takes each SRAM gate's clock pin     ``make report-clocks`` with
+                  off its net before the tree, and the step after     off the net instead, and the SRAM branch        that line, seen to fail on
+                  the tree hangs each SRAM's ``wclk`` and ``rclk``    drives the gates. The clock report names the    release 1.5's top. Sign-off's
+                  on one BUFx12f. With the gates in the RTL those     driver of every SRAM clock pin and fails when   rtl and equiv checks.
+                  pins sit on the gates' outputs, so the script       it is not a gate.
+                  lifts them off, the gates drive nothing and their
+                  clock pins join the register tree as sinks. The
+                  SRAMs then run ungated, 6.4 of the 8.2 mW is lost,
+                  and only sign-off's rtl check, which compares
+                  macros at their pins, sees it after routing.
+R14-2   high      Each SRAM gate is the wrapper's ICGx1, which the    Each pin's gate replaces the SRAM's buffer and  ``make report-clocks`` (SRAM
+                  flow may not resize because its dont-use list       stands under its pin, swapped by the clock      pins at both corners),
+                  holds every ICG. Driving one 25 fF pin it takes     script to ICGx8DC (50 ps at SS, 11 ps ahead of  sign-off's slack and
+                  203 ps with 399 ps of slew at SS (86 ps at FF).     the buffer) or ICGx5 (14 ps behind it). The     electrical checks, and the
+                  Behind the BUFx12f the pins then move 175 ps later  branch loop fails when the pins lie outside 30  first layout's record with the
+                  at SS and 74 ps at FF, and even an ICGx5 there      to 60 ps ahead of the registers, on either      read data and SRAM input
+                  adds 48 and 26 ps. Today the pins lead the          side.                                           figures.
+                  registers' mean by 28 to 38 ps at SS (237.0 to
+                  247.0 ps against 275.2 ps) and 10 to 20 ps at FF,
+                  with no delay buffer on the branch, and the branch
+                  loop can only add delay. Read data into
+                  ``mimo_data`` has +37.6 ps at SS, so it ends at
+                  -13 ps (ICGx5) to -146 ps (ICGx1). At FF 510 of
+                  the 936 SRAM inputs hold by less than 50 ps (worst
+                  +21.9 ps), so about 5 (ICGx5) to 750 (ICGx1) of
+                  them need more hold delay.
+R14-3   high      Where the pins keep their arrival, a gate's clock   Gate ``rclk`` by ``running & (&written)`` and   Sign-off's slack at SS and FF,
+                  pin is one gate delay (about 60 ps at SS) ahead of  each line's ``wclk`` by its ``valid[i]``,       with the worst gate enable
+                  them, and its enable needs 70 to 80 ps of setup     which are one or two gates from registers. On   checks in the record. ``make
+                  against the macro's 50 ps. ``read`` reaches         the workload they are high on exactly as many   report-activity`` for each
+                  ``ren_in`` with +58.0 ps at SS and ``write[i]``     cycles as ``read`` (6,670 of 7,321) and within  gate's enable share.
+                  reaches ``wen_in`` with +85.7 ps, through the       one cycle of each ``write[i]``, so the saving
+                  lead, delay and restart logic, so at the gates      stays. The ports keep ``read`` and
+                  they come to about -26 ps and +2 ps.                ``write[i]``, so a clocked idle cycle changes
+                                                                      nothing. Hold at FF is positive, because each
+                                                                      gate's clock pin is ahead of every register
+                                                                      that launches its enable.
+R14-4   medium    The top's worst setup paths start at registers      The top's copies are made before the tree, as   ``make report-clocks`` at both
+                  that the plan gates: the queue entries to the       the lane's are, with their gated nets skipped,  corners and sign-off's slack
+                  cross terms at +16.7 ps at SS, the settings to the  so that each copy stands in for a leaf buffer.  at SS on the first layout.
+                  loop filter at +28.6 ps (``loop_gain`` to           In the lane the builder put all 2,112 gated     Reasoning only until then.
+                  ``integral_lane``) and the access fields to the     flops three cells from the pin, as deep as the
+                  coefficients at +57.2 ps (``access_addr`` to        rest. An ICGx5 with 16 flops takes 58 ps at SS
+                  ``coef_up``). A copy that the tree builder takes    against 54 to 64 ps for today's leaf buffers
+                  as a plain sink hangs under a leaf buffer and       with 42 to 46 flops. The record compares the
+                  clocks its 16 flops one gate delay later, about 58  gated flops' arrival with that of their
+                  ps at SS, which fails the first two.                ungated neighbours.
+R14-5   low       The lane's copy step orders a gate's flops along    The top's copy step follows a flop's scan mux   The copy step's log (groups
+                  their SI pins. The settings and ``lane_ctrl`` are   as the stitch does, or groups by place, and     and their spans) in the first
+                  DFFASRHQNx1 flops with a scan mux and no SI (the    leaves the SRAM gates alone.                    layout's record. Sign-off's
+                  55 settings flops of the placed top spread over 52                                                  slack.
+                  by 23 um), so no chain order is found and the
+                  groups of 16 are cut in database order. A copy
+                  then stands at the centre of flops up to 50 um
+                  apart, on paths with +28.6 ps. The step also takes
+                  every ICG, so it would copy the SRAM gates, which
+                  have no flops.
+R14-6   medium    The gate of the access fields and ``ack_rdata``     Every gated register keeps its own load         Sign-off's crossings check on
+                  opens on ``access_start`` or ``access_valid``,      condition: the access fields on                 that build (``--only``).
+                  wider than either group's own load. If the RTL      ``access_start``, ``ack_rdata`` on              ``registers`` and
+                  leans on the gate for the load, ``ack_rdata``       ``access_valid``, each setting on its own       ``core_reset_access``.
+                  takes the read data of the previous address in the  write, ``lane_ctrl[n]`` on ``ctrl_send[n]``
+                  ``access_start`` cycle, and the access fields lose  and entry e on its load or a pop. The gate
+                  the load mux that marks the qualified crossing      only adds the clock enable. The crossing check
+                  from ``req_*``. A gated register at the capture     is run on the first gated build, before its
+                  end of a crossing is new here, since the lane's     layout.
+                  gated entries only launch.
+R14-7   medium    Of the 651 cycles on which the SRAM ports idle in   The power section gives both figures, the       ``make report-activity`` with
+                  the workload, 543 come before the deskew start      window's for the goal and the running one, and  a window from the deskew
+                  (482 ns into the 6,508 ns window, with the reset    the README's power comparison says which is     start, which the report needs
+                  over at 20.6 ns), and only 108, 1.6% of the         which. The weighing against 10% uses the        as a new option, beside the
+                  running cycles, come while the lines run. In        running figure.                                 whole run.
+                  running use the SRAM saving is about 1.2 mW, not
+                  6.4 mW, and the plan's total about 3.0 mW (1.8%),
+                  not 8.2 mW (5.0%). The goal is judged on the same
+                  window and can be met, but the figure that the
+                  customer compares is mostly the bench's start-up.
+R14-8   medium    The lane's goal is 9.361 mW against release 1.5's   The plan states that the lane's RTL, spares     The lane's goals check in the
+                  9.36023 mW, a margin of 0.8 uW. One spare flop on   and layout inputs stay as release 1.5's, and    release run, and a comparison
+                  the lane's tree costs about 0.84 uW of clock pin    the record shows the lane's final netlist       of the lane's final netlist
+                  power (3.121 mW over 3,729 registers), and 1% of    unchanged. If the lane's spares change, the     with release 1.5's in the
+                  the lane's clock network is 14 uW. The change       lane's goal carries their estimated cost        record.
+                  request revises the spare mix, which the lane       before its first layout.
+                  shares, so any change of the lane's layout can
+                  miss the goal with no cause in the plan, and a
+                  goal is never moved after a run.
+R14-9   low       Every gated register keeps its own load and every   One RTL assertion for each gate ties its        Sign-off's mutants check, and
+                  macro its port enables, so a gate changes only      enable to the loads that it serves, from both   ``[[fault]]`` rows in the
+                  power. A mutant that widens an enable (a term held  sides, so that a widened or narrowed enable     top's configuration that drop
+                  at 1, or ``running & (&written)`` cut to            fails the bench.                                each enable term in turn
+                  ``running``) passes every bench run, and the                                                        (``fails = "bench"``).
+                  sample of 20 control mutants at 70% can draw
+                  several.
+R14-10  none      Worked and held. From run 23, the SRAM clock pins'  None needed.                                    ``make report-power`` and
+                  72.627 mW idle on 8.89% (read) and 8.87% (write)                                                    ``make report-activity`` on
+                  of cycles gives 6.45 mW. The queues' 1,024 flops                                                    the first gated layout, and
+                  at 1.555 uW each (8.708 mW over 5,599 bits), shut                                                   the top's goals check.
+                  on 61.5, 73.8, 86.1 and 100% of cycles, give 1.28
+                  mW. The register file's 192 gated bits give 0.30
+                  mW, and the plan's own leaf share gives 0.38 mW
+                  for the clock nets against its 0.3 mW. The sum is
+                  8.4 mW against the plan's 8.2 mW, and 156.61 mW is
+                  164.812 mW less 8.2 mW. Sign-off's power check
+                  follows gated clocks from the simulation, as the
+                  lane's 9.360 mW with its gated entries shows.
+R14-11  none      Worked and held. Every assignment of every gated    None needed.                                    ``workload``,
+                  register was taken through its gate. Queue entry e                                                  ``workload_slow``,
+                  loads on ``write`` with ``kept == e`` or moves on                                                   ``registers``,
+                  ``pop``, has no reset, and a flush blocks both                                                      ``deskew_limits``,
+                  push and pop. The settings load only on write                                                       ``lane_ahead`` and the
+                  decodes that all contain ``write``, and their                                                       ``[[fault]]`` rows of R14-9.
+                  reset is asynchronous. The access fields load on
+                  ``access_start``, ``ack_rdata`` on
+                  ``access_valid`` and ``lane_ctrl[n]`` on
+                  ``ctrl_send[n]``. Each SRAM's ``wen_in`` and
+                  ``ren_in`` stay the exact enables, and the model's
+                  read of the written address looks at ``wen_in`` at
+                  the ``rclk`` edge whatever ``wclk`` does, so that
+                  X case is unchanged.
+R14-12  none      Worked and held. Under ``rst_core_n`` every enable  None needed.                                    ``reset_core``,
+                  comes from registers that reset to a shut gate                                                      ``core_reset_access``,
+                  (``access_valid``, ``core_state``, ``loop_set_q``,                                                  ``reset_cfg``,
+                  ``running``, ``in_valid`` and ``strip_valid``),                                                     ``unlisted_address``,
+                  except that of ``lane_ctrl``, which opens while                                                     ``reset_phy``,
+                  ``ctrl_pending`` is set on flops that the                                                           ``lane_reset_edge``,
+                  asynchronous reset holds. After the release every                                                   ``late_lane`` and
+                  gate stays shut until its first load.                                                               ``lane_down``.
+                  ``rst_cfg_n`` alone drops ``cfg_up`` and so
+                  ``access_start``, and an access already started
+                  ends with its gate. ``phy{n}_rst_n`` drops
+                  ``lane_up``, which takes ``write`` and ``read`` to
+                  0 in the same cycle through the restart, and the
+                  loop set's change stops pushes and pops by the
+                  next cycle. Foreign resets act only synchronously,
+                  and a latch-based gate cannot glitch while its
+                  clock is low.
+R14-13  none      Worked and held. Every enable is a ``clk_core``     None needed.                                    ``registers`` (``rclk0`` held
+                  signal, and a stopped ``rclk`` reaches the top                                                      after an overflow),
+                  only through the read side's ``lane_valid`` and                                                     ``reset_phy`` (``rclk3``
+                  ``lane_up``. With ``rclk0`` held, lane 0's lead                                                     stopped in its reset),
+                  drains until reads stop, the other lines fill                                                       ``overflow_reset_edge`` and
+                  until a full line restarts them, and after that                                                     ``deskew_limits``.
+                  restart the read gates stay shut and ``wen_in``
+                  low until lane 0 delivers again. The write gates
+                  of R14-3 keep clocking the running lanes' macros
+                  with ``wen_in`` low meanwhile, which costs power
+                  only. At D = 0 a lane may lead by up to 63 words
+                  and at D = 58 by up to 5 before a write restarts
+                  the lines, and a ``DELAY`` write or a restart
+                  changes only which cycles enable the ports. The
+                  lane's own gates restart clean whichever phase
+                  ``rclk`` stopped in.
+R14-14  none      Worked and held. In shift ``scan_en`` opens every   None needed.                                    The scan shift simulation of
+                  gate and the gated flops shift. The stitch keeps                                                    all 52 chains, the floorplan
+                  each gate's flops whole on one chain in place                                                       check's chain trace and
+                  order, and the four queue groups of 256 and the                                                     sign-off's shift mode timing
+                  register file's three fit the eleven ``clk_core``                                                   on the first gated layout.
+                  chains under 600. In capture (``scan_en`` low,
+                  ``test_mode`` high) each gate follows its enable,
+                  which comes from chain flops, and each gated flop
+                  keeps its own hold mux. An SRAM gate clocks its
+                  macro in shift as the plain branch does today.
+R14-15  none      Worked and held. The gate model's latch starts      None needed.                                    ``make sim-xcheck``,
+                  unknown and takes its enable in the first low                                                       sign-off's gatesim (three
+                  clock phase, and the four-state check holds every                                                   random starts and all ones),
+                  reset from time 0, so each enable is known from                                                     and ``workload`` and
+                  the edge that resets the synchronizers. Before                                                      ``deskew_limits`` on the RTL
+                  that an unknown gated clock reaches only flops in                                                   and the netlists.
+                  reset, registers with no reset, or SRAM ports
+                  whose unknown enables neither write nor read. In
+                  zero-delay simulation the gated ``rclk`` edge
+                  falls in the same time step as ``clk_core``'s,
+                  before any nonblocking update, so the model reads
+                  the old address and enable and ``mimo_data`` takes
+                  the old read data, as the lane's gated entries
+                  already take data from ungated registers in the
+                  locked bench.
+R14-16  none      Worked and held, given R14-2 and R14-4.             None needed.                                    ``make report-clocks`` and
+                  ``clk_core`` reaches the registers at 237.1 to                                                      sign-off's clocks and slack
+                  282.0 ps with 45.0 ps of flat skew at SS and at                                                     checks at both corners.
+                  140.6 to 167.4 ps with 26.8 ps at FF, against 600
+                  ps and 100 ps. Copies at the leaf level move a
+                  gated flop by about 10 ps, and the SRAM pins are
+                  not in the skew figure. The queues' load select
+                  reaches the entries' muxes by 940 ps at SS through
+                  a fan-out of 256, where a copy needs its enable by
+                  about 985 ps with a sixteenth of that fan-out, and
+                  the register file's enables come from a few local
+                  flops. Hold on each enable at FF is positive by
+                  about 60 ps, because the gate's clock pin is ahead
+                  of the registers that launch it. ``scan_en``
+                  reaches the test pins within its one-period bound
+                  (at most 680 ps at SS today).
+R14-17  none      Worked and held. The timer checks each gate's       None needed.                                    Sign-off's sdc, constrained,
+                  enable and test pin by the kit's own setup and                                                      exceptions, equiv and rtl
+                  hold arcs for the cell, so no constraint is added.                                                  checks, and the floorplan
+                  ``scan_en`` already has its one-period bound with                                                   check's utilization.
+                  no hold check, and ``test_mode`` stays at 0 in
+                  functional mode. The copies share the gate's
+                  enable, test and clock nets, as the lane's do, so
+                  the equivalence checks see one gate. The copies
+                  and SRAM gates add about 25 um2 net (0.15 points
+                  of 17,025 um2), plus any hold cells of R14-2.
+======  ========  ==================================================  ==============================================  ==============================
