@@ -671,10 +671,13 @@ report-latency: sim-workload
 
 # Register and SRAM-port activity over the workload on the RTL, for the top and
 # for lane 0, whose copy gives the lane's power at sign-off. The window is
-# sign-off's as well: the whole run, reset included.
+# sign-off's as well, the whole run with its reset, and for the top also the
+# steady operation from the deskew's first start.
 .PHONY: report-activity
 ACTIVITY = $(REPORTS)/activity
 ACTIVITY_RUN = +test=workload +period_ns=0.8889
+# steady operation: from the deskew's first start, after the bench's start-up
+ACTIVITY_RUNNING = cdr_tb.dut.u_deskew.running
 ACTIVITY_SRAMS = --sram fakeregfile_64x64 --sram-port wen_in:wclk --sram-port ren_in:rclk --sram-count 12
 activity_report = python3 scripts/register_activity.py --design $(1) --vcd $(ACTIVITY)/workload.vcd $(2) \
   --source "testbench $(ACTIVITY_RUN) on the RTL in the simulator ($(ACTIVITY)/workload.log)" \
@@ -690,6 +693,7 @@ report-activity:
 	  || { echo "FAIL: the workload run does not end with BENCH PASS ($(ACTIVITY)/workload.log)"; false; }
 	$(call activity_report,design.json,$(ACTIVITY_SRAMS),cdr_top)
 	$(call activity_report,designs/cdr_lane.json,,cdr_lane)
+	$(call activity_report,design.json,$(ACTIVITY_SRAMS) --from-rise $(ACTIVITY_RUNNING),cdr_top_running)
 
 # SLVT share of each level and of the whole design
 report-vt:
@@ -941,6 +945,9 @@ check-scripts-selftest: sim-workload
 	printf 'u_a\tINVx1_ASAP7_75t_R\tlogic\tu_a\t1e-3\n' >> $(SELFTEST)/power_cut.tsv
 	echo '{"figures": {"power_mw": 100.0}}' > $(SELFTEST)/power_report.json
 	: > $(SELFTEST)/empty.vcd
+	printf '%s\n' '$$timescale 1ps $$end' '$$scope module cdr_tb $$end' '$$scope module dut $$end' '$$scope module u_deskew $$end' \
+	  '$$var wire 1 ! running $$end' '$$upscope $$end' '$$upscope $$end' '$$upscope $$end' '$$enddefinitions $$end' '#0' '0!' '#10' '0!' \
+	  > $(SELFTEST)/never_runs.vcd
 	@status=0; \
 	$(call expect_fail,REPORT_LEFS="$(LANE_LEFS)" $(call report_session,$(SELFTEST)/gray/renamed_sync.def,$(SLOW_LIBS),$(LANE_SDC),slow,,$(SELFTEST)/gray/gray.txt,scripts/gray_bus.tcl),gray); \
 	$(call expect_fail,python3 scripts/loop_latency.py --log $(SELFTEST)/late_workload.log --source selftest --spec doc/spec.rst --out $(SELFTEST)/latency.txt,latency); \
@@ -956,4 +963,5 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_cut.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_cut.txt,power_fields); \
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_one.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_one.txt,power_sum); \
 	$(call expect_fail,python3 scripts/register_activity.py --design design.json --vcd $(SELFTEST)/empty.vcd --source selftest $(ACTIVITY_SRAMS) --out $(SELFTEST)/activity.txt,activity); \
+	$(call expect_fail,python3 scripts/register_activity.py --design design.json --vcd $(SELFTEST)/never_runs.vcd --source selftest --from-rise $(ACTIVITY_RUNNING) --out $(SELFTEST)/activity_rise.txt,activity_rise); \
 	exit $$status

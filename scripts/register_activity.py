@@ -295,6 +295,29 @@ def read_header(stream, path):
     fail(f"{path} ends before $enddefinitions ({line_number} lines)")
 
 
+def first_rise(path, dotted):
+    """Time (fs) of the first 0-to-1 change of a one-bit signal in the dump."""
+    with open(path, encoding="ascii", errors="replace") as stream:
+        root, timescale, _ = read_header(stream, path)
+        *scopes, name = dotted.split(".")
+        scope = find_scope(root, ".".join(scopes)) if scopes else root
+        if scope is None or name not in scope.variables:
+            fail(f"no signal {dotted} in {path}")
+        code, width = scope.variables[name]
+        if width != 1:
+            fail(f"{dotted} is {width} bits wide, not one")
+        time = 0
+        value = "x"
+        for line in stream:
+            if line.startswith("#"):
+                time = int(line[1:]) * timescale
+            elif line[1:].strip() == code and line[0] in "01xzXZ":
+                if line[0] == "1" and value == "0":
+                    return time
+                value = line[0]
+    fail(f"{dotted} never rises in {path}")
+
+
 def find_scope(root, dotted):
     scope = root
     for name in dotted.split("."):
@@ -590,6 +613,8 @@ def main():
     parser.add_argument("--source", required=True, help="how the dump was made, for the report's header")
     parser.add_argument("--from-ns", type=float, default=0.0, help="window start, exclusive")
     parser.add_argument("--to-ns", type=float, help="window end, inclusive; default: the end of the dump")
+    parser.add_argument("--from-rise", metavar="SIGNAL",
+                        help="window start at the first rise of this one-bit signal (dotted, from the dump's root)")
     parser.add_argument("--sram", help="module name of the SRAM macro")
     parser.add_argument("--sram-port", action="append", default=[], metavar="ENABLE:CLOCK",
                         help="an SRAM port's enable pin and its clock pin")
@@ -609,6 +634,7 @@ def main():
             fail(f"{args.design} has no '{key}'")
     modules = parse_rtl(design["files"])
 
+    rise = first_rise(args.vcd, args.from_rise) if args.from_rise else 0
     try:
         stream = open(args.vcd, encoding="ascii", errors="replace")
     except OSError as error:
@@ -619,6 +645,8 @@ def main():
         if not groups:
             fail(f"no register of {design['top']} found in the dump")
         start = round(args.from_ns * 1e6)
+        if args.from_rise:
+            start = max(start, rise)
         stop = round(args.to_ns * 1e6) if args.to_ns is not None else float("inf")
         edges, first_edge, last_edge, derived_roots, end = scan_changes(
             stream, args.vcd, header_lines, timescale, (start, stop), clocks, signals, derived, groups, ports)
@@ -650,7 +678,8 @@ def main():
         f"design {design['top']}, RTL ({args.design})",
         f"source {args.source}",
         f"dump {args.vcd}",
-        f"window {start / 1e6:.3f} ns (exclusive) to {stop / 1e6:.3f} ns"
+        f"window {start / 1e6:.3f} ns (exclusive"
+        + (f", the first rise of {args.from_rise}" if args.from_rise else "") + f") to {stop / 1e6:.3f} ns"
         + (", the dump's end" if args.to_ns is None else ""),
         "",
         f"{'clock':<10} {'cycles':>7} {'period_ns':>10}",
