@@ -819,3 +819,22 @@ R14-17  none      Worked and held. The timer checks each gate's       None neede
                   and SRAM gates add about 25 um2 net (0.15 points
                   of 17,025 um2), plus any hold cells of R14-2.
 ======  ========  ==================================================  ==============================================  ==============================
+
+The change as made differs from the plan that this review saw in five ways,
+each from a row above or from the first trial layouts (runs/24-power.rst).
+The SRAM gates take the wider enables of R14-3, and the ports keep their own.
+Each SRAM pin's gate is an ICGx5 below its SRAM, and one buffer for each
+delay line drives that line's six gates. With an ICGx8DC, whose clock pin
+loads 5.6 fF, the line buffers came 23 ps later, and with the gates behind
+release 1.5's buffers the pins came 50 to 90 ps later. The pins reach 23.7
+ps ahead of the registers' mean at SS after the tree, against 28.2 ps on the
+merged base with release 1.5's buffers, so the clock step holds them 20 to
+60 ps ahead rather than the 30 to 60 ps of R14-2, which the merged base itself
+missed. Flops with no scan input pin are grouped by place (R14-5). The gates
+of the settings and of ``lane_ctrl``, whose flops have a reset, also open
+while the core reset is asserted: the first testbench run in the sign-off
+command's simulator, which starts each signal at 0 or 1, saw no edge on the
+core reset and left the settings unreset, so ``registers`` read 0x000 for
+``CONTROL`` (R14-12 counted on the reset's edge). R14-9's assertions check
+one side only, that each load comes with its gate open, and the faults of
+R14-9 drop or shut each enable and drop the reset term.

@@ -699,10 +699,24 @@ datapath registers of both levels take a new value on nine cycles in ten or
 more, where a gate would cost more than it saves. Each register group is
 gated through the clock-gate wrapper with an enable that the logic already
 forms, and the gate's test pin is ``scan_en``, so every gated register
-shifts. Register gates are copied after placement into one gate for each
-group of about 16 flops, placed among them, as the lane does with its
-elastic-buffer entries. Each SRAM pin's gate stands beside that SRAM on its
-clock branch.
+shifts. Every gated register keeps its own load condition, so a gate only
+decides whether a clock edge comes. The gates of registers with a reset also
+open while the core reset is asserted, so that those registers take the reset
+on a clock edge as the others do when it begins without an edge of its own,
+as at power-up in a two-state simulator.
+
+Register gates are copied after placement, before the tree is built, into
+one gate for each group of about 16 flops, placed among them, as the lane
+does with its elastic-buffer entries. A group is a stretch of a scan chain,
+or for flops behind a scan mux, which have no scan input pin, a part of the
+gate's flops cut by place. Each SRAM clock pin's gate is an ICGx8DC that
+stands below its SRAM, where one buffer drove both pins before, on the SRAM
+branch of the tree. A gate's clock pin is one gate delay ahead of the SRAM's,
+so its enable must come earlier than the port's. The write gates take the
+lane's ``valid`` and the read gates ``running`` with every line written,
+each one or two gates from a register, and the ports keep their own
+enables. On the workload these gates open on as many cycles as the ports do,
+or within one cycle of them.
 
 ==============================  ==========================================  ==========
 Cause                           Fix                                         Saving
@@ -729,6 +743,14 @@ figure takes the leaf nets as 60% of the clock network's power, shared by
 the sinks they drive. The plan saves about 8.2 mW, 5.0% of release 1.5's
 164.8 mW, all at the top, so sign-off's goals are 156.61 mW for the top with
 the lanes and 9.361 mW for a lane (release 1.5's figures less the estimate).
+The lane's RTL, spares and layout inputs stay as release 1.5's, so its
+figure does not move.
+
+Most of the SRAMs' idle cycles come in the workload's start-up: 543 of the
+651 fall before the deskew first starts, 482 ns into the 6,508 ns run. While
+the lines run, the ports idle on only 1.6% of cycles, and the plan saves
+about 3.0 mW (1.8%) in steady operation, of which 1.2 mW at the SRAMs. The
+goals are judged on the bench's whole run, as release 1.5's figure was.
 
 The plan stays under 10%, because most of the block's power is either fixed
 or busy. The larger changes weighed and not taken:

@@ -171,3 +171,40 @@ fails = "bench"
 name = "address_bit9_ignored"
 build = '''sed -i 's/address_listed = access_addr <= ADDR_LOOP_GAIN;/address_listed = access_addr[8:0] <= ADDR_LOOP_GAIN[8:0];/' rtl/top/cdr_regfile.sv'''
 fails = "bench"
+
+# the clock gates of release 1.6: each enable, cut to one of its terms or
+# shut, must fail the bench, and so must a register gate without its reset term
+[[fault]]
+name = "queue_gate_without_pop"
+build = "sed -i 's/.enable(write | pop),/.enable(write),/' rtl/top/cdr_xtalk_queue.sv"
+fails = "bench"
+
+[[fault]]
+name = "queue_gate_without_write"
+build = "sed -i 's/.enable(write | pop),/.enable(pop),/' rtl/top/cdr_xtalk_queue.sv"
+fails = "bench"
+
+[[fault]]
+name = "access_gate_without_valid"
+build = "sed -i 's/.enable(access_start | access_valid),/.enable(access_start),/' rtl/top/cdr_regfile.sv"
+fails = "bench"
+
+[[fault]]
+name = "settings_gate_without_reset"
+build = "sed -i 's/.enable(write || !rst_n),/.enable(write),/' rtl/top/cdr_regfile.sv"
+fails = "bench"
+
+[[fault]]
+name = "lane_ctrl_gate_without_send"
+build = "sed -i 's/.enable(|ctrl_send || !rst_n),/.enable(!rst_n),/' rtl/top/cdr_regfile.sv"
+fails = "bench"
+
+[[fault]]
+name = "sram_write_gate_shut"
+build = "sed -i 's/.write_clock_enable(valid\\[i\\]),/.write_clock_enable(1'\"'\"'b0),/' rtl/top/cdr_deskew.sv"
+fails = "bench"
+
+[[fault]]
+name = "sram_read_gate_shut"
+build = "sed -i 's/.read_clock_enable(running \\&\\& (\\&written)),/.read_clock_enable(1'\"'\"'b0),/' rtl/top/cdr_deskew.sv"
+fails = "bench"

@@ -9,6 +9,7 @@ module cdr_deskew
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [LANES-1:0][DATA_BITS-1:0]     samples,
   input  logic [LANES-1:0]                    valid,
   input  logic [LANES-1:0]                    up,
@@ -110,6 +111,9 @@ module cdr_deskew
   for (genvar i = 0; i < LANES; i++) begin : g_line
     cdr_delay_line u_line (
       .clk(clk),
+      .scan_en(scan_en),
+      .write_clock_enable(valid[i]),
+      .read_clock_enable(running && (&written)),
       .write(write[i]),
       .write_addr(write_addr[i]),
       .write_data(samples[i]),

@@ -10,6 +10,7 @@ module cdr_regfile
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // register port
   input  logic                                   req_toggle,
@@ -169,7 +170,37 @@ module cdr_regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The access fields and the read data change only around an access, and
+  // the settings only on a write, so each group is clocked only then. The
+  // gates of registers with a reset also open while it is asserted, so that
+  // they take it on a clock edge as the others do when it begins with no
+  // edge of its own, as at power-up.
+  logic access_clk;
+  logic settings_clk;
+  logic lane_ctrl_clk;
+
+  cdr_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(access_start | access_valid),
+    .test_mode(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  cdr_clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(write || !rst_n),
+    .test_mode(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  cdr_clock_gate u_lane_ctrl_gate (
+    .clk(clk),
+    .enable(|ctrl_send || !rst_n),
+    .test_mode(scan_en),
+    .gated_clk(lane_ctrl_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (access_start) begin
       access_addr <= req_addr;
       access_we <= req_we;
@@ -217,7 +248,7 @@ module cdr_regfile
   end
 
   // settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= 3'b111;
       loop_gain <= LOOP_GAIN_DEFAULT;
@@ -334,7 +365,6 @@ module cdr_regfile
     if (!rst_n) begin
       up_seen <= '0;
       ctrl_pending <= '1;
-      lane_ctrl <= {LANES{CTRL_DEFAULT}};
       lane_ctrl_toggle <= '0;
     end else begin
       up_seen <= lane_up;
@@ -345,8 +375,19 @@ module cdr_regfile
           ctrl_pending[n] <= 1'b0;
         end
         if (ctrl_send[n]) begin
-          lane_ctrl[n] <= lane_ctrl_reg[n];
           lane_ctrl_toggle[n] <= !lane_ctrl_toggle[n];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_ctrl <= {LANES{CTRL_DEFAULT}};
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        if (ctrl_send[n]) begin
+          lane_ctrl[n] <= lane_ctrl_reg[n];
         end
       end
     end
@@ -400,11 +441,16 @@ module cdr_regfile
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access_valid) begin
       ack_rdata <= read_data;
     end
   end
+
+  // each gated register is clocked whenever it loads
+  a_access_clocked: assert property (@(posedge clk) access_start || access_valid |-> u_access_gate.enable);
+  a_settings_clocked: assert property (@(posedge clk) write |-> u_settings_gate.enable);
+  a_lane_ctrl_clocked: assert property (@(posedge clk) |ctrl_send |-> u_lane_ctrl_gate.enable);
 
   // A clk_cfg reset clears req_toggle and cfg_state together. A change of
   // req_sync that cfg_up follows down within one cycle must never start an

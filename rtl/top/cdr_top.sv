@@ -298,6 +298,7 @@ module cdr_top
   cdr_xtalk u_xtalk (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .lane_valid(in_valid),
     .lane_up(in_up),
     .lane_decisions(lane_decisions),
@@ -337,6 +338,7 @@ module cdr_top
   cdr_deskew u_deskew (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .samples(deskew_samples),
     .valid(deskew_valid),
     .up(deskew_up),
@@ -353,6 +355,7 @@ module cdr_top
   cdr_regfile u_regfile (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .req_toggle(req_toggle),
     .req_addr(req_addr),
     .req_we(req_we),

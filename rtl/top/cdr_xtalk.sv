@@ -9,6 +9,7 @@ module cdr_xtalk
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [LANES-1:0]                    lane_valid,
   input  logic [LANES-1:0]                    lane_up,
   input  logic [LANES-1:0][DECISION_BITS-1:0] lane_decisions,
@@ -126,6 +127,7 @@ module cdr_xtalk
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .flush(loop_start),
       .push(push),
       .pop(pop),

@@ -6,6 +6,7 @@ module cdr_xtalk_queue #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              flush,
   input  logic              push,
   input  logic              pop,
@@ -42,6 +43,16 @@ module cdr_xtalk_queue #(
     end
   end
 
+  // Entries change only on a write or a pop, so they are clocked only then.
+  logic entry_clk;
+
+  cdr_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(write | pop),
+    .test_mode(scan_en),
+    .gated_clk(entry_clk)
+  );
+
   // entries move toward the head on a pop
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic load;
@@ -52,7 +63,7 @@ module cdr_xtalk_queue #(
       assign moved = pop ? entry[e+1] : entry[e];
     end
     assign load = write & (kept == COUNT_BITS'(e));
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
       if (load) begin
         entry[e] <= push_word;
       end else if (pop) begin
@@ -60,5 +71,7 @@ module cdr_xtalk_queue #(
       end
     end
   end
+
+  a_entries_clocked: assert property (@(posedge clk) write || pop |-> u_entry_gate.enable);
 
 endmodule
