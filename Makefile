@@ -58,7 +58,7 @@ ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP
 
 # files and settings of one level's layout
 flow_results = $(1)/flow/results/asap7/$(2)/base
-layout_scripts = flow/$(1)/config.mk flow/scripts/scan_swap.tcl flow/scripts/place_report.tcl \
+layout_scripts = flow/$(1)/config.mk flow/scripts/scan_swap.tcl flow/scripts/place_report.tcl flow/scripts/gate_copies.tcl \
                  $(addprefix flow/scripts/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1)/config.mk))
 
 # ---------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # buffer drives the trunk up that channel to the trunk point at the bottom of
 # the strip, where two buffers split it: one roots the register tree that the
 # tree builder grows, the other an H of two buffers that reaches the four
-# lanes' clk_core pins on their north edges. The SRAM clock pins leave the net
+# lanes' clk_core pins on their north edges. The SRAM clock gates leave the net
 # here, so that the tree builder takes them for no macro tree, and get a
 # branch of their own once the tree stands (top_post_cts.tcl).
 
@@ -46,19 +46,39 @@ proc pin_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# SRAM clock pins off the net until the tree stands
-set ::top_sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    foreach pin {wclk rclk} {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-        lappend ::top_sram_clock_pins [list [$inst getName] $pin]
-      }
+# SRAM clock gates off the net until the tree stands
+# Each SRAM clock pin has its own gate, which the SRAM's branch drives. Every
+# other gate clocks registers and is copied among its flops.
+proc drives_sram {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64"} {
+      return 1
     }
   }
+  return 0
 }
+set ::top_sram_clock_pins {}
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[drives_sram $inst]} {
+    $inst swapMaster [$db findMaster $::env(TOP_SRAM_GATE_CELL)]
+    [$inst findITerm CLK] disconnect
+    lappend ::top_sram_clock_pins [list [$inst getName] CLK]
+  } else {
+    lappend register_gates $inst
+  }
+}
+
+# register gate copies, as in the lane
+source [file join [file dirname [info script]] gate_copies.tcl]
+set gated_nets [copy_clock_gates $register_gates [$db findMaster $::env(TOP_GATE_CELL)] $::env(TOP_GATE_GROUP)]
+puts "Register gates: [llength $register_gates] gates, $::gate_copies copies, [llength $gated_nets] gated nets"
+global_connect
+detailed_placement
+set_cts_config -skip_nets $gated_nets
 
 # rclk port buffers
 # Each lane's rclk pin sits right above its port. At the top, rclk reaches no
@@ -120,7 +140,7 @@ foreach branch $branch_nets side {west east} {
   drive [lindex $branch 0] clk_core_lanes_$side [lindex $branch 1]
 }
 
-puts [format "Top clock trunk: port buffer at x = %.2f, trunk point at x = %.2f y = %.2f, %d register pins, %d SRAM clock pins held back" \
+puts [format "Top clock trunk: port buffer at x = %.2f, trunk point at x = %.2f y = %.2f, %d register pins, %d SRAM clock gates held back" \
   $port_x $channel_x $strip_y [llength $register_pins] [llength $::top_sram_clock_pins]]
 
 # the tree builder grows trees on the register net of clk_core and on clk_cfg only

@@ -50,6 +50,31 @@ foreach corner {slow fast} lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST_LIB)
 }
 report_clock_latency -clocks {clk_cfg} -digits 1
 
+# every SRAM clock pin on a gate of its own
+set gated 0
+set ungated {}
+foreach cell [get_cells -filter "ref_name == fakeregfile_64x64" *] {
+  foreach pin [get_pins -of_objects $cell -filter "name == rclk || name == wclk"] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+      incr gated
+    } else {
+      lappend ungated [get_full_name $pin]
+    }
+  }
+}
+clock_target [expr {$gated > 0 && [llength $ungated] == 0}] \
+  "SRAM clock pins on clock gates: $gated, on anything else: [llength $ungated] [lrange $ungated 0 3]"
+
+# the clock gates' enable checks
+set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+foreach corner {slow fast} check {max min} {
+  set path [find_timing_paths -path_delay $check -scenes $corner -to $enables -group_path_count 1]
+  clock_target [expr {[get_property $path slack] >= 0}] [format "clock gate enables, %s %s: worst slack %.1f ps at %s" \
+    $corner [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 # router markers
 if {[file exists $::env(DRC_REPORT)]} {
   set file [open $::env(DRC_REPORT)]
