@@ -936,9 +936,12 @@ tie low, high   ``TIELOx1``,        2, 1
                 ``TIEHIx1``
 ==============  ==================  =====
 
-A cluster takes 2.78 um2. XOR and XNOR gates are left out of the mix. An XOR
-is built from an AO22 and two inverters, or from a NAND2 and an OA21, at two
-levels. Every gate input sits on the cluster's first tie-low cell, the flops'
+A cluster takes 2.78 um2. ECO 2 took every AND2 and AND4 and three of the
+four inverters of the two clusters beside the register file, so from release
+1.6 the top's clusters hold one more inverter, AND2 and AND4, and one
+``XOR2x1`` and one ``XNOR2x1``, which a cluster would otherwise build from
+four gates. A top cluster takes 3.37 um2. The lane keeps the table's mix,
+because release 1.6 leaves the lane as release 1.5 built it. Every gate input sits on the cluster's first tie-low cell, the flops'
 D pins on the second and their reset and set pins on the tie-high cell, so a
 metal change lifts one pin off its tie without disturbing the rest. Outputs
 are left open. The gates and ties are dont_touch, so the repairs, the tree
@@ -1014,8 +1017,9 @@ lanes, up to 105 um from a spare. Since run 20 a hook after global placement
 moves every cell that the PHY side does not hold there to just above the
 lanes (runs/18-top-area.rst), and no register of the top lies in the strip.
 
-The spares count in the utilization: 2.78 um2 a cluster, 39 um2 at the top
-(0.23 points of 17,190 um2) and 17 um2 a lane (0.40 points of 4,143 um2).
+The spares count in the utilization: 47 um2 at the top from release 1.6
+(0.28 points of 17,190 um2; 39 um2 before) and 17 um2 a lane (0.40 points of
+4,143 um2).
 Release 1.3 was routed at 53.8% and 57.6%, which left a lane no room for
 them. From the clock tree on, the lane's hold repair may use the kit's delay
 cells, which give its hold delay in less area than the plain buffers it took

@@ -1,5 +1,4 @@
-# Spare cluster: the cells that ECO 1 needed, as kinds with their cell and count
-# XOR and XNOR are left out, since their fast views have no arcs.
+# Spare cluster of the lane: the cells that ECO 1 needed, as kinds with their cell and count
 set spare_mix {
   dff   DFFASRHQNx1_ASAP7_75t_R 3
   inv   INVx1_ASAP7_75t_R       4

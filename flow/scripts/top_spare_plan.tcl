@@ -2,6 +2,25 @@
 
 source [file join [file dirname [info script]] spare_mix.tcl]
 
+# ECO 2 took every AND2 and AND4 and three of the four inverters of the two
+# clusters beside the register file, so the top's clusters carry one more of
+# each, and an XOR and an XNOR, which a cluster otherwise builds from four gates.
+set spare_mix {
+  dff   DFFASRHQNx1_ASAP7_75t_R 3
+  inv   INVx1_ASAP7_75t_R       5
+  nand2 NAND2x1_ASAP7_75t_R     2
+  nor2  NOR2x1_ASAP7_75t_R      1
+  and2  AND2x2_ASAP7_75t_R      4
+  and3  AND3x1_ASAP7_75t_R      1
+  and4  AND4x1_ASAP7_75t_R      2
+  or2   OR2x2_ASAP7_75t_R       1
+  ao21  AO21x1_ASAP7_75t_R      2
+  ao22  AO22x1_ASAP7_75t_R      2
+  oa21  OA21x2_ASAP7_75t_R      1
+  xor2  XOR2x1_ASAP7_75t_R      1
+  xnor2 XNOR2x1_ASAP7_75t_R     1
+}
+
 # groups: name, registers by name, clusters, clock of each of a cluster's three flops
 # The register port has its own clusters on clk_cfg. The clk_core logic is spread
 # over the whole die, the crosstalk stage most of all, so its clusters are placed
