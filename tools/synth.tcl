@@ -42,7 +42,12 @@ set effort medium
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
   set effort $::env(SYNTH_EFFORT)
 }
-synthesize -effort $effort -stages [file join [file dirname $netlist] stages]
+# goal: SYNTH_GOAL, balanced unless named
+set goal balanced
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal $::env(SYNTH_GOAL)
+}
+synthesize -effort $effort -goal $goal -stages [file join [file dirname $netlist] stages]
 
 report_results
 report_cell_usage

@@ -15,7 +15,8 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT
 # The top at high effort, which also builds at medium and keeps the better by
 # the estimate. At medium the merged source of release 1.4 came out 132 um2
 # larger than release 1.2's draw (full adders as majority and XNOR cells).
-SYNTHESIZE_TOP = SYNTH_EFFORT=high $(SYNTHESIZE)
+# The area goal keeps the top within its utilization with the clock gates in.
+SYNTHESIZE_TOP = SYNTH_EFFORT=high SYNTH_GOAL=area $(SYNTHESIZE)
 
 # elaboration alone: gatesyn lint parses and elaborates every top it is given,
 # with the macros' simulation models read as trusted sources
