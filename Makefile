@@ -612,7 +612,7 @@ include tools/reports.mk
 
 REPORTS = $(BUILD)/reports
 REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-cells \
-               report-block-nets report-spares report-overflow report-power report-activity \
+               report-block-nets report-spares report-overflow-final report-power report-activity \
                sim-xcheck sim-scan
 
 reports:
@@ -848,7 +848,9 @@ report-spares:
 	$(call spare_report,$(TOP)/cdr_top.final.odb,$(TOP_SPARE_PLAN),$(REPORTS)/spares_cdr_top.txt) || status=1; \
 	grep -h -E '^(PASS|FAIL|spares|result)' $(REPORTS)/spares_cdr_lane.txt $(REPORTS)/spares_cdr_top.txt; exit $$status
 
-# the overflow that the top's global-route stage left
+# the overflow that the top's global-route stage left, which the reports no
+# longer judge: from release 1.5 the hand-off design is judged by one whole
+# global route of its final netlist (report-overflow-final)
 report-overflow:
 	@mkdir -p $(REPORTS)
 	scripts/route_overflow.sh $(TOP)/grt.log "top's global-route stage" $(REPORTS)/overflow.txt

@@ -436,8 +436,10 @@ access, the served address is decoded, and an address outside the map sets
 unchanged: it reads 0, writes nothing and is acknowledged. The flag clears on
 a write of 1 to bit 10 and with the core reset, like the other flags. A set
 and a clear both come from an access, and only one access is served at a time,
-so they never meet. On the release 1.4 layout the change is made in metal
-alone, from the spare cells beside the register file (runs/21-eco2.rst).
+so they never meet. Release 1.5 made the change on release 1.4's layout in
+metal alone, from the spare cells beside the register file
+(runs/21-eco2.rst). From release 1.6 the flag is the RTL's own register,
+synthesized and placed with the rest.
 
 A fall of ``rst_core_n`` must reach the port's flops within one core period
 (0.8889 ns) from the pin, through the copy's asynchronous clear. The top's
@@ -862,15 +864,10 @@ to 40. The top's 5,411 ``clk_core`` flops at the first synthesis did not fit
 nine chains of 600, which set the count at eleven. ASAP7's scan flop has only
 an inverted output and no asynchronous reset, so chains invert, and flops with an asynchronous reset take a scan mux.
 
-From release 1.5 one flop of the top is on no chain: ``STICKY`` bit 10, which
-ECO 2 made from a spare flop in metal alone. Joining a chain would need a scan
-mux and an inverted ``scan_en`` from the spares, would cut a chain and change
-its length and polarity, and would reroute that chain's nets, so the flag stays
-off the chains. Its own state and the faults of the gates that feed only it
-(about 150 stuck-at faults, 0.05% of the top's, by the design review's
-estimate) are not tested by scan, and in a capture that serves a read of
-``STICKY`` its unknown state reaches ``ack_rdata[10]``. The floorplan check
-accepts it by name as a used spare.
+In release 1.5 one flop of the top was on no chain: ``STICKY`` bit 10, which
+ECO 2 made from a spare flop in metal alone, so that its state and the faults
+of the gates that fed only it (about 150 stuck-at faults) were not tested by
+scan. From release 1.6 the flag is an ordinary register on a chain.
 
 The lane's chains are stitched by location after global placement. Each
 domain's flops are cut into vertical stripes of equal count, one a chain,
