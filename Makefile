@@ -369,7 +369,7 @@ TOP_EQ_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
 
 $(TOP_EQ)/inputs/cdr_top.v: $(TOP)/cdr_top.final.def
 	mkdir -p $(@D)
-	PLACED_DB=$(TOP)/cdr_top.final.odb PLACED_NETLIST=$(TOP_EQ)/cdr_top.final.v \
+	FOLD_GATE_COPIES=1 PLACED_DB=$(TOP)/cdr_top.final.odb PLACED_NETLIST=$(TOP_EQ)/cdr_top.final.v \
 	  EQUIVALENCE_NETLIST=$@ REMOVED_PORTS="$(TOP_SCAN_OUTPUTS)" \
 	  $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl > $(TOP_EQ)/netlist.log 2>&1 \
 	  || { tail -20 $(TOP_EQ)/netlist.log; false; }
@@ -962,6 +962,7 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_session.log 2>&1; ! grep -h '^FAIL: tie inputs' $(SELFTEST)/spares_session.log,spares); \
 	$(call expect_fail,SPARE_USED=$(SELFTEST)/spares_unused.txt SPARE_DB=$(call newest_db,cdr_top) SPARE_PLAN=$(TOP_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares_used.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_used_session.log 2>&1; ! grep -h '^FAIL: used' $(SELFTEST)/spares_used_session.log,spares_used); \
 	$(call expect_fail,scripts/route_overflow.sh $(SELFTEST)/grt_overflow.log selftest $(SELFTEST)/overflow.txt,overflow); \
+	$(call expect_fail,MISMATCH_DB=$(TOP)/cdr_top.final.odb MISMATCH_OUT=$(SELFTEST)/copy_mismatch.odb $(LAYOUT_SCRIPT) tests/gate_copy_mismatch.tcl > $(SELFTEST)/copy_mismatch_make.log 2>&1 && FOLD_GATE_COPIES=1 PLACED_DB=$(SELFTEST)/copy_mismatch.odb PLACED_NETLIST=$(SELFTEST)/copy_mismatch.v EQUIVALENCE_NETLIST=$(SELFTEST)/copy_mismatch_eq.v REMOVED_PORTS="$(TOP_SCAN_OUTPUTS)" $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl,gate_copies); \
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_cut.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_cut.txt,power_fields); \
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_one.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_one.txt,power_sum); \
 	$(call expect_fail,python3 scripts/register_activity.py --design design.json --vcd $(SELFTEST)/empty.vcd --source selftest $(ACTIVITY_SRAMS) --out $(SELFTEST)/activity.txt,activity); \
