@@ -823,14 +823,16 @@ R14-17  none      Worked and held. The timer checks each gate's       None neede
 The change as made differs from the plan that this review saw in five ways,
 each from a row above or from the first trial layouts (runs/24-power.rst).
 The SRAM gates take the wider enables of R14-3, and the ports keep their own.
-Each SRAM pin's gate is an ICGx5 below its SRAM, and one buffer for each
-delay line drives that line's six gates. With an ICGx8DC, whose clock pin
-loads 5.6 fF, the line buffers came 23 ps later, and with the gates behind
-release 1.5's buffers the pins came 50 to 90 ps later. The pins reach 23.7
-ps ahead of the registers' mean at SS after the tree, against 28.2 ps on the
-merged base with release 1.5's buffers, so the clock step holds them 20 to
-60 ps ahead rather than the 30 to 60 ps of R14-2, which the merged base itself
-missed. Flops with no scan input pin are grouped by place (R14-5). The gates
+Each SRAM pin's gate is an ICGx8DC below its SRAM, and one buffer for each
+delay line drives that line's six gates. With one buffer for all 24 gates
+the ICGx8DC's clock pins (5.6 fF each) made the pins 19 ps late, and an
+ICGx5 with line buffers left the pins 20.0 ps ahead, but drove them at 101.8
+ps of slew over the SRAMs, past the floorplan's 100 ps bound (run 25a). With
+the ICGx8DC and line buffers the pins reach 28.8 ps ahead of the registers'
+mean at SS after the tree, as the merged base's buffers did (28.2 ps), so
+the clock step holds them 20 to 60 ps ahead rather than the 30 to 60 ps of
+R14-2, which the merged base itself missed. Flops with no scan input pin are
+grouped by place (R14-5). The gates
 of the settings and of ``lane_ctrl``, whose flops have a reset, also open
 while the core reset is asserted: the first testbench run in the sign-off
 command's simulator, which starts each signal at 0 or 1, saw no edge on the

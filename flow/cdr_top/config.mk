@@ -81,7 +81,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 # each SRAM clock pin, which loads 25 fF
 export TOP_GATE_CELL = ICGx5_ASAP7_75t_R
 export TOP_GATE_GROUP = 16
-export TOP_SRAM_GATE_CELL = ICGx5_ASAP7_75t_R
+export TOP_SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 

@@ -104,7 +104,7 @@ foreach {kind root_name lead tolerance} {lanes clk_core_lane_root 0.0 10.0 srams
 
 # The SRAM pins must end ahead of the registers' mean, by 20 to 60 ps. The
 # loop only adds delay, and with the gates the branch reaches the pins about
-# 24 ps ahead at its fastest, against 28 ps with release 1.5's buffers.
+# 29 ps ahead at its fastest, as with release 1.5's buffers.
 set sinks [core_sinks slow $::env(LANE_SLOW_LIB)]
 set top [dict values [dict get $sinks top]]
 set srams [dict values [dict get $sinks srams]]
