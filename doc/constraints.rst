@@ -256,7 +256,8 @@ The table below gives, for each exception, the timing endpoints (pins) that
 its paths reach on the routed layout of its level, and their kind. A bound
 and its hold exception cover the same endpoints and share a row. The
 ``scan_en`` rows count every ``SE`` pin and every flop behind a scan mux, and
-at the top also the lanes' ``scan_en`` pins. The top's rows that end at lane
+at the top also the lanes' ``scan_en`` pins and, from release 1.6, the test
+pins of the top's clock gates. The top's rows that end at lane
 pins count the pins of all four lanes.
 
 ``make report-exceptions`` runs ``scripts/exception_endpoints.tcl`` once for
@@ -284,7 +285,7 @@ lane   ``u_eb.rd_ptr_gray``                                                     
 lane   ``u_read_control.rd_hold``                                                ``u_sync_rd_hold.stage1``                                                       synchronizer                     1     1
 lane   ``lane_ctrl_toggle``                                                      ``u_sync_ctrl_toggle.stage1``                                                   synchronizer                     1     1
 lane   ``lane_ctrl``                                                             ``u_control.ctrl``, ``u_control.ctrl_restart``                                  qualified capture                10    not set
-top    ``scan_en``                                                               any                                                                             scan enable                      5515  not set
+top    ``scan_en``                                                               any                                                                             scan enable                      5616  not set
 top    ``rst_core_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
 top    ``rst_core_n``                                                            ``u_lane{n}/core_rst_n``                                                        reset synchronizer               4     4
 top    ``rst_core_n``                                                            ``u_rst_core_cfg.stage*``                                                       reset synchronizer               3     not set

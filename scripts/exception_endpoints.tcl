@@ -143,6 +143,10 @@ proc endpoint_kind {path_end} {
   if {$port eq "SE" && [string match SDF* $master]} {
     return "scan enable"
   }
+  # the top's clock gates take scan_en on their test pins
+  if {$port eq "SE" && [string match ICG* $master]} {
+    return "scan enable"
+  }
   if {$port eq "D"} {
     # A flop with an asynchronous reset gets a scan mux in front of D, selected by scan_en.
     if {"${instance}_scan_mux/A2" in $path_pins || "${instance}_scan_mux/B2" in $path_pins} {
