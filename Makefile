@@ -678,7 +678,7 @@ ACTIVITY = $(REPORTS)/activity
 ACTIVITY_RUN = +test=workload +period_ns=0.8889
 # steady operation: from the deskew's first start, after the bench's start-up
 ACTIVITY_RUNNING = cdr_tb.dut.u_deskew.running
-ACTIVITY_SRAMS = --sram fakeregfile_64x64 --sram-port wen_in:wclk --sram-port ren_in:rclk --sram-count 12
+ACTIVITY_SRAMS = --sram fakeregfile_64x64 --sram-port wen_in:wclk --sram-port ren_in:rclk --sram-count 12 --sram-clock clk_core --quiet-gated clk_core
 activity_report = python3 scripts/register_activity.py --design $(1) --vcd $(ACTIVITY)/workload.vcd $(2) \
   --source "testbench $(ACTIVITY_RUN) on the RTL in the simulator ($(ACTIVITY)/workload.log)" \
   --out $(REPORTS)/activity_$(3).txt

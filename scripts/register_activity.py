@@ -380,10 +380,11 @@ class Group:
 
 
 class Port:
-    def __init__(self, name, enable, clock):
+    def __init__(self, name, enable, clock, gated=None):
         self.name = name
         self.enable = enable
-        self.clock = clock
+        self.clock = clock      # the level clock on whose edges the enable is counted
+        self.gated = gated      # the gated clock at the pin, if any
         self.enabled = 0
 
 
@@ -467,9 +468,15 @@ def collect(modules, design, root, args):
                         if width != 1:
                             fail(f"SRAM port {path}.{enable} is {width} bits wide")
                         driver = clock_of(child, child, port_clock, None, {}, path)
-                        if not isinstance(driver, str):
-                            fail(f"SRAM port clock {path}.{port_clock} is not one of the level's clocks")
-                        ports.append(Port(f"{path}.{enable}", signal(code, 1), driver))
+                        if isinstance(driver, str):
+                            ports.append(Port(f"{path}.{enable}", signal(code, 1), driver))
+                        elif args.sram_clock:
+                            # a gated pin: the enable is counted on every edge of the level clock
+                            ports.append(Port(f"{path}.{enable}", signal(code, 1), args.sram_clock,
+                                              (driver.code, driver.bit)))
+                        else:
+                            fail(f"SRAM port clock {path}.{port_clock} is not one of the level's clocks,"
+                                 " and no --sram-clock names the clock it is gated from")
                 else:
                     walk(child, modules[kind], unit or path)
 
@@ -619,6 +626,9 @@ def main():
     parser.add_argument("--sram-port", action="append", default=[], metavar="ENABLE:CLOCK",
                         help="an SRAM port's enable pin and its clock pin")
     parser.add_argument("--sram-count", type=int, default=0, help="SRAM instances expected in the level")
+    parser.add_argument("--sram-clock", help="level clock on whose edges the enables of gated SRAM pins are counted")
+    parser.add_argument("--quiet-gated", metavar="CLOCK",
+                        help="level clock for gated clocks with no edge in the window, whose registers never change")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.sram_port = [tuple(item.split(":", 1)) for item in args.sram_port]
@@ -655,8 +665,13 @@ def main():
     stop = min(stop, end)
 
     # each gated or derived clock belongs to the one level clock that rises with all its edges
+    quiet = []
     for key, roots in derived_roots.items():
         name = derived[key].name
+        if roots is None and args.quiet_gated:
+            # a gate that never opened: its registers are counted on the named clock, with no change
+            derived_roots[key] = roots = {args.quiet_gated}
+            quiet.append(name)
         if roots is None:
             fail(f"clock {name} has no edge in the dump, so its level clock is unknown")
         if len(roots) != 1:
@@ -669,6 +684,8 @@ def main():
         if edges[group.root] == 0:
             fail(f"no {group.root} edge in the window, which clocks {group.name}")
     for port in ports:
+        if port.gated is not None and derived_roots[port.gated] != {port.clock}:
+            fail(f"the clock at {port.name} is not gated from {port.clock}")
         if edges[port.clock] == 0:
             fail(f"no {port.clock} edge in the window, which clocks {port.name}")
     if args.sram and len(ports) != args.sram_count * len(args.sram_port):
@@ -684,10 +701,13 @@ def main():
         "",
         f"{'clock':<10} {'cycles':>7} {'period_ns':>10}",
     ]
+    quiet_lines = [f"gated clock {name}: no edge in the window, counted on {args.quiet_gated}" for name in sorted(quiet)]
     for code, clock in clocks.items():
         period = (last_edge[clock] - first_edge[clock]) / (edges[clock] - 1) / 1e6 if edges[clock] > 1 else 0.0
         lines.append(f"{clock:<10} {edges[clock]:>7} {period:>10.4f}")
 
+    if quiet_lines:
+        lines += [""] + quiet_lines
     summary = list(lines)
     width = max(len(group.name) for group in groups)
     unit_width = max(len(group.unit) for group in groups)
