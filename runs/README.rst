@@ -106,6 +106,14 @@ R9   b5084b6  both, flat                own reports      +5.7      0         +8.
 22T  2d9c1dc  top, ECO 2 (22's build)   sign-off, whole  +25.9     0         +0.30      0         0      6,151
 R10  2d9c1dc  both, flat                own reports      +5.7      0         +8.6       0         n/a    n/a
 23   c30ffe5  both, power, 22's build   own reports      n/a       n/a       n/a        n/a       n/a    n/a
+24   b2d48f3  top, merged base          GDS, flow        +12.0     0         +1.9       13        0      6,074
+24a  -        top, first gates          GDS, flow        +19.7     0         +1.4       33        0      6,198
+24b  -        top, line-buffered gates  GDS, flow        +16.2     0         +1.1       n/a       0      6,264
+24c  -        top, area goal            GDS, flow        +12.2     0         +1.5       31        0      6,133
+24c  -        top (24c)                 sign-off, part   +16.8     0         +0.23      n/a       n/a    n/a
+24d  -        top, copies as leaves     GDS, flow        +12.2     0         +1.5       31        0      6,133
+24e  -        top, gates off channels   clock tree       n/a       n/a       n/a        n/a       n/a    n/a
+24f  -        top, ICGx8DC SRAM gates   GDS, flow        +12.8     0         +1.2       15        0      6,156
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -129,7 +137,8 @@ the locked outline and its south strip, with the trials 18a to 18h),
 21-eco2.rst (ECO 2 on release 1.4's routed top, release 1.5's change),
 22-release.rst (``make signoff`` from a clean clone of 2d9c1dc),
 23-power-breakdown.rst (release 1.5's power by group and unit, and the
-register activity).
+register activity), 24-power.rst (the clock gates of release 1.6, with the
+trials 24a to 24f).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -161,4 +170,9 @@ tool's figures on its parasitics are recorded. The overflow of runs 22 and
 R10 is one whole global route of the hand-off design, not a global-route
 stage's figure. Run 23 is the power breakdown and the register
 activity of release 1.5 (runs/23-power-breakdown.rst), on run 22's
-databases and sign-off runs.
+databases and sign-off runs. Run 24 is the merged base of release 1.6 built
+with release 1.4's scripts (b2d48f3), and trials 24a to 24f of the clock
+gates were made in a working tree of 16519f2 with a build folder of its own;
+their changes landed in f8dc030 to a6fa916 and, for 24f, after run 25a. Their overflow is the
+global-route stage's, and 24c's sign-off row is ``--only
+slack,electrical,power``.
