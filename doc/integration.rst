@@ -10,16 +10,14 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The hand-off design is release 1.5: release 1.4's routed top with ECO 2,
-which adds the register port's address-error flag (``STICKY`` bit 10) in
-metal alone, from spare cells. Both levels passed their whole sign-off runs
-in run 22 (commit 2d9c1dc), and the design is signed off (the README gives
-the figures). Its netlist holds the 25 used spares under their spare names,
-and the flag's flop is on no scan chain. Release 1.4 (run 20, commit
-b5084b6), built from the source into which ECO 1 was merged, is its base and
-is rebuilt by ``make route-top``; release 1.3, ECO 1 on release 1.2's routed
-top (run 15), is rebuilt in a clone of commit 2879d43. The outline
-and pins below are release 1.2's, which releases 1.4 and 1.5 keep. The other
+The hand-off design is release 1.6, a re-spin of the source into which ECO
+2 was merged, with clock gates on the SRAM clock pins, the crosstalk queues
+and the register file that cut the block's power on the workload. Both
+levels passed their whole sign-off runs in run 25, and the README gives the
+figures and whether the release is signed off. Release 1.5 (ECO 2 on release
+1.4's routed top, run 22) is rebuilt with ``make signoff`` in a clone of
+commit 2d9c1dc, and release 1.3 in a clone of commit 2879d43. The outline and
+pins below are release 1.2's, which every later release keeps. The other
 figures in the sections below still come from the layout of release 1.2,
 which the whole sign-off runs 13L (lane) and 13T (top) judged, and from the
 project's reports on it (run R5), unless a section names a later run. Each
@@ -133,6 +131,14 @@ lanes sit inside the top's spread. These are the figures of run 13 (commit
 625dd10). The ``clk_cfg`` figures are the early and late arrival at the
 register that the port budgets count from.
 
+From release 1.6 the top also gates ``clk_core`` inside the block: each
+SRAM clock pin has a gate of its own, and the crosstalk queues and the
+register file's settings, access fields and lane control sit behind gates
+that open only when they load. The gates are latch-based, so they cannot
+glitch, and their enables are timed by the block's own constraints at both
+corners. Nothing at the pins changes, and the gates open in ``shift`` with
+``scan_en``.
+
 What the chip must match:
 
 - ``clk_core``: the port budgets of the phase codes (450 ps) and the MIMO bus
@@ -192,8 +198,9 @@ The block is timed in two modes, and the hand-off SDC has a file for each.
 =============  =========================  =========================================
 Control        ``func``                   ``shift``
 =============  =========================  =========================================
-``test_mode``  0                          1: resets held off, clock gates open
-``scan_en``    0, static                  1
+``test_mode``  0                          1: resets held off, the lanes' clock
+                                          gates open
+``scan_en``    0, static                  1: the top's clock gates open
 clocks         as above                   every clock at 100 MHz
 =============  =========================  =========================================
 
@@ -213,7 +220,7 @@ Bits            Level       Clock             Flops   Output
 51              top         ``clk_cfg``       66      true
 ==============  ==========  ================  ======  ==========
 
-The chains hold all 20,291 scan flops. Each clock gate's flops stay together
+The chains hold all 20,292 scan flops. Each clock gate's flops stay together
 on one chain in location order, and the ungated flops fill the chains to an
 even length, so the lengths can change by a few flops with each layout. The
 stitching record of each level gives them for the layout at hand.
@@ -251,28 +258,24 @@ Each level carries spare clusters for a later change in metal alone: two
 clusters among the register port's registers with their flops on
 ``clk_cfg`` and twelve over the top's ``clk_core`` logic, and in each lane
 five with their flops on ``rclk`` and one at the read side on ``clk_core``.
-A cluster holds three flops with asynchronous reset and set, 18 gates and
-three tie cells; its inputs sit on its own ties and its outputs are open.
-The spare flops are clock-tree sinks, so the views and the clock figures
-include them. Instances are named ``spare_GROUP_N_KIND`` (for example
-``spare_core_3_dff0``), and ``make report-spares`` lists them by kind and
-group with their reach to each region's registers. They are in no scan
-chain. In release 1.4 none takes part in the function, so the chip's tests
-and equivalence can leave them out. In release 1.5, ECO 2 uses 25 of the
-top's spares, 14 of ``spare_core_6`` and 11 of ``spare_core_7``, for the
-address-error flag, and ``spare_core_7_dff0`` holds ``STICKY`` bit 10 under
-that name. Those 25 are logic of the block: equivalence pairs the flop with
-the patched RTL's register by its function, and the flop is on no chain.
-``make report-spares-eco2`` lists the used spares apart from the free ones.
+A lane's cluster holds three flops with asynchronous reset and set, 18 gates
+and three tie cells, and from release 1.6 a top cluster also holds one more
+inverter, AND2 and AND4, an XOR2 and an XNOR2 (23 gates). A cluster's inputs
+sit on its own ties and its outputs are open. The spare flops are clock-tree
+sinks, so the views and the clock figures include them. Instances are named
+``spare_GROUP_N_KIND`` (for example ``spare_core_3_dff0``), and ``make
+report-spares`` lists them by kind and group with their reach to each
+region's registers. They are in no scan chain, and in release 1.6 none takes
+part in the function, so the chip's tests and equivalence can leave them
+out.
 
 Hand-off views
 ==============
 
 ``make handoff-lane`` writes the lane's views into ``build/cdr_lane/handoff``
-and ``make handoff-eco2`` those of the hand-off top, release 1.5, into
-``build/cdr_top_eco2/handoff``; ``make signoff`` makes both. ``make
-handoff-top`` writes release 1.4's top into ``build/cdr_top/handoff``. The views are generated, so none is kept in the
-repository.
+and ``make handoff-top`` those of the hand-off top, release 1.6, into
+``build/cdr_top/handoff``; ``make signoff`` makes both. The views are
+generated, so none is kept in the repository.
 
 ===============================  ============================================================
 File                             Contents

@@ -753,6 +753,9 @@ Most of the SRAMs' idle cycles come in the workload's start-up: 543 of the
 the lines run, the ports idle on only 1.6% of cycles, and the plan saves
 about 3.0 mW (1.8%) in steady operation, of which 1.2 mW at the SRAMs. The
 goals are judged on the bench's whole run, as release 1.5's figure was.
+Release 1.6 measured 156.57 mW (run 25), 8.24 mW below release 1.5: the
+SRAM clock pins 6.45 mW, the register clock pins 1.36 mW, the clock network
+0.10 mW and the logic of a new synthesis draw 0.55 mW.
 
 The plan stays under 10%, because most of the block's power is either fixed
 or busy. The larger changes weighed and not taken:

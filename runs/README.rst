@@ -114,6 +114,11 @@ R10  2d9c1dc  both, flat                own reports      +5.7      0         +8.
 24d  -        top, copies as leaves     GDS, flow        +12.2     0         +1.5       31        0      6,133
 24e  -        top, gates off channels   clock tree       n/a       n/a       n/a        n/a       n/a    n/a
 24f  -        top, ICGx8DC SRAM gates   GDS, flow        +12.8     0         +1.2       15        0      6,156
+25a  a6fa916  both, clean make signoff  sign-off, whole  +16.8     0         +0.23      0         0      6,133
+25   985534c  both, clean make signoff  sign-off, whole  +19.0     0         +0.89      0         0      6,156
+25L  985534c  lane (25's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
+25T  985534c  top (25's build)          sign-off, whole  +19.0     0         +0.89      0         0      6,156
+R11  985534c  both, flat                own reports      +4.7      0         +7.4       0         n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -138,7 +143,8 @@ the locked outline and its south strip, with the trials 18a to 18h),
 22-release.rst (``make signoff`` from a clean clone of 2d9c1dc),
 23-power-breakdown.rst (release 1.5's power by group and unit, and the
 register activity), 24-power.rst (the clock gates of release 1.6, with the
-trials 24a to 24f).
+trials 24a to 24f), 25-release.rst (``make signoff`` from a clean clone of
+985534c, release 1.6).
 R3 is the project's reports (flat timing, Gray buses, clocks, IR, latency,
 SLVT share, four-state reset and scan shift) on the layout of run 08,
 which run 09 rebuilt identically and ran them on. Runs 03a to 03c and 04a to 04d were made on
@@ -175,4 +181,8 @@ with release 1.4's scripts (b2d48f3), and trials 24a to 24f of the clock
 gates were made in a working tree of 16519f2 with a build folder of its own;
 their changes landed in f8dc030 to a6fa916 and, for 24f, after run 25a. Their overflow is the
 global-route stage's, and 24c's sign-off row is ``--only
-slack,electrical,power``.
+slack,electrical,power``. Run 25a was a first ``make signoff`` of a6fa916;
+it passed both levels' sign-off, failed three of the project's reports and
+was stopped before its equivalence check (runs/25-release.rst). Runs 25 and
+R11 are release 1.6; the overflow of 25a, 25, 25T and R11 is one whole global
+route of the final netlist.

@@ -16,19 +16,19 @@ cdr_lane,timed_endpoints,19349
 cdr_lane,wire_length_um,75618.3
 cdr_top,bench_loop_latency_cycles,17
 cdr_top,bench_mimo_valid_pct,98.43
-cdr_top,cell_area_um2,6151.43
+cdr_top,cell_area_um2,6155.56
 cdr_top,core_area_um2,43157.3
 cdr_top,die_area_um2,43620.8
-cdr_top,excepted_endpoints,11432
+cdr_top,excepted_endpoints,11634
 cdr_top,exceptions,49
-cdr_top,hold_slack_ns,0.000299
+cdr_top,hold_slack_ns,0.000889
 cdr_top,max_delays_ns,0.8889
 cdr_top,period_ns,0.8889
-cdr_top,power_mw,164.81
-cdr_top,setup_slack_ns,0.026263
-cdr_top,synth_cells,35778
-cdr_top,timed_endpoints,31412
-cdr_top,wire_length_um,436775
+cdr_top,power_mw,156.571
+cdr_top,setup_slack_ns,0.019048
+cdr_top,synth_cells,34944
+cdr_top,timed_endpoints,31715
+cdr_top,wire_length_um,439642
 cdr_top_eco2,bench_loop_latency_cycles,17
 cdr_top_eco2,bench_mimo_valid_pct,98.43
 cdr_top_eco2,cell_area_um2,6151.43
