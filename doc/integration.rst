@@ -234,6 +234,10 @@ them from M8. Inside, both levels have M1 and M2 rails under M5 and M6 straps
 at a 5.4 um pitch. Each lane's supply pins are its M6 straps, which the top's
 M7 straps land on. M5 straps cross the SRAMs' M4 supply pins.
 
+On the testbench's workload at TT the block draws 156.6 mW with its lanes
+(run 25; release 1.5 164.8 mW), of which sign-off counts 2 mW for each SRAM
+beside its Liberty figure.
+
 The static drop is shared between the levels, since a lane's drop adds to the
 top's: 1% for a lane and 2% for the top. The figures are those of the last
 whole sign-off runs (``make report-ir``), with ideal supplies at each level's

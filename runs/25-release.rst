@@ -90,4 +90,7 @@ cycles (``activity_cdr_top_running.txt``), against 91.1% over the whole
 run, and lane 3's crosstalk queue gate never opens in the workload.
 
 The run was made with ``--record``, as earlier releases were, and not with
-``--release``.
+``--release``. ``.ci/run`` on a clean clone of 985534c with an empty HOME
+passed in 9 minutes 45 seconds on the same machine, beside the end of run 25.
+runs/signoff.csv still holds release 1.5's rows of ``cdr_top_eco2``, whose
+configuration left main with the merge.
