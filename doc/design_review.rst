@@ -447,6 +447,13 @@ R12-8   closed    The flag's flop stays off the chains (the specification's
                   shift simulation passes all 52 chains on the changed top.
 ======  ========  ============================================================
 
+Release 1.6 merges ECO 2 into the source and leaves the lane as release 1.5
+built it, so R12-4 and R12-6 stay open: no metal-only change is made in the
+lane. The flag is the RTL's own register on a scan chain (R12-8), and the
+top's clusters now carry an XOR2 and an XNOR2 and one more inverter, AND2
+and AND4 (R12-9, R13-11); the lane's clusters keep their mix. The scripts of
+R12-7 stay at release 1.5's commit.
+
 Address-error flag (R-13)
 =========================
 
