@@ -62,6 +62,27 @@ layout_scripts = flow/$(1)/config.mk flow/scripts/scan_swap.tcl flow/scripts/pla
                  $(addprefix flow/scripts/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1)/config.mk))
 
 # ---------------------------------------------------------------------------
+# speed grades
+#
+# One layout serves two grades: the mission's 1.125 GHz (base) and 1.2 GHz
+# (1200). Each mode's constraint file holds both and takes CDR_GRADE; the
+# layout is built against LAYOUT_GRADE. The grade's design descriptions are
+# generated from the base ones with only the clock periods changed.
+GRADES = base 1200
+LAYOUT_GRADE = 1200
+GRADE_CLOCKS = --clock clk_core=0.8333 --clock 'rclk*=0.8467'
+GRADE_DESIGNS = design.json:designs/cdr_top_1200.json designs/cdr_lane.json:designs/cdr_lane_1200.json
+
+.PHONY: grade-designs check-grade-designs
+grade-designs:
+	$(foreach pair,$(GRADE_DESIGNS),python3 scripts/grade_design.py --design $(word 1,$(subst :, ,$(pair))) \
+	  $(GRADE_CLOCKS) --out $(word 2,$(subst :, ,$(pair))) &&) true
+
+check-grade-designs:
+	$(foreach pair,$(GRADE_DESIGNS),python3 scripts/grade_design.py --check --design $(word 1,$(subst :, ,$(pair))) \
+	  $(GRADE_CLOCKS) --out $(word 2,$(subst :, ,$(pair))) &&) true
+
+# ---------------------------------------------------------------------------
 # lane
 
 LANE_SOURCES = rtl/common/cdr_pkg.sv $(filter-out rtl/common/cdr_pkg.sv,$(wildcard rtl/common/*.sv)) \

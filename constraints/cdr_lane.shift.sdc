@@ -1,5 +1,36 @@
 # cdr_lane, scan shift mode at 100 MHz (ps, fF)
 
+# Speed grade (the constraints document's speed grades). This file serves both
+# grades: CDR_GRADE = 1200 gives the 1.2 GHz grade (clk_core at 1.2 GHz, rclk at
+# 1.1806 GHz plus 300 ppm), and base, or no value, the mission's 1.125 GHz. In
+# shift mode the clocks stay at 100 MHz, and the grades differ only in the
+# bound of one core period on crossings and asynchronous inputs. A Tcl variable set by
+# the caller wins over the environment.
+if {[info exists ::CDR_GRADE]} {
+  set cdr_grade $::CDR_GRADE
+} elseif {[info exists ::env(CDR_GRADE)]} {
+  set cdr_grade $::env(CDR_GRADE)
+} else {
+  set cdr_grade base
+}
+switch -- $cdr_grade {
+  base {
+    set core_period 888.9
+    set rclk_period 903.2
+    set core_setup_uncertainty 26.7
+    set rclk_setup_uncertainty 27.1
+  }
+  1200 {
+    set core_period 833.3
+    set rclk_period 846.7
+    set core_setup_uncertainty 25.0
+    set rclk_setup_uncertainty 25.4
+  }
+  default {
+    error "CDR_GRADE is $cdr_grade: it must be base or 1200"
+  }
+}
+
 # clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name rclk -period 10000 [get_ports rclk]
@@ -41,9 +72,10 @@ set_output_delay {*}$core_mean -max 480 [get_ports phy_phase]
 set_output_delay {*}$core_mean -min 0 [get_ports phy_phase]
 
 # top interface on clk_core, north edge
-# Of the 862.2 ps between a lane register and a top register the top takes 560 ps for
-# its longer wires, and the lane keeps 302.2 ps. For hold, the other level's register may
-# be clocked 50 ps from the common mean, less 10 ps of its clock-to-output or wire.
+# Of the 862.2 ps between a lane register and a top register (808.3 ps at 1.2 GHz) the
+# top takes 560 ps for its longer wires, and the lane keeps 302.2 ps (248.3 ps). For
+# hold, the other level's register may be clocked 50 ps from the common mean, less 10 ps
+# of its clock-to-output or wire.
 # In shift, scan_en at 1 shuts lane_ctrl's path to the control register, so its
 # budget stays against the mean arrival, as the functional mode's would without
 # that register's bound.
@@ -78,19 +110,19 @@ set_false_path -hold -from [get_pins u_eb.wr_ptr_gray*/CLK] -to [get_pins u_eb.u
 # An entry is written on the same rclk edge as the write pointer that exposes it, and is
 # read only after that pointer has passed both synchronizer stages, so a bound of one
 # core period lets it settle before the read side can select it.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_eb.g_entry*.entry*/CLK] -to [get_pins u_eb.read_word*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_eb.g_entry*.entry*/CLK] -to [get_pins u_eb.read_word*/D]
 set_false_path -hold -from [get_pins u_eb.g_entry*.entry*/CLK] -to [get_pins u_eb.read_word*/D]
 
 # wr_hold is a level of the restart protocol, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_control.wr_hold*/CLK] -to [get_pins u_sync_wr_hold.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_control.wr_hold*/CLK] -to [get_pins u_sync_wr_hold.stage1*/D]
 set_false_path -hold -from [get_pins u_control.wr_hold*/CLK] -to [get_pins u_sync_wr_hold.stage1*/D]
 
 # The overflow and loss events are toggles, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_control.overflow_event*/CLK u_control.loss_event*/CLK}] -to [get_pins u_sync_status.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_control.overflow_event*/CLK u_control.loss_event*/CLK}] -to [get_pins u_sync_status.stage1*/D]
 set_false_path -hold -from [get_pins {u_control.overflow_event*/CLK u_control.loss_event*/CLK}] -to [get_pins u_sync_status.stage1*/D]
 
 # The lane_ctrl acknowledge is a toggle, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_control.ctrl_ack*/CLK] -to [get_pins u_sync_ctrl_ack.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_control.ctrl_ack*/CLK] -to [get_pins u_sync_ctrl_ack.stage1*/D]
 set_false_path -hold -from [get_pins u_control.ctrl_ack*/CLK] -to [get_pins u_sync_ctrl_ack.stage1*/D]
 
 # elastic buffer, clk_core to rclk
@@ -100,14 +132,14 @@ set_max_delay 600 -ignore_clock_latency -from [get_pins u_eb.rd_ptr_gray*/CLK] -
 set_false_path -hold -from [get_pins u_eb.rd_ptr_gray*/CLK] -to [get_pins u_eb.u_sync_rd_ptr.stage1*/D]
 
 # rd_hold is a level of the restart protocol, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_read_control.rd_hold*/CLK] -to [get_pins u_sync_rd_hold.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_read_control.rd_hold*/CLK] -to [get_pins u_sync_rd_hold.stage1*/D]
 set_false_path -hold -from [get_pins u_read_control.rd_hold*/CLK] -to [get_pins u_sync_rd_hold.stage1*/D]
 
 # lane_ctrl from the top, clk_core to rclk
 # The toggle comes from a top register on clk_core and is caught by a two-flop
 # synchronizer. The bound counts from the top's register, so the 560 ps input delay is
 # part of it.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports lane_ctrl_toggle] -to [get_pins u_sync_ctrl_toggle.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports lane_ctrl_toggle] -to [get_pins u_sync_ctrl_toggle.stage1*/D]
 set_false_path -hold -from [get_ports lane_ctrl_toggle] -to [get_pins u_sync_ctrl_toggle.stage1*/D]
 
 # lane_ctrl needs no bound in shift. Its registers keep their asynchronous reset, so

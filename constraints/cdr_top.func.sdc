@@ -1,15 +1,46 @@
 # cdr_top, functional mode (ps, fF)
 
+# Speed grade (the constraints document's speed grades). This file serves both
+# grades: CDR_GRADE = 1200 gives the 1.2 GHz grade (clk_core at 1.2 GHz, rclk at
+# 1.1806 GHz plus 300 ppm), and base, or no value, the mission's 1.125 GHz. The
+# grades differ only in the clock periods, the setup uncertainties and the bound
+# of one core period on crossings and asynchronous inputs. A Tcl variable set by
+# the caller wins over the environment.
+if {[info exists ::CDR_GRADE]} {
+  set cdr_grade $::CDR_GRADE
+} elseif {[info exists ::env(CDR_GRADE)]} {
+  set cdr_grade $::env(CDR_GRADE)
+} else {
+  set cdr_grade base
+}
+switch -- $cdr_grade {
+  base {
+    set core_period 888.9
+    set rclk_period 903.2
+    set core_setup_uncertainty 26.7
+    set rclk_setup_uncertainty 27.1
+  }
+  1200 {
+    set core_period 833.3
+    set rclk_period 846.7
+    set core_setup_uncertainty 25.0
+    set rclk_setup_uncertainty 25.4
+  }
+  default {
+    error "CDR_GRADE is $cdr_grade: it must be base or 1200"
+  }
+}
+
 # clk_core
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
-set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # recovered clocks, 1.1068 GHz plus 300 ppm
 foreach lane {0 1 2 3} {
-  create_clock -name rclk$lane -period 903.2 [get_ports rclk$lane]
+  create_clock -name rclk$lane -period $rclk_period [get_ports rclk$lane]
 }
-set_clock_uncertainty -setup 27.1 [get_clocks {rclk0 rclk1 rclk2 rclk3}]
+set_clock_uncertainty -setup $rclk_setup_uncertainty [get_clocks {rclk0 rclk1 rclk2 rclk3}]
 set_clock_uncertainty -hold 10 [get_clocks {rclk0 rclk1 rclk2 rclk3}]
 
 # clk_cfg
@@ -99,7 +130,7 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is left free, so that the flow also repairs the shift paths. It is static
 # in functional use and changes only between shift and capture, with the clocks
 # held, so it is bounded to one core period with no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # asynchronous resets
@@ -107,13 +138,13 @@ set_false_path -hold -from [get_ports scan_en]
 # and into each lane's through the lane's timing model, which checks core_rst_n against
 # clk_core. The lane holds its own part to 400 ps.
 # RESET* is the synchronizer flops' reset pin, RESET before synthesis and RESETN after.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core.stage*/RESET*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core.stage*/RESET*]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_rst_core.stage*/RESET*]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 
 # The register port's copy of the core reset on clk_cfg gets one core period too.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
 
 # The copy's clear arc, from rst_core_n to the port's take, send and acknowledge
@@ -134,19 +165,19 @@ if {[info commands sta::set_preset_clr_arcs_enabled] ne ""} {
   set_disable_timing -from RESETN -to QN $untimed_clear
   set_disable_timing -from SETN -to QN $untimed_clear
   # rst_core_n through the copy's clear arc to the port's flops
-  set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins u_rst_core_cfg.stage3*/QN] \
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins u_rst_core_cfg.stage3*/QN] \
     -to [get_pins u_cfg_port.*/D]
   set_false_path -hold -from [get_ports rst_core_n] -through [get_pins u_rst_core_cfg.stage3*/QN] -to [get_pins u_cfg_port.*/D]
 }
 
 # rst_cfg_n is asynchronous and goes only to its reset synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]
 set_false_path -hold -from [get_ports rst_cfg_n] -to [get_pins u_rst_cfg.stage*/RESET*]
 
 # Each PHY reset is asynchronous and goes straight to its lane, which synchronizes it.
 # The lane's timing model checks phy_rst_n against rclk, so the bound of one core period
 # runs through the model to the lane's synchronizer. The lane holds its own part to 400 ps.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
 set_false_path -hold -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
 
 # lane control, clk_core to each lane's rclk
@@ -154,35 +185,35 @@ set_false_path -hold -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst
 # the lane's acknowledge returns. The lane catches the toggle in a two-flop synchronizer
 # and then takes the fields. The lane's timing model checks these pins against rclk, so
 # the bound of one core period runs through the model to the lane's first rclk register.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
 set_false_path -hold -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
 
 # register port, clk_cfg to clk_core
 # The request toggle flips once per access and is caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
 set_false_path -hold -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
 
 # Address, direction and write data change on the edge that flips the request toggle and
 # hold until the acknowledge. The core side takes them only after the synchronized toggle,
 # so a bound of one core period lets them settle first.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
 set_false_path -hold -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
 
 # The clk_cfg side's reset state is a level, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
 set_false_path -hold -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
 
 # register port, clk_core to clk_cfg
 # The acknowledge toggle flips once per access and is caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
 set_false_path -hold -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
 
 # Read data changes on the edge that flips the acknowledge toggle and holds until the next
 # access. The clk_cfg side takes it only after the synchronized toggle, so a bound of one
 # core period lets it settle first.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.ack_rdata*/CLK] -to [get_pins u_cfg_port.cfg_rdata*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_regfile.ack_rdata*/CLK] -to [get_pins u_cfg_port.cfg_rdata*/D]
 set_false_path -hold -from [get_pins u_regfile.ack_rdata*/CLK] -to [get_pins u_cfg_port.cfg_rdata*/D]
 
 # The core side's reset state is a level, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]
 set_false_path -hold -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]

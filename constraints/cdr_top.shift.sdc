@@ -1,5 +1,36 @@
 # cdr_top, scan shift mode at 100 MHz (ps, fF)
 
+# Speed grade (the constraints document's speed grades). This file serves both
+# grades: CDR_GRADE = 1200 gives the 1.2 GHz grade (clk_core at 1.2 GHz, rclk at
+# 1.1806 GHz plus 300 ppm), and base, or no value, the mission's 1.125 GHz. In
+# shift mode the clocks stay at 100 MHz, and the grades differ only in the
+# bound of one core period on crossings and asynchronous inputs. A Tcl variable set by
+# the caller wins over the environment.
+if {[info exists ::CDR_GRADE]} {
+  set cdr_grade $::CDR_GRADE
+} elseif {[info exists ::env(CDR_GRADE)]} {
+  set cdr_grade $::env(CDR_GRADE)
+} else {
+  set cdr_grade base
+}
+switch -- $cdr_grade {
+  base {
+    set core_period 888.9
+    set rclk_period 903.2
+    set core_setup_uncertainty 26.7
+    set rclk_setup_uncertainty 27.1
+  }
+  1200 {
+    set core_period 833.3
+    set rclk_period 846.7
+    set core_setup_uncertainty 25.0
+    set rclk_setup_uncertainty 25.4
+  }
+  default {
+    error "CDR_GRADE is $cdr_grade: it must be base or 1200"
+  }
+}
+
 # clk_core
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
@@ -100,13 +131,13 @@ set_output_delay {*}$cfg_mean -min 0 [get_ports {scan_out[51]}]
 # test_mode holds the top's own reset synchronizers off, but rst_core_n still reaches each
 # lane's core_rst_n pin, which the lane's timing model checks against clk_core. It gets
 # one core period through the model to the lane's synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst_n]
 
 # Each PHY reset is asynchronous and goes straight to its lane, which synchronizes it.
 # The lane's timing model checks phy_rst_n against rclk, so the bound of one core period
 # runs through the model to the lane's synchronizer. The lane holds its own part to 400 ps.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
 set_false_path -hold -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst_n}] -to [get_pins u_lane*/phy_rst_n]
 
 # lane control, clk_core to each lane's rclk
@@ -114,32 +145,32 @@ set_false_path -hold -from [get_ports {phy0_rst_n phy1_rst_n phy2_rst_n phy3_rst
 # the lane's acknowledge returns. The lane catches the toggle in a two-flop synchronizer
 # and then takes the fields. The lane's timing model checks these pins against rclk, so
 # the bound of one core period runs through the model to the lane's first rclk register.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
 set_false_path -hold -from [get_pins {u_regfile.lane_ctrl[*/CLK u_regfile.lane_ctrl_toggle*/CLK}] -to [get_pins -filter "direction == input" u_lane*/lane_ctrl*]
 
 # register port, clk_cfg to clk_core
 # The request toggle flips once per access and is caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
 set_false_path -hold -from [get_pins u_cfg_port.req_toggle*/CLK] -to [get_pins u_regfile.u_sync_req.stage1*/D]
 
 # Address, direction and write data change on the edge that flips the request toggle and
 # hold until the acknowledge. The core side takes them only after the synchronized toggle,
 # so a bound of one core period lets them settle first.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
 set_false_path -hold -from [get_pins {u_cfg_port.req_addr*/CLK u_cfg_port.req_we*/CLK u_cfg_port.req_wdata*/CLK}] -to [get_pins {u_regfile.access_addr*/D u_regfile.access_we*/D u_regfile.access_wdata*/D}]
 
 # The clk_cfg side's reset state is a level, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
 set_false_path -hold -from [get_pins u_cfg_port.cfg_state*/CLK] -to [get_pins u_regfile.u_sync_cfg_state.stage1*/D]
 
 # register port, clk_core to clk_cfg
 # The acknowledge toggle flips once per access and is caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
 set_false_path -hold -from [get_pins u_regfile.ack_toggle*/CLK] -to [get_pins u_cfg_port.u_sync_ack.stage1*/D]
 
 # Read data needs no bound in shift. u_cfg_port.cfg_rdata keeps its asynchronous reset,
 # so each bit has a scan mux in front of D, and scan_en at 1 shuts the read data side of it.
 
 # The core side's reset state is a level, caught by a two-flop synchronizer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]
 set_false_path -hold -from [get_pins u_regfile.core_state*/CLK] -to [get_pins u_cfg_port.u_sync_core_state.stage1*/D]

@@ -46,9 +46,25 @@ proc lane_port_nets {names} {
   }
   return $nets
 }
+
+# The bounds below are read line by line from both levels' constraints, whose
+# numbers follow the speed grade, so each file's grade block is run here first.
+proc grade_block {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {\nif \{\[info exists ::CDR_GRADE\]\}.*?\nswitch -- \$cdr_grade \{.*?\n\}\n} $text block]} {
+    fail "no speed grade block in $path"
+  }
+  return $block
+}
+eval [grade_block $::env(FLAT_SDC)]
+eval [grade_block $::env(FLAT_LANE_SDC)]
+puts "speed grade $cdr_grade: clk_core $core_period ps"
+
 #
 # The lane's bounds from its reset and scan_en pins are its share of a bound
-# that the top sets from its own port, 400 ps of the top's 888.9. Flat, those
+# that the top sets from its own port, 400 ps of its one core period. Flat, those
 # paths keep the top's whole bound: the lane's share is left out, and the
 # top's bound to the lane's pin runs on through it to the lane's registers.
 set lane_shares {phy_rst_n core_rst_n scan_en}
@@ -94,6 +110,7 @@ proc say {line} {
 }
 say "mode       $::env(FLAT_MODE)"
 say "corner     $::env(FLAT_CORNER)"
+say "grade      $cdr_grade (clk_core $core_period ps)"
 
 # latest arrival at every register clock pin, across the hierarchy
 proc arrivals {pins} {
@@ -152,6 +169,19 @@ foreach {check delay} {setup max hold min} {
   }
   say [format "%-6s worst slack %8.1f ps  %s" $check $slack $verdict]
 }
+# Optionally every endpoint that misses, with its worst path in full, for
+# scripts/grade_table.py, which takes each path apart by cell and wire.
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  report_checks -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -digits 2 -fields {input_pin} \
+    -format full > $::env(FLAT_ENDPOINTS)
+  report_checks -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -digits 2 -fields {input_pin} \
+    -format full >> $::env(FLAT_ENDPOINTS)
+  if {![file exists $::env(FLAT_ENDPOINTS)]} {
+    fail "no endpoint report written ($::env(FLAT_ENDPOINTS))"
+  }
+  say "endpoints  setup and hold misses written to [file tail $::env(FLAT_ENDPOINTS)]"
+}
+
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 

@@ -54,6 +54,14 @@ proc lane_port_nets {names} {
   }
   return $nets
 }
+# The lane's bounds follow the speed grade, so its file's grade block is run first.
+set file [open $::env(FLAT_LANE_SDC)]
+set text [read $file]
+close $file
+if {![regexp {\nif \{\[info exists ::CDR_GRADE\]\}.*?\nswitch -- \$cdr_grade \{.*?\n\}\n} $text grade_block]} {
+  fail "no speed grade block in $::env(FLAT_LANE_SDC)"
+}
+eval $grade_block
 set file [open $::env(FLAT_LANE_SDC)]
 set exceptions {}
 foreach line [split [read $file] "\n"] {
@@ -81,4 +89,5 @@ proc say {line} {
 }
 say "design     [file tail $::env(FLAT_TOP_NETLIST)] with four [file tail $::env(FLAT_LANE_NETLIST)], flat"
 say "corner     $::env(REPORT_CORNER)"
+say "grade      $cdr_grade (clk_core $core_period ps)"
 say "parasitics extracted ([file tail $::env(FLAT_TOP_SPEF)], [file tail $::env(FLAT_LANE_SPEF)] under each lane)"

@@ -1,0 +1,14 @@
+# cdr_lane at the 1.2 GHz speed grade, on the same layout as the other grade
+include = ["signoff/cdr_lane_1200.limits.toml", "signoff/cdr_lane.common.toml"]
+design = "designs/cdr_lane_1200.json"
+
+# modes: one constraint file a mode serves both grades, chosen by CDR_GRADE
+[[mode]]
+name = "func"
+sdc = ["constraints/cdr_lane.func.sdc"]
+vars = { CDR_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdr_lane.shift.sdc"]
+vars = { CDR_GRADE = "1200" }
