@@ -10,7 +10,7 @@ GATESYN ?= gatesyn
 SYNTH_THREADS ?= 8
 # constraints may source the sign-off command's SDC procedures, which gatesyn reads only from named folders
 SYNTH_SDC_DIR ?= /opt/signoff
-SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
              SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) $(GATESYN) tools/synth.tcl
 # The top at high effort, which also builds at medium and keeps the better by
 # the estimate. At medium the merged source of release 1.4 came out 132 um2
