@@ -21,11 +21,16 @@ all: $(if $(wildcard rtl/lane/cdr_lane.sv),place-lane check-lane handoff-lane) \
      $(if $(wildcard rtl/lane/cdr_lane.sv),check-lane-final)
 
 # libraries and cells shared by synthesis and layout
-VT_FLAVOURS = RVT LVT
+# Synthesis maps to RVT and LVT. Layout may also take SLVT, which the timing
+# repairs use where a path of the 1.2 GHz grade needs it (the specification's
+# speed-grade section); reports read all three.
+VT_FLAVOURS = RVT LVT SLVT
+SYNTH_VT_FLAVOURS = RVT LVT
 LIB_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
              SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
-corner_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(ASAP7_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group))))
+corner_libs = $(foreach vt,$(or $(2),$(VT_FLAVOURS)),$(foreach group,$(LIB_GROUPS),$(ASAP7_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group))))
 SLOW_LIBS = $(call corner_libs,SS)
+SYNTH_SLOW_LIBS = $(call corner_libs,SS,$(SYNTH_VT_FLAVOURS))
 FAST_LIBS = $(call corner_libs,FF)
 TYPICAL_LIBS = $(call corner_libs,TT)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -43,7 +48,7 @@ LAYOUT_SETTINGS = ASAP7_USE_VT="$(VT_FLAVOURS)" DONT_USE_CELLS="$(DONT_USE_CELLS
 # The file is replaced only when they differ, so make's dates follow content.
 define signature
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; echo 'grade $(CDR_GRADE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
@@ -70,6 +75,9 @@ layout_scripts = flow/$(1)/config.mk flow/scripts/scan_swap.tcl flow/scripts/pla
 # generated from the base ones with only the clock periods changed.
 GRADES = base 1200
 LAYOUT_GRADE = 1200
+export CDR_GRADE = $(LAYOUT_GRADE)
+# a grade's suffix in file and level names
+grade_suffix = $(if $(filter base,$(1)),,_$(1))
 GRADE_CLOCKS = --clock clk_core=0.8333 --clock 'rclk*=0.8467'
 GRADE_DESIGNS = design.json:designs/cdr_top_1200.json designs/cdr_lane.json:designs/cdr_lane_1200.json
 
@@ -147,20 +155,27 @@ $(LANE)/cdr_lane.final.def: $(LANE)/route.sig
 	cp $(LANE_RESULTS)/6_final.def $@
 
 # abstract and timing views of the routed lane, one corner a session, from
-# constraints without the driving cells, whose delay would go into every arc
-views-lane: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
+# constraints without the driving cells, whose delay would go into every arc.
+# The Liberty views follow the grade's constraints (the setup uncertainty goes
+# into the lane's setup arcs), so each grade has its own.
+lane_lib = $(LANE)/cdr_lane$(call grade_suffix,$(2))_$(1).lib
+LANE_VIEW_LIBS = $(foreach grade,$(GRADES),$(foreach corner,slow typical fast,$(call lane_lib,$(corner),$(grade))))
+LANE_SLOW_LIB = $(call lane_lib,slow,$(LAYOUT_GRADE))
+LANE_FAST_LIB = $(call lane_lib,fast,$(LAYOUT_GRADE))
+LANE_TYPICAL_LIB = $(call lane_lib,typical,$(LAYOUT_GRADE))
+views-lane: $(LANE)/cdr_lane.lef $(LANE_VIEW_LIBS)
 
 $(LANE)/cdr_lane.views.sdc: $(LANE)/cdr_lane.final.def
 	grep -v set_driving_cell $(LANE_SDC) > $@
 
-lane_view = VIEW_CORNER=$(1) TIMING_LIBS="$(2)" FINAL_DB=$(LANE)/cdr_lane.final.odb VIEW_SDC=$(LANE)/cdr_lane.views.sdc \
-  FINAL_SPEF=$(LANE)/cdr_lane.final.spef VIEW_LIB=$(LANE)/cdr_lane_$(1).lib VIEW_LEF=$(3) \
-  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_$(1).log 2>&1 || { tail -20 $(LANE)/views_$(1).log; false; }
+lane_view = CDR_GRADE=$(4) VIEW_CORNER=$(1) TIMING_LIBS="$(2)" FINAL_DB=$(LANE)/cdr_lane.final.odb VIEW_SDC=$(LANE)/cdr_lane.views.sdc \
+  FINAL_SPEF=$(LANE)/cdr_lane.final.spef VIEW_LIB=$(call lane_lib,$(1),$(4)) VIEW_LEF=$(3) \
+  $(LAYOUT_SCRIPT) flow/scripts/lane_views.tcl > $(LANE)/views_$(1)_$(4).log 2>&1 || { tail -20 $(LANE)/views_$(1)_$(4).log; false; }
 
-$(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib &: $(LANE)/cdr_lane.views.sdc
-	$(call lane_view,slow,$(SLOW_LIBS),$(LANE)/cdr_lane.lef)
-	$(call lane_view,fast,$(FAST_LIBS),)
-	$(call lane_view,typical,$(TYPICAL_LIBS),)
+$(LANE)/cdr_lane.lef $(LANE_VIEW_LIBS) &: $(LANE)/cdr_lane.views.sdc
+	$(call lane_view,slow,$(SLOW_LIBS),$(LANE)/cdr_lane.lef,base)
+	$(foreach grade,$(GRADES),$(call lane_view,slow,$(SLOW_LIBS),,$(grade)) && $(call lane_view,fast,$(FAST_LIBS),,$(grade)) \
+	  && $(call lane_view,typical,$(TYPICAL_LIBS),,$(grade)) &&) true
 
 # everything the chip's integration takes, made afresh in build/LEVEL/handoff:
 # GDS, abstract, Liberty at three corners, netlist, parasitics at both corners,
@@ -173,11 +188,13 @@ TOP_SDC_DIR ?= constraints
 level_dir = $(if $(filter cdr_top,$(1)),$(TOP),$(BUILD)/$(1))
 level_sdc = $(if $(filter cdr_top,$(1)),$(TOP_SDC_DIR),constraints)/$(1).$(2).sdc
 
-# one mode's constraints at one corner: level, libraries, mode, corner, folder
-handoff_sdc = SDC_NAME=$(1) SDC_LIBS="$(2)" SDC_DB=$(call level_dir,$(1))/$(1).final.odb \
+# one mode's constraints at one corner and grade: level, libraries, mode,
+# corner, folder, grade; the base grade's files keep the level's name
+handoff_sdc = CDR_GRADE=$(6) SDC_NAME=$(1)$(call grade_suffix,$(6)) SDC_LIBS="$(2)" SDC_DB=$(call level_dir,$(1))/$(1).final.odb \
   SDC_SPEF=$(call level_dir,$(1))/$(1).final.spef SDC_MODE=$(call level_sdc,$(1),$(3)) SDC_MODE_NAME=$(3) SDC_CORNER=$(4) \
-  SDC_OUT=$(5)/$(1).$(3).$(4).sdc $(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl > $(call level_dir,$(1))/handoff_logs/$(3)_$(4).log 2>&1 \
-  || { tail -5 $(call level_dir,$(1))/handoff_logs/$(3)_$(4).log; false; }
+  SDC_OUT=$(5)/$(1)$(call grade_suffix,$(6)).$(3).$(4).sdc $(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl \
+  > $(call level_dir,$(1))/handoff_logs/$(3)_$(4)_$(6).log 2>&1 \
+  || { tail -5 $(call level_dir,$(1))/handoff_logs/$(3)_$(4)_$(6).log; false; }
 
 # The kit has one set of extraction rules, so the slow and fast parasitics are
 # the same extraction under the two corners' names.
@@ -189,14 +206,13 @@ handoff: handoff-lane handoff-top
 handoff-lane: views-lane
 	rm -rf $(LANE_HANDOFF) $(LANE)/handoff_logs
 	mkdir -p $(LANE_HANDOFF) $(LANE)/handoff_logs
-	cp $(LANE)/cdr_lane.gds $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib \
-	  $(LANE)/cdr_lane_fast.lib $(LANE_HANDOFF)/
+	cp $(LANE)/cdr_lane.gds $(LANE)/cdr_lane.lef $(LANE_VIEW_LIBS) $(LANE_HANDOFF)/
 	cp $(LANE)/cdr_lane.final.v $(LANE_HANDOFF)/cdr_lane.v
 	$(call handoff_spef,cdr_lane,$(LANE_HANDOFF))
-	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc,cdr_lane,$(SLOW_LIBS),$$mode,slow,$(LANE_HANDOFF)) || exit 1; \
-	  $(call handoff_sdc,cdr_lane,$(FAST_LIBS),$$mode,fast,$(LANE_HANDOFF)) || exit 1; \
-	done
+	@for grade in $(GRADES); do for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc,cdr_lane,$(SLOW_LIBS),$$mode,slow,$(LANE_HANDOFF),$$grade) || exit 1; \
+	  $(call handoff_sdc,cdr_lane,$(FAST_LIBS),$$mode,fast,$(LANE_HANDOFF),$$grade) || exit 1; \
+	done; done
 	ls -l $(LANE_HANDOFF)
 
 # the routed lane against its floorplan, scan and clock targets
@@ -244,24 +260,24 @@ TOP_RESULTS = $(call flow_results,$(TOP),cdr_top)
 
 synth-top: $(TOP)/synth/cdr_top.v
 
-$(TOP)/synth.sig: $(LANE)/cdr_lane_slow.lib FORCE
+$(TOP)/synth.sig: $(LANE_SLOW_LIB) FORCE
 	$(call signature,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $< $(SRAM_LIB),$(SYNTHESIZE_TOP) $(SLOW_LIBS))
 
 $(TOP)/synth/cdr_top.v: $(TOP)/synth.sig
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TOP_SOURCES)) > $(@D)/sources.f
-	SYNTH_MACRO_LIBS="$(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" \
+	SYNTH_MACRO_LIBS="$(LANE_SLOW_LIB) $(SRAM_LIB)" \
 	  $(SYNTHESIZE_TOP) cdr_top $(@D)/sources.f $(TOP_SDC) $@ > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; false; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
 place-top: $(TOP)/cdr_top.place.def
 
-TOP_MACRO_VIEWS = LANE_LEF=$(CURDIR)/$(LANE)/cdr_lane.lef LANE_SLOW_LIB=$(CURDIR)/$(LANE)/cdr_lane_slow.lib \
-                  LANE_FAST_LIB=$(CURDIR)/$(LANE)/cdr_lane_fast.lib
+TOP_MACRO_VIEWS = LANE_LEF=$(CURDIR)/$(LANE)/cdr_lane.lef LANE_SLOW_LIB=$(CURDIR)/$(LANE_SLOW_LIB) \
+                  LANE_FAST_LIB=$(CURDIR)/$(LANE_FAST_LIB)
 
 $(TOP)/place.sig: $(TOP)/synth/cdr_top.v FORCE
-	$(call signature,$< $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_fast.lib \
+	$(call signature,$< $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
 	  $(call layout_scripts,cdr_top) $(TOP_PLACE_SETTINGS),$(LAYOUT_FLOW) $(LAYOUT_SETTINGS) $(TOP_PLACE_TOOL_SETTINGS) $(PLACE_STEPS))
 
 $(TOP)/cdr_top.place.def: $(TOP)/place.sig
@@ -271,7 +287,7 @@ $(TOP)/cdr_top.place.def: $(TOP)/place.sig
 	  $(TOP_MACRO_VIEWS) $(LAYOUT_SETTINGS) $(TOP_PLACE_TOOL_SETTINGS) $(PLACE_STEPS) > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; false; }
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP)/cdr_top.place.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/cdr_top.place.sdc
-	TIMING_LIBS="$(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_LIBS="$(SLOW_LIBS) $(LANE_SLOW_LIB) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PLACED_DB=$(TOP)/cdr_top.place.odb PLACED_SDC=$(TOP)/cdr_top.place.sdc PLACED_DEF=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/place_report.tcl > $(TOP)/place_timing.rpt 2>&1
 	grep -E '^(wns|tns|worst|worst path)' $(TOP)/place_timing.rpt
@@ -292,8 +308,8 @@ TOP_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/cdr_top/config.mk WORK_
 TOP_ROUTE_SCRIPTS = flow/scripts/top_final_report.tcl flow/scripts/top_clock_sinks.tcl
 
 $(TOP)/grt.sig: $(TOP)/cdr_top.place.def FORCE
-	$(call signature,$(TOP)/cdr_top.place.odb $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib \
-	  $(LANE)/cdr_lane_fast.lib $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS) $(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS),$(TOP_LAYOUT) do-cts do-grt)
+	$(call signature,$(TOP)/cdr_top.place.odb $(TOP_SDC) $(LANE)/cdr_lane.lef $(LANE_SLOW_LIB) \
+	  $(LANE_FAST_LIB) $(call layout_scripts,cdr_top) $(TOP_ROUTE_SCRIPTS) $(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS),$(TOP_LAYOUT) do-cts do-grt)
 
 $(TOP)/cdr_top.grt.odb: $(TOP)/grt.sig
 	cp $(TOP)/cdr_top.place.odb $(TOP_RESULTS)/3_place.odb
@@ -363,8 +379,8 @@ $(TOP)/cdr_top.final.def: $(TOP)/finish.sig
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/cdr_top.final.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/cdr_top.final.sdc
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/cdr_top.gds
-	SLOW_LIBS="$(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)" FAST_LIBS="$(FAST_LIBS) $(LANE)/cdr_lane_fast.lib $(SRAM_LIB)" \
-	  LANE_SLOW_LIB=$(LANE)/cdr_lane_slow.lib LANE_FAST_LIB=$(LANE)/cdr_lane_fast.lib FINAL_DB=$(TOP)/cdr_top.final.odb \
+	SLOW_LIBS="$(SLOW_LIBS) $(LANE_SLOW_LIB) $(SRAM_LIB)" FAST_LIBS="$(FAST_LIBS) $(LANE_FAST_LIB) $(SRAM_LIB)" \
+	  LANE_SLOW_LIB=$(LANE_SLOW_LIB) LANE_FAST_LIB=$(LANE_FAST_LIB) FINAL_DB=$(TOP)/cdr_top.final.odb \
 	  FINAL_SDC=$(TOP_SDC) FINAL_SPEF=$(TOP)/cdr_top.final.spef DRC_REPORT=$(TOP_ECO)/eco_drc.rpt \
 	  $(LAYOUT_SCRIPT) flow/scripts/top_final_report.tcl > $(TOP)/final_timing.rpt 2>&1 \
 	  || { tail -20 $(TOP)/final_timing.rpt; false; }
@@ -384,7 +400,7 @@ check-logs-top: $(TOP)/cdr_top.place.def
 # the routed netlist, and its copy against the RTL
 TOP_EQ = $(TOP)/eq
 TOP_SCAN_OUTPUTS = scan_out
-TOP_EQ_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
+TOP_EQ_LIBS = $(SLOW_LIBS) $(LANE_SLOW_LIB) $(SRAM_LIB)
 
 .PHONY: eq-top
 
@@ -402,16 +418,21 @@ eq-top: $(TOP_EQ)/inputs/cdr_top.v $(TOP)/synth/cdr_top.v
 # that hold the lanes. The abstract's obstructions follow the L of the die and
 # leave the notch and the layers above the top free.
 TOP_HANDOFF = $(TOP)/handoff
-TOP_TYPICAL_LIBS = $(TYPICAL_LIBS) $(LANE)/cdr_lane_typical.lib $(SRAM_LIB)
+TOP_TYPICAL_LIBS = $(TYPICAL_LIBS) $(LANE_TYPICAL_LIB) $(SRAM_LIB)
 TOP_TOP_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/cdr_top/config.mk)
 
 $(TOP)/cdr_top.views.sdc: $(TOP)/cdr_top.final.def
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
-top_view = VIEW_LIBS="$(2)" VIEW_DB=$(TOP)/cdr_top.final.odb VIEW_SDC=$(TOP)/cdr_top.views.sdc \
-  VIEW_SPEF=$(TOP)/cdr_top.final.spef VIEW_LIBRARY=cdr_top_$(1) VIEW_LIB=$(TOP_HANDOFF)/cdr_top_$(1).lib VIEW_LEF=$(3) \
-  $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl > $(TOP)/handoff_logs/views_$(1).log 2>&1 \
-  || { tail -20 $(TOP)/handoff_logs/views_$(1).log; false; }
+# the top's libraries at a corner and grade, with the lanes' views of that grade
+top_libs = $($(1)_LIBS) $(call lane_lib,$(if $(filter TYPICAL,$(1)),typical,$(if $(filter FAST,$(1)),fast,slow)),$(2)) $(SRAM_LIB)
+
+# one timing view: corner, libraries, abstract to write or nothing, grade
+top_view = CDR_GRADE=$(4) VIEW_LIBS="$(2)" VIEW_DB=$(TOP)/cdr_top.final.odb VIEW_SDC=$(TOP)/cdr_top.views.sdc \
+  VIEW_SPEF=$(TOP)/cdr_top.final.spef VIEW_LIBRARY=cdr_top$(call grade_suffix,$(4))_$(1) \
+  VIEW_LIB=$(TOP_HANDOFF)/cdr_top$(call grade_suffix,$(4))_$(1).lib VIEW_LEF=$(3) \
+  $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl > $(TOP)/handoff_logs/views_$(1)_$(4).log 2>&1 \
+  || { tail -20 $(TOP)/handoff_logs/views_$(1)_$(4).log; false; }
 
 handoff-top: $(TOP)/cdr_top.views.sdc
 	$(MAKE) --no-print-directory top-handoff-files
@@ -422,16 +443,17 @@ top-handoff-files:
 	mkdir -p $(TOP_HANDOFF) $(TOP)/handoff_logs
 	python3 flow/scripts/handoff_gds.py --gds $(TOP)/cdr_top.gds --top cdr_top --block cdr_lane --copies 4
 	cp $(TOP)/cdr_top.gds $(TOP_HANDOFF)/
-	$(call top_view,slow,$(TOP_SLOW_LIBS),$(TOP)/handoff_logs/cdr_top.tool.lef)
+	$(call top_view,slow,$(call top_libs,SLOW,base),$(TOP)/handoff_logs/cdr_top.tool.lef,base)
 	python3 flow/scripts/handoff_lef.py --lef $(TOP)/handoff_logs/cdr_top.tool.lef --def $(TOP)/cdr_top.final.def \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-layer $(TOP_TOP_LAYER) --out $(TOP_HANDOFF)/cdr_top.lef
-	$(call top_view,fast,$(TOP_FAST_LIBS),)
-	$(call top_view,typical,$(TOP_TYPICAL_LIBS),)
+	$(foreach grade,$(GRADES),$(if $(filter base,$(grade)),,$(call top_view,slow,$(call top_libs,SLOW,$(grade)),,$(grade)) &&) \
+	  $(call top_view,fast,$(call top_libs,FAST,$(grade)),,$(grade)) \
+	  && $(call top_view,typical,$(call top_libs,TYPICAL,$(grade)),,$(grade)) &&) true
 	cat $(LANE)/cdr_lane.final.v $(TOP)/cdr_top.final.v > $(TOP_HANDOFF)/cdr_top.v
 	$(call handoff_spef,cdr_top,$(TOP_HANDOFF))
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc,cdr_top,$(TOP_SLOW_LIBS),$$mode,slow,$(TOP_HANDOFF)) || exit 1; \
-	  $(call handoff_sdc,cdr_top,$(TOP_FAST_LIBS),$$mode,fast,$(TOP_HANDOFF)) || exit 1; \
+	  $(foreach grade,$(GRADES),$(call handoff_sdc,cdr_top,$(call top_libs,SLOW,$(grade)),$$mode,slow,$(TOP_HANDOFF),$(grade)) || exit 1; \
+	  $(call handoff_sdc,cdr_top,$(call top_libs,FAST,$(grade)),$$mode,fast,$(TOP_HANDOFF),$(grade)) || exit 1;) \
 	done
 	ls -l $(TOP_HANDOFF)
 
@@ -526,9 +548,9 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # which tests the lane where it stands.
 # The flow logs are held to their rules for the lane, the main partition. The
 # top's placement serves its early check and its floorplan check.
-CI_STEPS = ci-lock elaborate bench-sizes ci-bench-lane ci-bench-top \
-           place-lane check-logs-lane eq-lane ci-early-lane \
-           place-top ci-early-top \
+CI_STEPS = ci-lock check-grade-designs elaborate bench-sizes ci-bench-lane ci-bench-top \
+           place-lane check-logs-lane eq-lane ci-early-lane ci-early-lane-1200 \
+           place-top ci-early-top ci-early-top-1200 \
            check-lane check-top
 
 ci:
@@ -559,6 +581,13 @@ ci-early-lane: $(LANE)/cdr_lane.place.def
 ci-early-top: $(TOP)/cdr_top.place.def
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_early
 
+# the 1.2 GHz grade's constraints against its limits, on the same placement
+ci-early-lane-1200: $(LANE)/cdr_lane.place.def
+	$(SIGNOFF) run signoff/cdr_lane_1200.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_lane_1200_early
+
+ci-early-top-1200: $(TOP)/cdr_top.place.def
+	$(SIGNOFF) run signoff/cdr_top_1200.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/ci_top_1200_early
+
 # ---------------------------------------------------------------------------
 # sign-off of every level: both levels to GDS and the lane's views, one whole
 # run of the sign-off command on the lane and then on the top, and the
@@ -567,11 +596,15 @@ ci-early-top: $(TOP)/cdr_top.place.def
 
 .PHONY: signoff signoff-lane signoff-top
 
+# The lane's two grades run side by side, and then the top's, each on
+# SIGNOFF_PAIR_CORES threads.
+SIGNOFF_PAIR_CORES ?= 7
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory route-top handoff-lane handoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-lane signoff-lane-1200 || status=1; \
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-top signoff-top-1200 || status=1; \
 	$(MAKE) --no-print-directory -k reports eq-top check-lane-final check-top-final \
 	  check-scripts-selftest || status=1; \
 	exit $$status
@@ -585,6 +618,13 @@ signoff-lane:
 
 signoff-top:
 	$(SIGNOFF) run signoff/cdr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top
+
+.PHONY: signoff-lane-1200 signoff-top-1200
+signoff-lane-1200:
+	$(SIGNOFF) run signoff/cdr_lane_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_lane_1200
+
+signoff-top-1200:
+	$(SIGNOFF) run signoff/cdr_top_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cdr_top_1200
 
 # ---------------------------------------------------------------------------
 # pictures of the placed levels, drawn by OpenROAD from DEF
@@ -726,8 +766,8 @@ report-vt:
 LANE_CLOCK_LIMITS = rclk 350 80 clk_core 600 100
 TOP_CLOCK_LIMITS = clk_core 600 100
 FLAT_CLOCK_LIMITS = clk_core 600 100 rclk0 350 80 rclk1 350 80 rclk2 350 80 rclk3 350 80
-TOP_SLOW_LIBS = $(SLOW_LIBS) $(LANE)/cdr_lane_slow.lib $(SRAM_LIB)
-TOP_FAST_LIBS = $(FAST_LIBS) $(LANE)/cdr_lane_fast.lib $(SRAM_LIB)
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(LANE_SLOW_LIB) $(SRAM_LIB)
+TOP_FAST_LIBS = $(FAST_LIBS) $(LANE_FAST_LIB) $(SRAM_LIB)
 
 level_clocks = REPORT_CLOCKS="$(3)" $(call report_session,$(call newest_db,$(1)),$(4),$(2),$(5),$(call newest_spef,$(1)),$(REPORTS)/clocks_$(1)_$(5).txt,scripts/clock_tree.tcl)
 
