@@ -1084,6 +1084,171 @@ As routed, a lane holds 13,065 cells and the top 48,270 of its own, less
 taps, so the whole design comes to 100,530 cells with the clock trees, the
 hold and port buffers and the ECO's repairs (runs 09 and 10 in runs/).
 
+Speed grades
+============
+
+Release 1.7 signs off one layout at two grades: the mission's 1.125 GHz
+(``clk_core`` 0.8889 ns, ``rclk`` 0.9032 ns) and a 1.2 GHz grade for a PHY
+whose lanes run 6.7% faster (28.33 GBd: ``clk_core`` 0.8333 ns, ``rclk``
+0.8467 ns with 300 ppm; setup uncertainties 25.0 and 25.4 ps, hold 10 ps;
+no crossing or asynchronous bound over 0.8333 ns). Each mode's constraint
+file serves both grades and takes ``CDR_GRADE``; the grades differ in clock
+periods, setup uncertainties and the crossing bound alone (the constraints
+document, speed grades). Port budgets, layers, IR drop, die area, throughput
+and latency are the base's. The layout is built against the 1.2 GHz
+constraints, and the base levels sign off the same netlists, DEF and GDS.
+
+Timing at the grade
+-------------------
+
+Release 1.6's routed lane and top (commit 985534c, rebuilt byte for byte at
+87229ea) timed with the 1.2 GHz constraints (run 26, runs/26-grade-timing.rst):
+
+- sign-off's slack check, lane level: setup -35.9 ps (phy_data to the input
+  registers; 200 of 11,184 endpoints miss, -4.85 ns in all), hold +8.9 ps
+  (unchanged: hold does not depend on the period);
+- top level, lanes by their 1.2 GHz views: setup -34.9 ps (216 endpoints,
+  -3.58 ns), hold +0.89 ps, and each lane macro's minimum period misses by
+  27.4 ps (its own register paths);
+- flat across the hierarchy, func mode: SS setup -50.1 ps (1,086 endpoints,
+  -22.7 ns), FF hold +7.4 ps with no miss; shift mode met at both corners
+  (SS setup +378.6 ps, FF hold +7.4 ps).
+
+Failing flat setup endpoints at SS by class, with each class's worst path
+taken apart (ps: cell delay by threshold voltage, the kit's delay cells,
+wire, and the clock network delay at launch, late, and capture, early; the
+timer credits 13 ps of common clock path on top):
+
+================================  =====  ======  =========  ===================  ==============================
+Class                             Ends   Worst   TNS        Worst path           What limits it
+================================  =====  ======  =========  ===================  ==============================
+lane input and rotation           753    -50.1   -16,705    413 delay cells,     hold delay that the PHY
+(``u_input.data``, ``valid``)                               1 wire, launch 216,  inputs take at FF, which the
+                                                            capture 182          top's budget counts from the
+                                                                                 PHY port's edge; OCV on the
+                                                                                 ``rclk`` insertion
+slicer and level tracker          48     -19.7   -376       RVT 532, LVT 251,    cell delay by Vt (two thirds
+(``votes_q``, ``out_rows``)                                 16 stages,           RVT), 16 stages deep
+                                                            216 / 174
+timing error (``out_word``)       20     -27.1   -177       RVT 73, LVT 717,     cell delay (LVT), 16 stages
+                                                            16 stages
+elastic buffer, Gray pointers     0      met     0
+top input registers               0      met     0
+crosstalk queues and cross terms  120    -34.9   -2,512     LVT 792, wire 7,     cell delay (LVT), 25 stages;
+(``u_xterm.held_rows``, ``half``)                           25 stages,           the gated queue registers are
+                                                            276 / 226            clocked late
+coefficient multiply and          69     -41.1   -1,926     LVT 789, 25 stages,  cell delay (LVT); the
+correction (``corrected``)                                  269 / 224            asynchronous-reset launch
+                                                                                 registers are clocked late
+loop filter (``integral_lane``,   60     -27.4   -804       RVT 39, LVT 761,     cell delay (LVT), 22 stages,
+``mean``)                                                   22 stages, 274/232   from a gated settings register
+phase code (``phase_acc``)        15     -32.2   -229       RVT 87, LVT 710,     cell delay (LVT), 18 stages
+                                                            18 stages
+deskew and SRAM paths             1      -0.8    -1         LVT 387, delay       hold delay on a read gate's
+                                                            cells 110, 267 / 139 enable; the gate's early clock
+MIMO outputs, register port       0      met     0
+================================  =====  ======  =========  ===================  ==============================
+
+No worst path spends more than 7 ps in wire, so placement is not a cause,
+and none runs through an SRAM's own arcs. Two causes stand apart from cell
+delay. The PHY input path carries about 413 ps of the kit's delay cells at
+SS: at the top ``rclk`` reaches no register, so the 400 ps budget with its
+minimum of 0 counts from the port's edge, and the data must reach the lanes'
+input registers after their clock at FF (about 129 ps of insertion). The
+delay cells cost about twice their FF delay at SS, where the flat design
+counts the same budget from the lanes' mean arrival. And in the top, the
+launch registers of the worst paths (asynchronous-reset registers and those
+behind the queues' and settings' clock gates) are clocked 42 to 50 ps later
+than the scan registers that capture, of which the 5% derates make about
+25 ps and the common path gives 13 back.
+
+Sign-off times SLVT cells: on a trial copy of release 1.6's routed lane with
+2,675 cells of its 300 worst paths swapped to SLVT, sign-off's slack check
+read them with the SLVT views at every corner (setup -35.0 ps on the PHY
+inputs, unchanged, and hold -4.6 ps at FF on a scan path, which SLVT made
+worse). No pending row is needed.
+
+The plan
+--------
+
+At SS a cell's delay falls by 15 to 19% from LVT to SLVT and by 31 to 39%
+from RVT to SLVT (NAND2xp5, INVx1, BUFx2, AO21x1 in the kit's views), with
+the same footprint, so a swap needs no area and no new routing. At FF the
+kit's delay cells and buffers are about half their SS delay at every Vt.
+
+- Logic classes (slicer, timing error, crosstalk, coefficient multiply, loop
+  filter, phase code, the deskew gate): the layout is built against the
+  1.2 GHz constraints with SLVT open to the timing repairs, which swap the
+  cells of failing paths (synthesis maps to RVT and LVT alone, and the
+  clock trees keep their buffers but for the lanes' ``rclk`` below). A full LVT-to-SLVT swap of a worst
+  path gains 107 to 150 ps (top) and 110 to 190 ps (lane) against misses of
+  20 to 41 ps, so about a third of each path's cells is enough. Upsizing is
+  not the first move: the lane's routed utilization is 0.5 points from its
+  bound.
+- Lane input class: the delay that the PHY inputs take follows the lanes'
+  ``rclk`` insertion at FF, of which the buffers are most. The root and
+  level-one ``rclk`` buffers of each lane go to SLVT (the leaves stay, for
+  power), estimated at 12 ps less insertion at FF, so about 25 ps less delay
+  at SS and 2 ps less OCV; the PHY input path's own buffers may go to SLVT,
+  about 15 ps. That gives about 40 ps against a miss of 50, so this class is
+  the grade's risk. Weighed and not taken first: a shallow branch for the
+  193 input registers (the clock trees section: about 10 ps net, since the
+  flat design counts the budget from the mean), and a later capture clock,
+  which costs more hold delay than it gives setup. If the first attempt
+  misses, the second moves the input registers' clock (within the port's
+  45.2 ps rule) and the third the delay cells' split between the levels.
+- Clock arrival in the top: no deliberate skew is set. The late launch
+  registers are behind the gates that release 1.6 added; the tree builder
+  keeps its 40 ps bound, and ``clk_core`` and ``rclk`` insertion and skew
+  stay within their targets by the clock report at both grades (the
+  insertion and skew do not depend on the period).
+- Logic moved across a register: none; the latency budget below has no room,
+  and the swaps cover every logic class.
+- Hold: SLVT cells are faster at FF too, so the hold repair at FF may add
+  delay cells; the flow keeps its margins (lane 12 ps, top PHY trim 3 ps),
+  and base-grade hold must stay within one draw's spread of release 1.6's.
+- Clock gates: the flow's final report checks every gate enable at SS and FF
+  at the layout's grade, and the reports again at the base grade.
+
+Function at the ports does not change: no RTL changes, so the locked bench
+and model judge the same cycle behaviour at both grades.
+
+SLVT share expected: about 3% of a lane's cells (the slicer and timing-error
+paths and 20 to 30 clock buffers) and 3 to 5% of the top's, about 4% of the
+whole design, against the bound of 35% (``make report-vt``).
+
+Power estimate, on the workload at TT (a trial swap of 2,675 lane cells to
+SLVT raised the lane's internal power by 14% at the timer's default
+activity; scaled to the workload about 0.3 uW a swapped cell):
+
+===============================================  ==========  ==========
+Cost (mW, base clocks)                           One lane    Top's own
+===============================================  ==========  ==========
+SLVT logic cells (about 300 a lane, 2,000 top)   0.09        0.60
+SLVT ``rclk`` root and level-one buffers         0.04        none
+sizing and buffering of the grade's repair       0.03        0.30
+hold delay after the swaps                       0.02        0.20
+total                                            0.18        1.10
+===============================================  ==========  ==========
+
+At the base clocks the lane is estimated at 9.540 mW (release 1.6 9.360) and
+the top with its lanes at 158.39 mW (156.57 + 1.10 + 4 x 0.18), both within
+2% of release 1.6. At 1.2 GHz every dynamic part scales with the clock
+rate (x 1.0667); leakage (about 0.01 mW a lane, 1.7 mW at the top) and
+sign-off's fixed 2 mW an SRAM do not: a lane 10.17 mW, the top with its
+lanes 167.24 mW. These are the configurations' power goals.
+
+Latency budget at the grade
+---------------------------
+
+The timing-loop latency section's budget in ``clk_core`` cycles, derived
+again: an ``rclk`` cycle is 0.8467 / 0.8333 = 1.016 core cycles, as at the
+base grade (1.02), and the synchronizer's 0.6 ns is 0.72 cycles in place of
+0.675, so the write pointer's row is 4.72 cycles. The worst case is 21.82
+cycles of 22, with 0.18 left; no stage can be added. The measured latency is
+in cycles and does not change with the period.
+
+
 RTL freeze
 ==========
 

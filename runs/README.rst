@@ -119,6 +119,10 @@ R10  2d9c1dc  both, flat                own reports      +5.7      0         +8.
 25L  985534c  lane (25's build)         sign-off, whole  +18.9     0         +8.9       0         0      2,361
 25T  985534c  top (25's build)          sign-off, whole  +19.0     0         +0.89      0         0      6,156
 R11  985534c  both, flat                own reports      +4.7      0         +7.4       0         n/a    n/a
+26L  87229ea  lane at 1.2 GHz (1.6)     sign-off, slack  -35.9     -4,846    +8.9       n/a       n/a    n/a
+26T  87229ea  top at 1.2 GHz (1.6)      sign-off, slack  -34.9     -3,575    +0.89      n/a       n/a    n/a
+26F  87229ea  both, flat, 1.2 GHz       own report       -50.1     -22,728   +7.4       n/a       n/a    n/a
+26S  87229ea  lane trial, SLVT swap     sign-off, slack  -35.0     n/a       -4.6       n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -185,4 +189,6 @@ slack,electrical,power``. Run 25a was a first ``make signoff`` of a6fa916;
 it passed both levels' sign-off, failed three of the project's reports and
 was stopped before its equivalence check (runs/25-release.rst). Runs 25 and
 R11 are release 1.6; the overflow of 25a, 25, 25T and R11 is one whole global
-route of the final netlist.
+route of the final netlist. Run 26 is
+release 1.6's routed design timed with the 1.2 GHz constraints, and 26S a
+trial copy of its lane with cells swapped to SLVT (runs/26-grade-timing.rst).

@@ -2,6 +2,12 @@
 include = ["signoff/cdr_lane_1200.limits.toml", "signoff/cdr_lane.common.toml"]
 design = "designs/cdr_lane_1200.json"
 
+# the plan's estimate for a lane at 1.2 GHz: the dynamic parts of the base
+# goal scaled with the clock rate (the specification's speed grades, the plan)
+[[goal]]
+figure = "power_mw"
+max = 10.17
+
 # modes: one constraint file a mode serves both grades, chosen by CDR_GRADE
 [[mode]]
 name = "func"
