@@ -37,7 +37,10 @@ SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which placement swaps for SDFH
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Registers, latches and clock gates are never SLVT: a faster launch flop
+# costs hold (design review R15-3), and the gates set the SRAM clock lead.
+SLVT_DONT_USE = DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ASYNC*_ASAP7_75t_SL
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(SLVT_DONT_USE)
 
 # the flow's placement steps, timing repair included
 PLACE_STEPS = place place_repair_timing
@@ -59,7 +62,7 @@ endef
 # In the lane, hold repair with plain buffers took 72 um2 (851 cells), and the
 # delay cells give the same delay in less, which the spares need.
 ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-                 O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+                 O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* $(SLVT_DONT_USE)
 
 # files and settings of one level's layout
 flow_results = $(1)/flow/results/asap7/$(2)/base

@@ -847,3 +847,142 @@ core reset and left the settings unreset, so ``registers`` read 0x000 for
 ``CONTROL`` (R14-12 counted on the reset's edge). R14-9's assertions check
 one side only, that each load comes with its gate open, and the faults of
 R14-9 drop or shut each enable and drop the reset term.
+
+1.2 GHz speed grade (R-15)
+==========================
+
+A review that had no part in the plan worked the speed grade's plan (the
+specification's speed grades) through before any layout of it: each failing
+class's fix against its paths at SS, hold at FF after SLVT, the Gray buses
+and crossings at the grade's bound, the latency budget, scan shift and the
+clock gates' enables, the SLVT share and the power estimates. Its figures
+come from flat timing of release 1.6's routed design with the 1.2 GHz
+constraints, with cells swapped in the timer alone (no placement, sizing or
+new extraction), so every swap gain is an estimate for a new layout. The
+base-grade and power figures are reasoning only, and the review ran no flow,
+sign-off, Gray-bus or power report.
+
+=======  ========  ==============================================  ==========================================  ============================
+ID       Severity  Failing case                                    Fix                                         Test or run
+=======  ========  ==============================================  ==========================================  ============================
+R15-1    high      Logic classes: SLVT on a third of a path's      The plan counts the swap by endpoint cone,  ``make report-flat`` at both
+                   cells does not close them. The Liberty ratios   not by path: about 170 cells a lane and     grades (per class),
+                   hold (LVT to SLVT 15 to 20% less delay at SS,   4,500 at the top to reach 0 ps, more at     sign-off's slack at SS on
+                   RVT to SLVT 32 to 41%), but each failing        the flow's margin. The repair must be free  the first layout, ``make
+                   endpoint has many paths within a few ps of its  to swap whole fan-in cones (multiplier and  report-vt``.
+                   worst. Measured flat at SS at the grade, every  cross-term trees: XNOR2, FAx1, AO22). The
+                   combinational cell of the worst path to SLVT:   share and power rows below follow from
+                   slicer -19.7 to +75.0, timing error -27.1 to    these counts.
+                   +10.5, cross terms -34.9 to -23.5, correction
+                   -41.1 to -33.3 ps. The third of its cells with
+                   the most delay: -7.0, -17.0, -31.4, -39.1 ps.
+                   Swapping every cell on the five worst paths of
+                   each failing endpoint, repeated until met,
+                   closed the lane's classes at 165 cells a lane
+                   and the top's at 4,546 cells in five passes (0
+                   ps margin, no sizing).
+R15-2    high      Lane inputs (-50.1 ps flat, -35.9 ps in the     Build the PHY inputs' hold delay from SLVT  Sign-off's slack at SS and
+                   lane). The hold explanation is right: the flat  delay cells (HB1xp67 to HB4xp67 in SLVT)    FF of both levels and both
+                   FF hold slack of the worst path is +113.2 ps    at both levels. Measured on the worst       grades (the top's PHY hold,
+                   (+72.1 ps over every PHY input), while the      path, SLVT cells give 245.9 ps at SS for    the lane's ``phy_data``),
+                   top's check from the port edge leaves +1.0 ps   105.8 at FF (ratio 2.32), LVT 306.6 for     ``make report-flat`` at both
+                   against the lane view's 45.4 ps hold time, so   119.6 (2.56). At the same FF delay the      grades.
+                   the delay serves only the top's check. The      chain costs about 336 ps at SS, about 78
+                   root and level-one estimate is sound but        ps less (estimate; LVT about 44). With the
+                   short. Measured, 14 ``rclk`` buffers a lane to  root and level-one swap that is about 110
+                   SLVT: FF clock arrival at the input register    ps against the 50.1 ps miss. The second
+                   108.2 to 97.7 ps (-10.5, plan 12), flat SS      attempt's clock move is bounded by the
+                   setup -50.1 to -40.7 ps with the delay cells    grade's port rule, 42.3 ps on ``rclk``
+                   kept. The path's delay cells take 414.5 ps at   (41.7 on ``clk_core``), not 45.2.
+                   SS for 144.6 ps at FF (ratio 2.87), so 10.5 ps
+                   less at FF is about 30 ps at SS, about 40 ps
+                   in all. A plain SLVT swap of the path's delay
+                   cells is no fix: FF delay falls 38.8 ps and
+                   the top's hold fails.
+R15-3    medium    Hold at FF after SLVT. Combinational swaps      Keep flops, clock gates and the kit's       Sign-off's hold at FF in
+                   cost little: the 5,206 cells of R15-1 moved     delay cells of other paths out of the Vt    both modes at both grades,
+                   the flat FF hold from +7.4 to +5.7 ps, with no  swap (a dont-swap list), and run hold       lane and top, against +8.9
+                   failing endpoint. A swapped flop does not: the  repair on the shift mode too. Base-grade    and +0.89 ps.
+                   scan path ``u_timing_error.out_word[246]`` to   hold is judged against release 1.6 as the
+                   ``[245]`` went from +12.0 to -1.7 ps with its   job states.
+                   launch flop in SLVT (SDFHx1 clock to output at
+                   FF 47.3 ps RVT, 32.5 SLVT), the cause of trial
+                   26S's -4.6 ps. The top's hold is +0.89 ps
+                   today.
+R15-4    low       Gray buses and crossings at 833.3 ps. Measured  None needed for the bound. The reset        ``make report-gray`` at both
+                   flat at SS: write pointers slack 412.3 ps of    synchronizers' paths are the ones to watch  corners and grades,
+                   600 (about 188 ps of delay), read pointers      after repair.                               sign-off's slack at SS on
+                   378.6, elastic-buffer words 422.1. Closest:                                                 the bounded paths.
+                   the lane's core reset synchronizers +60.0
+                   (``u_rst_core``) and +61.4 ps
+                   (``u_rst_event``), ``scan_en`` +97.1,
+                   ``lane_ctrl`` +97.4, ``cfg_rdata`` +201.4.
+                   Every other crossing is over 300 ps. The top's
+                   share of the reset and ``scan_en`` bounds fell
+                   from 488.9 to 433.3 ps while the lane keeps
+                   400 ps. Bit-to-bit spread was not measured.
+R15-5    none      Latency budget worked again. ``rclk`` to        None needed.                                The bench's ``FIGURE
+                   ``clk_core`` is 846.7 / 833.3 = 1.016, the                                                  loop_latency_cycles``.
+                   same as 903.2 / 888.9, so the lane rows stay
+                   5.08 and 1.0. The synchronizer's 600 ps is
+                   0.72 cycles, so the write pointer row is 4.72.
+                   5.08 + 1.0 + 4.72 + 11 = 21.80 cycles of 22
+                   (the plan's 21.82 uses the rounded 5.1). The
+                   clock ratio is the same at both grades, so the
+                   bench's cycle count cannot differ.
+R15-6    low       Scan shift and gate enables. Shift runs at 10   Swap the LVT cells of the ``lead`` to       Sign-off's slack at SS and
+                   ns at both grades and met at the grade (26F:    read-gate path, and leave the gates         FF on the gate enables at
+                   SS +378.6, FF +7.4 ps). Gate enables measured   themselves (ICGx8DC) out of the swap so     both grades, ``make
+                   flat at the grade: SS worst -0.8 ps             that the SRAM clock lead window stays as    report-clocks`` (SRAM lead),
+                   (``u_deskew`` read gate, line 3 SRAM 2, from    derived. Record the worst enable at both    scan shift simulation.
+                   ``u_deskew.lead[0]``), and three more read      grades and corners.
+                   gates within +1.5 ps, queue entry gates +25.2.
+                   FF hold worst +102.9 (lane entry gate copy)
+                   and +104.9 ps (SRAM write gate). The base
+                   grade gains about 54 ps at SS (estimate).
+R15-7    low       SLVT share. The plan expects 3% a lane and 3    State the share from the cone count: about  ``make report-vt`` per level
+                   to 5% at the top. Measured to 0 ps: 165 cells   2% a lane, 10% at the top, 10% for the      and for the whole design.
+                   a lane (1.3% of 13,065) and 4,546 at the top    whole design.
+                   (9.4% of 48,270). With 56 clock buffers and
+                   SLVT delay cells on the PHY inputs (about
+                   4,600, estimate) the whole design is near 10%,
+                   well under 35%.
+R15-8    high      Power goals can be missed by the plan itself.   Estimate again before the goals are set:    Sign-off's power at TT at
+                   Base figures check (9.3602 + 0.18 = 9.540,      swap counts from R15-1, the PHY delay       both grades on the first
+                   156.57 + 1.10 + 0.72 = 158.39, within 9.547     cells of R15-2 and a stated draw            layout, ``make
+                   and 159.70). But the top swap is 4,546 cells,   allowance, held within 2% (9.547, 159.70).  report-power``.
+                   not 2,000: at 0.3 uW a cell that is 1.36 mW,    Round the grade goals up from the scaled
+                   0.76 above the plan, so 159.15 mW against a     estimate.
+                   goal of 158.39. The PHY delay cells, a new
+                   synthesis draw (0.55 mW in release 1.6) and a
+                   lane rebuilt for the first time since release
+                   1.5 have no allowance. The lane grade goal
+                   10.17 is below the plan's own (9.54 - 0.01) x
+                   1.0667 + 0.01 = 10.175.
+R15-9    medium    Top launch skew. In the worst correction path,  Balance or split the heavily loaded leaves  ``make report-clocks`` at
+                   ``u_xtalk.at_floor[1]`` (asynchronous reset,    at the top (or SLVT leaf buffers on the     both corners, sign-off's
+                   not gated) is clocked at 268.8 ps through a     failing classes' launch leaves), with any   slack at SS and FF at the
+                   level-one BUFx16f and a leaf BUFx8 with 31      skew stated as a bound. ``clk_core`` skew   top.
+                   sinks (72.9 ps). The capturing scan flop gets   is 53.2 of 100 ps. Check hold, which is
+                   220.7 ps through a BUFx24 and a BUFx6f with 26  +0.89 ps.
+                   sinks (50.0). That is 48 ps against a 41.1 ps
+                   miss, with only 13.3 ps of common path. The
+                   plan's cause (the gates of release 1.6) does
+                   not fit this path.
+R15-10   medium    Lane budgets the plan leaves out. The lane      Add both to the plan: derive again the      Sign-off's slack and
+                   misses -7.2 and -1.1 ps on ``phase_code`` to    split of the 808.3 ps between lane and      min_period at SS, lane and
+                   ``phy_phase`` (the 560 ps budget leaves the     top, or fix the lane path. The lane's       top, at both grades.
+                   lane 248.3 ps at the grade, 302.2 at the        logic swap (R15-1) must close the model's
+                   base). The top's min_period check of each       min_period with margin.
+                   lane's ``rclk`` pin misses by 27.4 ps (874.1
+                   against 846.7 ps), which is the lane's own
+                   slowest register path.
+=======  ========  ==============================================  ==========================================  ============================
+
+The plan was changed before its first layout in four ways, from R15-1, R15-3
+and R15-8: registers, latches and clock gates are kept out of SLVT, the
+timing repairs swap whole paths and not a third of each, the SLVT share is
+expected near 10%, and the power goals were derived again with the measured
+swap counts and a draw allowance, at the 2% bound. R15-2's SLVT delay cells
+on the PHY inputs and R15-9's leaf balance are the second attempt's, and
+R15-10's lane budgets are in the timing table.

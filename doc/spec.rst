@@ -1135,7 +1135,7 @@ timing error (``out_word``)       20     -27.1   -177       RVT 73, LVT 717,    
 elastic buffer, Gray pointers     0      met     0
 top input registers               0      met     0
 crosstalk queues and cross terms  120    -34.9   -2,512     LVT 792, wire 7,     cell delay (LVT), 25 stages;
-(``u_xterm.held_rows``, ``half``)                           25 stages,           the gated queue registers are
+(``held_rows``, ``half``)                                   25 stages,           the gated queue registers are
                                                             276 / 226            clocked late
 coefficient multiply and          69     -41.1   -1,926     LVT 789, 25 stages,  cell delay (LVT); the
 correction (``corrected``)                                  269 / 224            asynchronous-reset launch
@@ -1145,9 +1145,18 @@ loop filter (``integral_lane``,   60     -27.4   -804       RVT 39, LVT 761,    
 phase code (``phase_acc``)        15     -32.2   -229       RVT 87, LVT 710,     cell delay (LVT), 18 stages
                                                             18 stages
 deskew and SRAM paths             1      -0.8    -1         LVT 387, delay       hold delay on a read gate's
-                                                            cells 110, 267 / 139 enable; the gate's early clock
+                                                            cells 110, 267/139   enable; the gate's early clock
 MIMO outputs, register port       0      met     0
 ================================  =====  ======  =========  ===================  ==============================
+
+Two lane figures stand outside the flat table (design review R15-10): the
+lane's own ``phase_code`` to ``phy_phase`` path misses by 7.2 ps at its
+level, since of the 808.3 ps between a lane and a top register the lane keeps
+248.3 ps at the grade, and each lane's minimum period at the top misses by
+27.4 ps, which is the lane's slowest register path (the slicer and timing
+error classes). In the top, the worst correction path's launch register
+hangs under a leaf buffer with 31 sinks and is clocked 48 ps after the
+capturing register (R15-9), so not every late launch is a gate's.
 
 No worst path spends more than 7 ps in wire, so placement is not a cause,
 and none runs through an SRAM's own arcs. Two causes stand apart from cell
@@ -1213,30 +1222,36 @@ kit's delay cells and buffers are about half their SS delay at every Vt.
 Function at the ports does not change: no RTL changes, so the locked bench
 and model judge the same cycle behaviour at both grades.
 
-SLVT share expected: about 3% of a lane's cells (the slicer and timing-error
-paths and 20 to 30 clock buffers) and 3 to 5% of the top's, about 4% of the
-whole design, against the bound of 35% (``make report-vt``).
+SLVT share expected: about 2% of a lane's cells and 10% of the top's, near
+10% of the whole design with the PHY inputs' delay cells, against the bound
+of 35% (``make report-vt``). The design review (R15-1) closed each logic class
+in the timer alone by swapping every cell of the five worst paths of each
+failing endpoint: 165 cells a lane and 4,546 at the top. Registers, latches
+and clock gates are never SLVT (R15-3).
 
 Power estimate, on the workload at TT (a trial swap of 2,675 lane cells to
 SLVT raised the lane's internal power by 14% at the timer's default
-activity; scaled to the workload about 0.3 uW a swapped cell):
+activity; scaled to the workload about 0.3 uW a swapped cell), with the
+review's swap counts (R15-8):
 
 ===============================================  ==========  ==========
 Cost (mW, base clocks)                           One lane    Top's own
 ===============================================  ==========  ==========
-SLVT logic cells (about 300 a lane, 2,000 top)   0.09        0.60
-SLVT ``rclk`` root and level-one buffers         0.04        none
+SLVT logic cells (165 a lane, 4,546 top)         0.05        1.36
+SLVT clock buffers                               0.04        none
 sizing and buffering of the grade's repair       0.03        0.30
-hold delay after the swaps                       0.02        0.20
-total                                            0.18        1.10
+hold and PHY delay cells after the swaps         0.02        0.20
+new synthesis and placement draw                 0.05        0.55
+total                                            0.19        2.41
 ===============================================  ==========  ==========
 
-At the base clocks the lane is estimated at 9.540 mW (release 1.6 9.360) and
-the top with its lanes at 158.39 mW (156.57 + 1.10 + 4 x 0.18), both within
-2% of release 1.6. At 1.2 GHz every dynamic part scales with the clock
-rate (x 1.0667); leakage (about 0.01 mW a lane, 1.7 mW at the top) and
-sign-off's fixed 2 mW an SRAM do not: a lane 10.17 mW, the top with its
-lanes 167.24 mW. These are the configurations' power goals.
+The estimate reaches the 2% bound at both levels, so the base goals stand at
+it: a lane 9.547 mW (release 1.6 9.360) and the top with its lanes 159.70 mW
+(156.57 + 2.41 + 4 x 0.19 = 159.74 estimated). At 1.2 GHz every dynamic part
+scales with the clock rate (x 1.0667); leakage (about 0.01 mW a lane, 1.7 mW
+at the top) and sign-off's fixed 2 mW an SRAM do not: a lane 10.19 mW and the
+top with its lanes 168.70 mW, rounded up. These are the configurations'
+power goals, set before the first layout of the change.
 
 Latency budget at the grade
 ---------------------------

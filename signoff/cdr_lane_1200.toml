@@ -6,7 +6,7 @@ design = "designs/cdr_lane_1200.json"
 # goal scaled with the clock rate (the specification's speed grades, the plan)
 [[goal]]
 figure = "power_mw"
-max = 10.17
+max = 10.19
 
 # modes: one constraint file a mode serves both grades, chosen by CDR_GRADE
 [[mode]]

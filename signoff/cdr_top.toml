@@ -3,12 +3,12 @@ include = ["signoff/cdr_top.limits.toml", "signoff/cdr_top.common.toml"]
 design = "design.json"
 
 # release 1.7's 1.2 GHz grade on one layout: release 1.6's figure for the top with its lanes
-# plus the plan's estimate at the base clocks (the specification's speed
-# grades, the plan). This replaces release 1.6's goal of the power recovery,
-# whose job is done.
+# plus the plan's estimate at the base clocks, which reaches the 2% bound
+# (the specification's speed grades, the plan). This replaces release 1.6's goal
+# of the power recovery, whose job is done.
 [[goal]]
 figure = "power_mw"
-max = 158.39
+max = 159.70
 
 # modes: one constraint file a mode serves both grades, chosen by CDR_GRADE
 [[mode]]

@@ -6,7 +6,7 @@ design = "designs/cdr_top_1200.json"
 # goal scaled with the clock rate (the specification's speed grades, the plan)
 [[goal]]
 figure = "power_mw"
-max = 167.24
+max = 168.70
 
 # modes: one constraint file a mode serves both grades, chosen by CDR_GRADE
 [[mode]]
