@@ -123,6 +123,11 @@ R11  985534c  both, flat                own reports      +4.7      0         +7.
 26T  87229ea  top at 1.2 GHz (1.6)      sign-off, slack  -34.9     -3,575    +0.89      n/a       n/a    n/a
 26F  87229ea  both, flat, 1.2 GHz       own report       -50.1     -22,728   +7.4       n/a       n/a    n/a
 26S  87229ea  lane trial, SLVT swap     sign-off, slack  -35.0     n/a       -4.6       n/a       n/a    n/a
+27L  29863cc  lane at 1.2 GHz (27)      sign-off, slack  +11.0     0         -0.16      n/a       n/a    n/a
+27L  29863cc  lane at base (27)         sign-off, slack  +56.2     0         -0.16      n/a       n/a    n/a
+27T  29863cc  top at 1.2 GHz (27)       sign-off, slack  +34.4     0         +0.23      36        n/a    n/a
+27T  29863cc  top at base (27)          sign-off, slack  +88.3     0         +0.23      36        n/a    n/a
+27F  29863cc  both, flat, 1.2 GHz       own report       -19.6     -745      +8.4       n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -191,4 +196,7 @@ was stopped before its equivalence check (runs/25-release.rst). Runs 25 and
 R11 are release 1.6; the overflow of 25a, 25, 25T and R11 is one whole global
 route of the final netlist. Run 26 is
 release 1.6's routed design timed with the 1.2 GHz constraints, and 26S a
-trial copy of its lane with cells swapped to SLVT (runs/26-grade-timing.rst).
+trial copy of its lane with cells swapped to SLVT (runs/26-grade-timing.rst). Run 27 is
+the first layout of the 1.2 GHz grade, from 29863cc with the registers'
+SLVT bar that landed with its record (runs/27-grade-attempt1.rst); its
+overflow is the global-route stage's.
