@@ -8,7 +8,9 @@ routed against the 1.2 GHz constraints with SLVT open to the flow's timing
 repairs, and registers, latches and clock gates barred from SLVT. The
 working tree was commit 29863cc with the SLVT bar on registers in the
 Makefile and the revised goals, which land with this record. Synthesis still
-maps to RVT and LVT. The lanes' ``rclk`` root and level-one buffers stayed
+maps to RVT and LVT. The power goals were raised to the 2% bound (R15-8)
+while this layout was being built, before any power figure of it was read;
+the lane's figure misses the first goal (9.54 mW) and the raised one alike. The lanes' ``rclk`` root and level-one buffers stayed
 RVT: that part of the plan was not written for this attempt, and the tree
 came out at 185.4 ps mean insertion at SS (release 1.6 182.3 ps).
 
