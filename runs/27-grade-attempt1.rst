@@ -77,3 +77,8 @@ DRC and LVS with SLVT cells in the GDS. The flat table at 1.2 GHz by
   
   class                                    slack    rvt    lvt   slvt  delay  macro   wire stages  launch capture  path
   lane input and rotation                  -19.6    0.0    0.0    0.0  381.1    0.0    0.5      6   220.6   181.0  phy0_data[20] -> u_lane0/u_input.data[20]$_DFF_P_
+
+``.ci/run`` on a clean clone of 554b303 with an empty HOME passed in 16 min
+14 s on 8 threads (exit status 0). It now also routes the lane and writes
+its views at both grades before the top's placement, which took it from
+about 10 to 16 minutes.
