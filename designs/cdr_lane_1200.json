@@ -73,11 +73,11 @@
       "+test=registers",
       "+test=reset_core,core_reset_access",
       "+test=reset_cfg",
-      "+test=reset_phy,reset_status,loss_reset_edge,overflow_reset_edge",
+      "+test=reset_phy,reset_status,loss_reset_edge,overflow_reset_edge,lane_ctrl_phy_reset",
       "+test=lane_reset_edge",
       "+test=deskew_limits",
       "+test=lane_rate",
-      "+test=late_lane",
+      "+test=late_lane,start_gap",
       "+test=lane_down",
       "+test=lane_ahead"
     ]
