@@ -78,8 +78,12 @@ module cdr_lane
   );
 
   // The core reset also clears the event toggles on rclk, so that they start
-  // from 0 together with u_sync_status and the top's sticky flags. They feed
-  // nothing on rclk but themselves, so the early assertion disturbs no logic.
+  // from 0 together with u_sync_status and the top's sticky flags, and the
+  // lane_ctrl copy and its handshake, so that they start from the defaults
+  // together with the top's sender. A lane reset leaves all of these. The
+  // copy feeds the pipeline, which its early assertion can disturb only in
+  // the cycles before rd_hold, raised by the same core reset, restarts the
+  // lane and flushes it.
   cdr_reset_sync u_rst_event (
     .clk(rclk),
     .rst_in_n(core_rst_n),
@@ -87,10 +91,10 @@ module cdr_lane
     .rst_out_n(event_rst_n)
   );
 
-  // lane_ctrl handshake
+  // lane_ctrl handshake, in the core reset with the top's sender
   cdr_sync2 u_sync_ctrl_toggle (
     .clk(rclk),
-    .rst_n(rclk_rst_n),
+    .rst_n(event_rst_n),
     .d(lane_ctrl_toggle),
     .q(ctrl_toggle_synced)
   );

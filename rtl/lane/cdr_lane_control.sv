@@ -3,8 +3,10 @@
 // answers with rd_hold. The write pointer is cleared while both are up, one
 // cycle before wr_hold falls, and nothing is written until rd_hold falls.
 // Any restart cause, rd_hold included, flushes the pipeline while running.
-// The event toggles are reset by the core reset only (event_rst_n), so that
-// a lane reset leaves them, and the flags made from them, as they were.
+// The lane_ctrl copy, its acknowledge and the event toggles are reset by the
+// core reset only (event_rst_n), as the top's ends of their crossings are, so
+// that a lane reset leaves the copy, and the flags made from the toggles, as
+// they were.
 module cdr_lane_control
   import cdr_pkg::*;
 (
@@ -48,17 +50,21 @@ module cdr_lane_control
   // The top sends rotations of 0 to 23 only, and a larger value is taken as 23.
   assign rotation_limited = (lane_ctrl[4:0] > 5'(SAMPLES - 1)) ? 5'(SAMPLES - 1) : lane_ctrl[4:0];
 
-  always_ff @(posedge rclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge rclk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
       ctrl <= CTRL_DEFAULT;
       ctrl_ack <= 1'b0;
+    end else if (capture) begin
+      ctrl <= {lane_ctrl[CTRL_BITS-1:5], rotation_limited};
+      ctrl_ack <= ctrl_toggle;
+    end
+  end
+
+  always_ff @(posedge rclk or negedge rst_n) begin
+    if (!rst_n) begin
       ctrl_restart <= 1'b0;
     end else begin
       ctrl_restart <= capture && ((rotation_limited != ctrl[4:0]) || !lane_ctrl[8]);
-      if (capture) begin
-        ctrl <= {lane_ctrl[CTRL_BITS-1:5], rotation_limited};
-        ctrl_ack <= ctrl_toggle;
-      end
     end
   end
 
@@ -94,10 +100,12 @@ module cdr_lane_control
     end
   end
 
+  // The lane streams from the cycle its first word enters the pipeline, so a
+  // gap on phy_valid anywhere after that word is a loss.
   always_ff @(posedge rclk) begin
     if (flush) begin
       streaming <= 1'b0;
-    end else if (write) begin
+    end else if (armed && phy_valid) begin
       streaming <= 1'b1;
     end
   end

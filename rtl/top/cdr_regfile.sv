@@ -105,7 +105,6 @@ module cdr_regfile
   logic [STICKY_BITS-1:0]    sticky_set;
   logic [STICKY_BITS-1:0]    sticky_clear;
   logic [LANES-1:0][STATUS_BITS-1:0] status_seen;
-  logic [LANES-1:0]          up_seen;
   logic [LANES-1:0]          ctrl_pending;
   logic [LANES-1:0]          ctrl_send;
 
@@ -352,9 +351,10 @@ module cdr_regfile
   end
 
   // lane_ctrl senders
-  // A write or a rise of lane_up leaves the control pending, and it goes out
-  // once the lane has acknowledged the last change. Pending is set at reset
-  // because a core reset alone leaves the lane's copy as it was.
+  // A write leaves the control pending, and it goes out once the lane has
+  // acknowledged the last change. The lane's copy and its acknowledge share
+  // the core reset with this sender and start from the same defaults, and a
+  // lane reset leaves them, so nothing is sent but a write.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       ctrl_send[n] = ctrl_pending[n] && (lane_ctrl_ack[n] == lane_ctrl_toggle[n]);
@@ -363,13 +363,11 @@ module cdr_regfile
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_seen <= '0;
-      ctrl_pending <= '1;
+      ctrl_pending <= '0;
       lane_ctrl_toggle <= '0;
     end else begin
-      up_seen <= lane_up;
       for (int n = 0; n < LANES; n++) begin
-        if (write_lane_ctrl[n] || (lane_up[n] && !up_seen[n])) begin
+        if (write_lane_ctrl[n]) begin
           ctrl_pending[n] <= 1'b1;
         end else if (ctrl_send[n]) begin
           ctrl_pending[n] <= 1'b0;
