@@ -88,18 +88,23 @@ the floorplan. Its south pins face the top's 4 um south strip, and its north
 pins face the strip under the notch and the west block.
 
 *PHY samples.* The top gives ``phy{n}_data`` 400 ps of input delay on
-``rclk{n}``. Between the top's pin and the lane's south pin the samples pass a
-port buffer and 4 um of wire, which we count as 30 ps. ``rclk{n}`` crosses the
-same strip to the lane's ``rclk`` pin with no more delay than that and earns no
-credit, so the lane sees 430 ps. The minimum stays at 0 ps, since the samples
-never reach the lane's pins ahead of ``rclk``.
+``rclk{n}``, and the lane takes that plus 250 ps for the top's own path at SS,
+650 ps in all (design review R1-2). At the top ``rclk{n}`` reaches no
+register, so the budget counts from the port's edge, and the samples must
+still reach the lane's input registers after their clock at FF. The top
+therefore adds the hold delay that the lane's ``rclk`` insertion asks at FF,
+which with the port buffer and the south strip takes up to 250 ps at SS. The
+flat design counts the same 400 ps from the lanes' registers, so the lane
+keeps only what the top leaves it. The minimum stays at 0 ps, since the
+samples never reach the lane's pins ahead of ``rclk``.
 
 *Phase code.* The top gives ``phy{n}_phase`` 450 ps of output delay. The code
-leaves the lane's south pin through the same 30 ps of strip, so the lane's
-output delay is 480 ps. That leaves 888.9 - 26.7 - 480 = 382.2 ps from the
-lane's mean ``clk_core`` arrival to its pin. The lane's mean and the top's mean
-coincide, because the top's tree reaches each lane's ``clk_core`` pin earlier
-by the lane's own insertion delay.
+leaves the lane's south pin through a port buffer and 4 um of strip, which we
+count as 30 ps, so the lane's output delay is 480 ps. That leaves
+888.9 - 26.7 - 480 = 382.2 ps from the lane's mean ``clk_core`` arrival to its
+pin. The lane's mean and the top's mean coincide, because the top's tree
+reaches each lane's ``clk_core`` pin earlier by the lane's own insertion
+delay.
 
 *Top interface.* Every signal between a lane and the top is registered on
 ``clk_core`` at both ends, so one path has 888.9 - 26.7 = 862.2 ps. The lane
@@ -127,7 +132,7 @@ register, and the lane's own SDC holds the lane's part.
 ==============================================================================  ============  ========================  ========
 Lane ports                                                                      Clock         Max (ps)                  Min (ps)
 ==============================================================================  ============  ========================  ========
-``phy_data``, ``phy_valid``                                                     ``rclk``      430 in                    0
+``phy_data``, ``phy_valid``                                                     ``rclk``      650 in                    0
 ``phy_phase``                                                                   ``clk_core``  480 out                   0
 ``phase_code``, ``lane_ctrl``, ``lane_ctrl_toggle``                             ``clk_core``  560 in                    -40
 ``lane_word``, ``lane_valid``, ``lane_up``, ``lane_status``, ``lane_ctrl_ack``  ``clk_core``  560 out                   -40

@@ -162,9 +162,10 @@ Every reset (``rst_core_n``, ``rst_cfg_n`` and the four ``phy{n}_rst_n``) is
 asynchronous and active low. Each is synchronized inside the block by
 a two-flop reset synchronizer, asserted at once and released on the second
 edge of its own clock after the pin rises, so the clock must run for a reset
-to end. No sequence is required: any reset may be asserted or released at any
-time, alone or with the others. In ``shift`` mode, ``test_mode`` holds every
-reset synchronizer inactive.
+to end, and ``rclk{n}`` may stop only while ``phy{n}_rst_n`` is low. No
+sequence is required: any reset may be asserted or released at any time, alone
+or with the others. In ``shift`` mode, ``test_mode`` holds every reset
+synchronizer inactive.
 
 What a reset of one domain alone does:
 
@@ -174,9 +175,9 @@ Reset              Effect
 ``phy{n}_rst_n``   Lane ``n``'s ``rclk`` side resets, its ``lane_ctrl`` copy
                    included, and its read side clears through the restart
                    protocol. ``phy{n}_valid`` is ignored until the reset ends.
-                   ``lane_up`` falls, so the lane leaves the loop set (its
-                   filter path and phase code freeze) and the delay lines
-                   restart.
+                   ``lane_up`` falls, so the lane leaves the loop set at the
+                   next loop start (its filter path and phase code freeze)
+                   and the delay lines restart.
 ``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
                    registers return to their defaults and every
                    ``phy{n}_phase`` to ``8'h00``. Each lane's read side keeps

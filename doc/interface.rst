@@ -77,8 +77,9 @@ budgets are derived in the specification's floorplan section.
 ======  ===============  =======  ========================================
 Bits    Field            Default  Meaning
 ======  ===============  =======  ========================================
-4:0     ``rotation``     0        rotation in samples, 0 to 23; the lane
-                                  takes 24 to 31 as 23
+4:0     ``rotation``     0        rotation in samples, 0 to 23. The lane
+                                  takes 24 to 31 as 23, so a change among
+                                  23 to 31 does not restart it.
 7:5     ``level_step``   2        level accumulator step is 1 << value
 8       ``enable``       1        0 holds the lane in restart
 ======  ===============  =======  ========================================
@@ -112,7 +113,11 @@ and holds its value until the next acknowledge. The controller then drops
 ``cfg_req`` for at least one cycle. A new request is taken only after
 ``cfg_req`` has been seen low, so a request still high in the cycle after
 ``cfg_ack`` is not served twice. A write takes effect in the registers before
-``cfg_ack`` rises. An access takes about eight ``clk_cfg`` cycles.
+``cfg_ack`` rises. The word at which a write to ``CONTROL``, ``LOOP_GAIN``,
+``LAG``, ``COEF`` or ``LAG_COMMIT`` reaches the crosstalk stage and the loop
+filter is free within the access, and one write may reach the correction, the
+adaptation and the filter at different words. An access takes about eight
+``clk_cfg`` cycles.
 
 Resets at the port
 ------------------
@@ -189,11 +194,14 @@ Address  Name               Access  Fields
 0x000    ``ID``             RO      32'h4344_5201
 0x001    ``CONTROL``        RW      [0] correction enable (1), [1] coefficient
                                     adaptation enable (1), [2] loop filter
-                                    enable (1), [3] loop restart (write 1,
-                                    reads 0)
-0x002    ``STATUS``         RO      [3:0] ``lane_up``, [7:4] loop set, [8]
-                                    ``mimo_valid`` state, [9] lags stale,
-                                    [10] delays stale
+                                    enable (1), where 0 holds ``Ic``, every
+                                    ``Ii`` and every phase, [3] loop restart
+                                    (write 1, reads 0)
+0x002    ``STATUS``         RO      [3:0] ``lane_up``, [7:4] loop set, the
+                                    lanes of the last loop start, [8]
+                                    ``mimo_valid`` in the cycle in which the
+                                    read is served, [9] lags stale, [10]
+                                    delays stale
 0x003    ``STICKY``         W1C     [3:0] lane overflow, [7:4] lane loss,
                                     [8] delay lines restarted, [9] delay-line
                                     overflow, [10] access to an address not
@@ -287,13 +295,16 @@ lane                                         acknowledges, so back-to-back
 ``lane_up`` rises on lane n                  The top sends ``LANE_CTRL[n]``
                                              again, after any change in flight.
 ``LANE_CTRL[n]`` write that changes the      The lane restarts, ``lane_up``
-rotation or clears the enable                falls, and the deskew restarts.
+rotation as the lane takes it, or clears     falls, and the deskew restarts.
+the enable
 write to ``DELAY`` or ``LAG``                Marks the delays or the lags
                                              stale until the next commit.
 commit with an old start count               Ignored. The stale mark stays.
 start in the same cycle as a commit          The start wins and the mark stays.
-write to ``COEF[q]`` in a cycle where the    The write wins.
-coefficient adapts
+write to ``COEF[q]`` in a cycle where the    The write wins. A word corrected
+coefficient adapts                           before the write and adapted after
+                                             it adds its step to the written
+                                             value.
 ``STICKY`` W1C in the cycle a flag is set    The flag stays set. Bit 10 is set
                                              and cleared only by accesses, and
                                              the port serves one at a time, so

@@ -216,12 +216,14 @@ judged on the stage 1 copy of ``phy_valid``. A restart happens on any of:
 - a cycle with ``phy_valid`` low while streaming (a lost word cannot be made
   up, since the PHY sends exactly one word per ``rclk`` cycle, so the lane
   would otherwise misalign silently);
-- an elastic-buffer overflow.
+- an elastic-buffer overflow;
+- a core reset, which the write side sees as ``rd_hold``.
 
-A restart clears the pipeline, the level accumulator and the pointers, keeps
-``lane_ctrl``, and toggles a loss or overflow event. ``lane_up`` rises on the
-core side with the first word read after the hold ends and falls with
-``rd_hold``. While the lane enable is clear the lane stays in restart.
+A restart clears the pipeline, the level accumulator and the pointers and
+keeps ``lane_ctrl``, and a loss or an overflow also toggles its event.
+``lane_up`` rises on the core side with the first word read after the hold
+ends and falls with ``rd_hold``. While the lane enable is clear the lane stays
+in restart.
 
 Lane events
 -----------
@@ -245,9 +247,9 @@ The pulse registers are in the lane's own reset, so that reset can only clear
 them. They keep the toggles away from the restart causes, whose inputs reset
 at slightly different times and could glitch high. The cost is that an event
 whose pulse is registered but has not yet flipped its toggle when the lane
-reset asserts is lost. Events
-while the core is in reset are lost, and none can follow closely, because the
-read side holds the lane in restart for 15 cycles after a core reset.
+reset asserts is lost. Events while the core is in reset are lost. After a
+short core reset the write side can still stream when ``rst_core_n`` rises,
+and a loss then sets its flag as usual.
 
 ``lane_ctrl`` crossing
 ----------------------
@@ -278,9 +280,9 @@ Word numbering and the two starts
 The top has two starts, each a ``clk_core`` cycle.
 
 - The *loop start* serves the crosstalk stage and the loop filter. The *loop
-  set* is the lanes whose ``lane_up`` is high. A loop start is taken in the
-  first cycle in which the loop set is not empty, differs from the set of the
-  previous loop start (or a restart was requested), and every lane in it
+  set* is the lanes whose ``lane_up`` was high at the last loop start. A loop
+  start is taken in the first cycle in which some lane is up, the lanes up
+  differ from the loop set (or a restart was requested), and every lane up
   delivers a word.
 - The *deskew start* serves the delay lines. It is taken in the first cycle
   in which all four lanes are up and all four deliver a word at the
@@ -335,7 +337,7 @@ Each lane in the loop set has a four-word queue ahead of the stage. A lane
 that runs more than four words ahead of the others would overflow it, so its
 word is dropped and a new loop start is taken. Word 0 after a start has no
 neighbor word -1, so it is neither corrected nor used for adaptation, and
-neither is any word while its lags are stale. A change of the loop set is
+neither is any word while its lags are stale. A change of the lanes up is
 remembered until the next start is taken, so a lane that drops and returns
 still restarts the count.
 
@@ -511,10 +513,10 @@ Reset              Effect
                    included, and its read side clears through the
                    restart protocol. ``phy_valid`` is ignored until the
                    reset ends. ``lane_up`` falls, so the lane leaves the
-                   loop set (its filter path and phase code freeze) and
-                   the delay lines restart. The lane's event toggles keep
-                   their values, so its overflow and loss flags neither
-                   set nor clear.
+                   loop set at the next loop start (its filter path and
+                   phase code freeze) and the delay lines restart. The
+                   lane's event toggles keep their values, so its
+                   overflow and loss flags neither set nor clear.
 ``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
                    registers return to their defaults and ``phy_phase``
                    to ``8'h00``. Each lane's write side holds through the
