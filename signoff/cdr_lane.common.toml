@@ -17,13 +17,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the PHY samples: the top's 400 ps and 250 ps for the top's own path at SS
 [[timing.port]]
 name = "phy_data"
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "phy_valid"
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "phy_phase"
