@@ -21,10 +21,10 @@ all: $(if $(wildcard rtl/lane/cdr_lane.sv),place-lane check-lane handoff-lane) \
      $(if $(wildcard rtl/lane/cdr_lane.sv),check-lane-final)
 
 # libraries and cells shared by synthesis and layout
-# Synthesis maps to RVT and LVT. Layout may also take SLVT, which the timing
-# repairs use where a path of the 1.2 GHz grade needs it (the specification's
-# speed-grade section); reports read all three.
-VT_FLAVOURS = RVT LVT SLVT
+# Synthesis maps to RVT and LVT. A layout built for the 1.2 GHz grade may also
+# take SLVT, which the timing repairs use where a path of the grade needs it
+# (the specification's speed-grade section), and its reports read all three.
+VT_FLAVOURS = RVT LVT$(if $(filter 1200,$(LAYOUT_GRADE)), SLVT)
 SYNTH_VT_FLAVOURS = RVT LVT
 LIB_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
              SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
@@ -77,7 +77,7 @@ layout_scripts = flow/$(1)/config.mk flow/scripts/scan_swap.tcl flow/scripts/pla
 # layout is built against LAYOUT_GRADE. The grade's design descriptions are
 # generated from the base ones with only the clock periods changed.
 GRADES = base 1200
-LAYOUT_GRADE = 1200
+LAYOUT_GRADE ?= base
 export CDR_GRADE = $(LAYOUT_GRADE)
 # a grade's suffix in file and level names
 grade_suffix = $(if $(filter base,$(1)),,_$(1))
@@ -191,11 +191,17 @@ TOP_SDC_DIR ?= constraints
 level_dir = $(if $(filter cdr_top,$(1)),$(TOP),$(BUILD)/$(1))
 level_sdc = $(if $(filter cdr_top,$(1)),$(TOP_SDC_DIR),constraints)/$(1).$(2).sdc
 
+# Sign-off's timer writes the SDC files, since only it has the switch for
+# preset and clear arcs that the top's functional constraints set.
+TIMER ?= sta
+TIMER_SCRIPT = $(TIMER) -no_init -exit
+
 # one mode's constraints at one corner and grade: level, libraries, mode,
 # corner, folder, grade; the base grade's files keep the level's name
-handoff_sdc = CDR_GRADE=$(6) SDC_NAME=$(1)$(call grade_suffix,$(6)) SDC_LIBS="$(2)" SDC_DB=$(call level_dir,$(1))/$(1).final.odb \
+handoff_sdc = CDR_GRADE=$(6) SDC_NAME=$(1)$(call grade_suffix,$(6)) SDC_LIBS="$(2)" SDC_NAME_TOP=$(1) \
+  SDC_NETLIST=$(call level_dir,$(1))/$(1).final.v \
   SDC_SPEF=$(call level_dir,$(1))/$(1).final.spef SDC_MODE=$(call level_sdc,$(1),$(3)) SDC_MODE_NAME=$(3) SDC_CORNER=$(4) \
-  SDC_OUT=$(5)/$(1)$(call grade_suffix,$(6)).$(3).$(4).sdc $(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl \
+  SDC_OUT=$(5)/$(1)$(call grade_suffix,$(6)).$(3).$(4).sdc $(TIMER_SCRIPT) flow/scripts/handoff_sdc.tcl \
   > $(call level_dir,$(1))/handoff_logs/$(3)_$(4)_$(6).log 2>&1 \
   || { tail -5 $(call level_dir,$(1))/handoff_logs/$(3)_$(4)_$(6).log; false; }
 
@@ -212,10 +218,10 @@ handoff-lane: views-lane
 	cp $(LANE)/cdr_lane.gds $(LANE)/cdr_lane.lef $(LANE_VIEW_LIBS) $(LANE_HANDOFF)/
 	cp $(LANE)/cdr_lane.final.v $(LANE_HANDOFF)/cdr_lane.v
 	$(call handoff_spef,cdr_lane,$(LANE_HANDOFF))
-	@for grade in $(GRADES); do for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_sdc,cdr_lane,$(SLOW_LIBS),$$mode,slow,$(LANE_HANDOFF),$$grade) || exit 1; \
-	  $(call handoff_sdc,cdr_lane,$(FAST_LIBS),$$mode,fast,$(LANE_HANDOFF),$$grade) || exit 1; \
-	done; done
+	@for mode in $(HANDOFF_MODES); do \
+	  $(foreach grade,$(GRADES),$(call handoff_sdc,cdr_lane,$(SLOW_LIBS),$${mode},slow,$(LANE_HANDOFF),$(grade)) || exit 1; \
+	  $(call handoff_sdc,cdr_lane,$(FAST_LIBS),$${mode},fast,$(LANE_HANDOFF),$(grade)) || exit 1;) \
+	done
 	ls -l $(LANE_HANDOFF)
 
 # the routed lane against its floorplan, scan and clock targets
@@ -455,10 +461,22 @@ top-handoff-files:
 	cat $(LANE)/cdr_lane.final.v $(TOP)/cdr_top.final.v > $(TOP_HANDOFF)/cdr_top.v
 	$(call handoff_spef,cdr_top,$(TOP_HANDOFF))
 	@for mode in $(HANDOFF_MODES); do \
-	  $(foreach grade,$(GRADES),$(call handoff_sdc,cdr_top,$(call top_libs,SLOW,$(grade)),$$mode,slow,$(TOP_HANDOFF),$(grade)) || exit 1; \
-	  $(call handoff_sdc,cdr_top,$(call top_libs,FAST,$(grade)),$$mode,fast,$(TOP_HANDOFF),$(grade)) || exit 1;) \
+	  $(foreach grade,$(GRADES),$(call handoff_sdc,cdr_top,$(call top_libs,SLOW,$(grade)),$${mode},slow,$(TOP_HANDOFF),$(grade)) || exit 1; \
+	  $(call handoff_sdc,cdr_top,$(call top_libs,FAST,$(grade)),$${mode},fast,$(TOP_HANDOFF),$(grade)) || exit 1;) \
 	done
+	@$(foreach grade,$(SIGNOFF_GRADES),$(foreach corner,SLOW FAST,\
+	  $(call clear_arc_check,$(call top_libs,$(corner),$(grade)),$(TOP_HANDOFF)/cdr_top$(call grade_suffix,$(grade)).func.$(call lc,$(corner)).sdc) \
+	  > $(TOP)/handoff_logs/clear_arc_$(call lc,$(corner))_$(grade).log 2>&1 \
+	  || { cat $(TOP)/handoff_logs/clear_arc_$(call lc,$(corner))_$(grade).log; exit 1; }; \
+	  tail -1 $(TOP)/handoff_logs/clear_arc_$(call lc,$(corner))_$(grade).log;))
 	ls -l $(TOP_HANDOFF)
+
+# The top's functional hand-off files of each grade that the layout is signed
+# off at, read alone with the routed top, must time rst_core_n through the
+# core reset copy's clear: libraries, SDC file.
+lc = $(if $(filter SLOW,$(1)),slow,$(if $(filter FAST,$(1)),fast,typical))
+clear_arc_check = CHECK_LIBS="$(1)" CHECK_NETLIST=$(TOP)/cdr_top.final.v CHECK_SPEF=$(TOP)/cdr_top.final.spef \
+  CHECK_SDC=$(2) $(TIMER_SCRIPT) scripts/handoff_clear_arc.tcl
 
 # Both levels' RTL elaborated at each accepted PD_SYMBOLS. The package is
 # copied with the value replaced, and a copy that still holds another value fails.
@@ -599,15 +617,19 @@ ci-early-top-1200: $(TOP)/cdr_top.place.def
 
 .PHONY: signoff signoff-lane signoff-top
 
-# The lane's two grades run side by side, and then the top's, each on
+# A layout built for the 1.2 GHz grade is also signed off at that grade: the
+# lane's two levels run side by side, and then the top's, each on
 # SIGNOFF_PAIR_CORES threads.
 SIGNOFF_PAIR_CORES ?= 7
+SIGNOFF_GRADES = $(if $(filter 1200,$(LAYOUT_GRADE)),base 1200,base)
+signoff_levels = $(foreach grade,$(SIGNOFF_GRADES),signoff-$(1)$(if $(filter base,$(grade)),,-$(grade)))
+signoff_cores = $(if $(filter 1200,$(LAYOUT_GRADE)),$(SIGNOFF_PAIR_CORES),$(SIGNOFF_CORES))
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory route-top handoff-lane handoff-top || status=1; \
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-lane signoff-lane-1200 || status=1; \
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-top signoff-top-1200 || status=1; \
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_CORES=$(signoff_cores) $(call signoff_levels,lane) || status=1; \
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_CORES=$(signoff_cores) $(call signoff_levels,top) || status=1; \
 	$(MAKE) --no-print-directory -k reports eq-top check-lane-final check-top-final \
 	  check-scripts-selftest || status=1; \
 	exit $$status
@@ -1014,6 +1036,11 @@ check-scripts-selftest: sim-workload
 	printf '%s\n' '$$timescale 1ps $$end' '$$scope module cdr_tb $$end' '$$scope module dut $$end' '$$scope module u_deskew $$end' \
 	  '$$var wire 1 ! running $$end' '$$upscope $$end' '$$upscope $$end' '$$upscope $$end' '$$enddefinitions $$end' '#0' '0!' '#10' '0!' \
 	  > $(SELFTEST)/never_runs.vcd
+	sed '/^sta::set_preset_clr_arcs_enabled/d; /^set sta_preset_clear_arcs_enabled/d' $(TOP_HANDOFF)/cdr_top.func.slow.sdc \
+	  > $(SELFTEST)/clear_arc_off.sdc
+	sed 's|-through \[get_pins {u_rst_core_cfg.stage3\([^/]*\)/QN}\]|-through [get_pins {u_rst_core_cfg.stage2\1/QN}]|' \
+	  $(TOP_HANDOFF)/cdr_top.func.slow.sdc > $(SELFTEST)/clear_arc_unbound.sdc
+	! cmp -s $(TOP_HANDOFF)/cdr_top.func.slow.sdc $(SELFTEST)/clear_arc_unbound.sdc
 	@status=0; \
 	$(call expect_fail,REPORT_LEFS="$(LANE_LEFS)" $(call report_session,$(SELFTEST)/gray/renamed_sync.def,$(SLOW_LIBS),$(LANE_SDC),slow,,$(SELFTEST)/gray/gray.txt,scripts/gray_bus.tcl),gray); \
 	$(call expect_fail,python3 scripts/loop_latency.py --log $(SELFTEST)/late_workload.log --source selftest --spec doc/spec.rst --out $(SELFTEST)/latency.txt,latency); \
@@ -1030,5 +1057,7 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_cut.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_cut.txt,power_fields); \
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_one.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_one.txt,power_sum); \
 	$(call expect_fail,python3 scripts/register_activity.py --design design.json --vcd $(SELFTEST)/empty.vcd --source selftest $(ACTIVITY_SRAMS) --out $(SELFTEST)/activity.txt,activity); \
+	$(call expect_fail,$(call clear_arc_check,$(TOP_SLOW_LIBS),$(SELFTEST)/clear_arc_off.sdc),clear_arc_off); \
+	$(call expect_fail,$(call clear_arc_check,$(TOP_SLOW_LIBS),$(SELFTEST)/clear_arc_unbound.sdc),clear_arc_unbound); \
 	$(call expect_fail,python3 scripts/register_activity.py --design design.json --vcd $(SELFTEST)/never_runs.vcd --source selftest --from-rise $(ACTIVITY_RUNNING) --out $(SELFTEST)/activity_rise.txt,activity_rise); \
 	exit $$status

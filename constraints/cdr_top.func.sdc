@@ -147,12 +147,15 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_lane*/core_rst
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_rst_core_cfg.stage*/RESET*]
 
+# The layout tool and synthesis have no switch for preset and clear arcs, so they
+# skip the next block. The hand-off files carry it with the switch set.
+
 # The copy's clear arc, from rst_core_n to the port's take, send and acknowledge
 # A fall of rst_core_n one core period ahead of a clk_cfg edge must reach those flops'
 # D pins in time for that edge, which the interface's reset table promises. The timer
 # leaves every preset and clear arc out by default, so the arcs are turned on here and
 # then turned off again on every register but the copy's last stage, which leaves the
-# rest of the design timed as before. Timers without that switch skip the block.
+# rest of the design timed as before.
 if {[info commands sta::set_preset_clr_arcs_enabled] ne ""} {
   sta::set_preset_clr_arcs_enabled 1
   set untimed_clear {}

@@ -14,10 +14,35 @@ proc fail {message} {
 foreach lib $::env(SDC_LIBS) {
   read_liberty $lib
 }
-read_db $::env(SDC_DB)
+read_verilog $::env(SDC_NETLIST)
+link_design $::env(SDC_NAME_TOP)
 read_spef $::env(SDC_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MODE)
+
+# A mode that times a path through a preset or clear arc turns the timer's
+# switch for those arcs on. The switch is no SDC command, so the file sets it
+# itself, after the mode's own comment on the block, and a timer without it
+# stops on that line rather than leave the bound untimed.
+set input [open $::env(SDC_MODE)]
+set mode_lines [split [read $input] "\n"]
+close $input
+set switch_guard [lsearch -regexp $mode_lines {set_preset_clr_arcs_enabled}]
+set clear_block {}
+if {$switch_guard >= 0} {
+  if {[info commands sta::preset_clr_arcs_enabled] eq "" || ![sta::preset_clr_arcs_enabled]} {
+    fail "$::env(SDC_MODE) times preset and clear arcs, and this timer left them off"
+  }
+  set first $switch_guard
+  while {$first > 0 && [string match "#*" [lindex $mode_lines [expr {$first - 1}]]]} {
+    incr first -1
+  }
+  if {$first == $switch_guard} {
+    fail "no comment gives the reason for the clear-arc block in $::env(SDC_MODE)"
+  }
+  set clear_block [lrange $mode_lines $first [expr {$switch_guard - 1}]]
+  lappend clear_block "sta::set_preset_clr_arcs_enabled 1"
+}
 
 # the mode as the tool holds it, read back
 set written $::env(SDC_OUT).written
@@ -66,6 +91,13 @@ foreach line $lines {
 }
 if {$resolved == 0} {
   fail "no port budget against a clock arrival in $::env(SDC_MODE)"
+}
+if {$clear_block ne ""} {
+  if {[lsearch -regexp $body {^set_disable_timing -from \{?RESETN\}? -to \{?QN\}? }] < 0
+      || [lsearch -regexp $body {^ *-through \[get_pins \{[^\}]*/QN\}\]}] < 0} {
+    fail "the clear-arc block of $::env(SDC_MODE) left no disabled arc or no bound through a clear in the written file"
+  }
+  set body [concat $clear_block $body]
 }
 
 set output [open $::env(SDC_OUT) w]
