@@ -248,7 +248,12 @@ assertion into its fan-out as a ``clk_core`` path, which is not a real path
 because a synchronizer's output asserts only through its own clear. The
 block runs only in a timer that has the switch (sign-off's), and the
 layout tool, synthesis and the project's exception report skip it, so those
-do not time or list this bound.
+do not time or list this bound. The hand-off functional files are written by
+sign-off's timer and carry the block as that timer resolved it, after the
+switch as a command of its own, so a timer without the switch stops on that
+line rather than leave the bound out. ``make handoff-top`` reads each of them
+back with the routed top and fails unless it times ``rst_core_n`` through the
+clear into every register port flop that the copy reaches, within the bound.
 
 There are no other exceptions: no false paths between clocks, no clock
 groups and no multicycle paths. No exception lies inside one clock domain,

@@ -25,10 +25,10 @@ DR-3   serious   Cross terms pair symbols sampled up to      Words are numbered 
                  1.5 words apart, so coefficients carry      cycle where every lane delivers, and signed
                  noise.                                      pair lags put the neighbor on lane i's
                                                              receive-time grid.
-DR-4   serious   Two ``lane_ctrl`` changes one core cycle    The lane returns an acknowledge toggle, the     ``reset_phy``
-                 apart make a pulse that ``rclk`` misses,    top changes the control only after it and
-                 and a lane reset loses an even count of     resends it whenever ``lane_up`` rises.
-                 updates.
+DR-4   serious   Two ``lane_ctrl`` changes one core cycle    The lane returns an acknowledge toggle, the     ``reset_phy``,
+                 apart make a pulse that ``rclk`` misses,    top changes the control only after it, and      ``lane_ctrl_phy_reset``
+                 and a lane reset loses an even count of     both ends of the handshake are in the core
+                 updates.                                    reset, so a lane reset keeps the lane's copy.
 DR-5   serious   At rotation 23 a phase wrap repeats 23      The rotation is a register that a wrap never    ``workload``
                  samples, or needs a word never sent.        moves, and a rotation change restarts the
                                                              lane.

@@ -172,14 +172,15 @@ What a reset of one domain alone does:
 =================  ============================================================
 Reset              Effect
 =================  ============================================================
-``phy{n}_rst_n``   Lane ``n``'s ``rclk`` side resets, its ``lane_ctrl`` copy
-                   included, and its read side clears through the restart
+``phy{n}_rst_n``   Lane ``n``'s ``rclk`` side resets, except its ``lane_ctrl``
+                   copy, and its read side clears through the restart
                    protocol. ``phy{n}_valid`` is ignored until the reset ends.
                    ``lane_up`` falls, so the lane leaves the loop set at the
                    next loop start (its filter path and phase code freeze)
                    and the delay lines restart.
 ``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
-                   registers return to their defaults and every
+                   registers and each lane's ``lane_ctrl`` copy return to
+                   their defaults and every
                    ``phy{n}_phase`` to ``8'h00``. Each lane's read side keeps
                    the restart for 15 ``clk_core`` cycles after the release.
                    The register port takes no request.
@@ -299,8 +300,12 @@ File                             Contents
                                  standing alone
 ===============================  ============================================================
 
-The SDC files are written by the timing tool from each mode's constraints on
-the routed design. The port budgets there count from the clock arrival at a
+The SDC files are written by sign-off's timer (OpenSTA) from each mode's
+constraints on the routed design. The top's functional files time
+``rst_core_n`` through the clear of the register port's copy of the core
+reset, so they turn on the timer's preset and clear arcs
+(``sta::set_preset_clr_arcs_enabled 1``) and disable them again on every
+other register. Another timer needs its own switch in place of that line. The port budgets there count from the clock arrival at a
 register near each clock's mean, which a chip cannot name, so the hand-off
 files carry that arrival as a number added to each budget, the early or the
 late one as each check takes it. The numbers are listed at the head of each

@@ -292,8 +292,10 @@ change has not been acknowledged by the      the latest value once the lane
 lane                                         acknowledges, so back-to-back
                                              writes end in the last value and
                                              none is lost.
-``lane_up`` rises on lane n                  The top sends ``LANE_CTRL[n]``
-                                             again, after any change in flight.
+``phy{n}_rst_n`` pulse                       The lane keeps its copy of
+                                             ``LANE_CTRL[n]`` and comes back on
+                                             it: a disabled lane stays in
+                                             restart.
 ``LANE_CTRL[n]`` write that changes the      The lane restarts, ``lane_up``
 rotation as the lane takes it, or clears     falls, and the deskew restarts.
 the enable

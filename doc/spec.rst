@@ -208,9 +208,11 @@ synchronized ``wr_hold`` is high, so ``lane_valid`` never comes without
 Lane start and loss
 -------------------
 
-After the write side leaves its hold, it writes every valid word. Once it has
-written one into the elastic buffer, the lane is *streaming*, and loss is
-judged on the stage 1 copy of ``phy_valid``. A restart happens on any of:
+After the write side leaves its hold, it writes every valid word. From the
+cycle in which the first valid word after the hold enters the pipeline, the
+lane is *streaming*, and loss is judged on the stage 1 copy of ``phy_valid``.
+A gap anywhere after that word is therefore a loss, and no word is kept
+beside a gap. A restart happens on any of:
 
 - a change of the rotation or a clear of the lane enable in ``lane_ctrl``;
 - a cycle with ``phy_valid`` low while streaming (a lost word cannot be made
@@ -260,10 +262,18 @@ qualified by ``lane_ctrl_toggle``. The lane synchronizes the toggle into
 captures ``lane_ctrl``, updates its copy and flips its acknowledge toggle. The
 acknowledge is synchronized into ``clk_core`` and drives ``lane_ctrl_ack``.
 The top changes ``lane_ctrl`` again only when ``lane_ctrl_ack`` equals its own
-toggle, and sends the control again each time ``lane_up`` rises, because a
-lane reset returns the lane's copy to its defaults. Since the lane's copy and
-its acknowledge always change together, the acknowledge returns to the top's
-toggle after any mix of resets.
+toggle, and sends it only after a write to ``LANE_CTRL[n]``.
+
+Both ends of the crossing belong to the core reset. The lane's copy, its
+acknowledge and the toggle's synchronizer are cleared by the lane's reset
+synchronizer of ``rst_core_n`` on ``rclk``, the one that clears the event
+toggles, and the top's toggle and ``lane_ctrl`` by the core reset. A core
+reset returns both ends to the defaults, and a lane reset leaves the copy as
+it was, so a lane always leaves its hold on the register's last value. For
+example, a lane disabled through ``LANE_CTRL`` stays in restart through a
+``phy{n}_rst_n`` pulse, and an enabled lane at rotation 9 comes back once, at
+rotation 9. The copy feeds the pipeline, which the early assertion of a core
+reset can disturb only before ``rd_hold`` restarts the lane and flushes it.
 
 Phase code
 ----------
@@ -509,8 +519,8 @@ synchronizer. What a reset of one domain alone does:
 =================  =====================================================
 Reset              Effect
 =================  =====================================================
-``phy{n}_rst_n``   The lane's ``rclk`` side resets, ``lane_ctrl`` copy
-                   included, and its read side clears through the
+``phy{n}_rst_n``   The lane's ``rclk`` side resets, except the
+                   ``lane_ctrl`` copy, and its read side clears through the
                    restart protocol. ``phy_valid`` is ignored until the
                    reset ends. ``lane_up`` falls, so the lane leaves the
                    loop set at the next loop start (its filter path and
@@ -518,7 +528,8 @@ Reset              Effect
                    lane's event toggles keep their values, so its
                    overflow and loss flags neither set nor clear.
 ``rst_core_n``     The top and every lane's ``clk_core`` side reset. The
-                   registers return to their defaults and ``phy_phase``
+                   registers and each lane's ``lane_ctrl`` copy return to
+                   their defaults and ``phy_phase``
                    to ``8'h00``. Each lane's write side holds through the
                    restart protocol. The register port takes no request.
                    Every lane's event toggles clear with their
