@@ -1108,8 +1108,10 @@ no crossing or asynchronous bound over 0.8333 ns). Each mode's constraint
 file serves both grades and takes ``CDR_GRADE``; the grades differ in clock
 periods, setup uncertainties and the crossing bound alone (the constraints
 document, speed grades). Port budgets, layers, IR drop, die area, throughput
-and latency are the base's. The layout is built against the 1.2 GHz
-constraints, and the base levels sign off the same netlists, DEF and GDS.
+and latency are the base's. The grade's layout is built against the 1.2 GHz
+constraints (``make LAYOUT_GRADE=1200``), and the base levels sign off the
+same netlists, DEF and GDS. Release 1.7 is deferred, so ``make`` lays out at
+the base grade, as release 1.6 did.
 
 Timing at the grade
 -------------------
