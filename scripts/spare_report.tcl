@@ -594,11 +594,11 @@ proc clock_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
       return [list "" $cells $inverters "[$inst getName] ($master)"]
     }
     incr cells
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inverters
     }
     set net [[$inst findITerm A] getNet]
