@@ -295,7 +295,7 @@ lane   ``u_eb.rd_ptr_gray``                                                     
 lane   ``u_read_control.rd_hold``                                                ``u_sync_rd_hold.stage1``                                                       synchronizer                     1     1
 lane   ``lane_ctrl_toggle``                                                      ``u_sync_ctrl_toggle.stage1``                                                   synchronizer                     1     1
 lane   ``lane_ctrl``                                                             ``u_control.ctrl``, ``u_control.ctrl_restart``                                  qualified capture                10    not set
-top    ``scan_en``                                                               any                                                                             scan enable                      5616  not set
+top    ``scan_en``                                                               any                                                                             scan enable                      5612  not set
 top    ``rst_core_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
 top    ``rst_core_n``                                                            ``u_lane{n}/core_rst_n``                                                        reset synchronizer               4     4
 top    ``rst_core_n``                                                            ``u_rst_core_cfg.stage*``                                                       reset synchronizer               3     not set
