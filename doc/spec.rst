@@ -151,9 +151,9 @@ differences count neither way. The accumulator moves by sign-sign LMS,
 127). The reset value of ``acc`` is ``0x200`` (``A = 32``).
 
 The update of word ``n`` is applied when word ``n+1`` is sliced, so word ``n``
-is always sliced with the estimate after words ``0..n-2``. This holds whether
-or not the valid words are back to back, which keeps the model free of cycle
-timing.
+is always sliced with the estimate after words ``0..n-2``. A lane's valid
+words come back to back, since any gap restarts the lane, so no update waits
+over a gap.
 
 Timing error
 ------------

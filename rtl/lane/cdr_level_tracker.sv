@@ -1,8 +1,8 @@
 // Level estimate for the slicer, adapted by sign-sign LMS once per valid word.
 // The update of word n is held until word n+1 is sliced, so word n is always
-// sliced with the estimate after words 0..n-2, with or without gaps in valid.
-// The word just sliced gives its update straight from the stage 3 registers,
-// and a gap parks it in a pending register until the next word arrives.
+// sliced with the estimate after words 0..n-2. A lane's words come back to
+// back, since any gap restarts the lane, so the word just sliced gives its
+// update straight from the stage 3 registers.
 // Beside A = acc[11:4] the slicer reads 3A, A - 1 and 3A - 1 from registers.
 // They move by the same change of A, which comes from acc and the step alone,
 // so no adder sits behind the net vote on the update path.
@@ -53,11 +53,6 @@ module cdr_level_tracker
   logic [NET_BITS-1:0] net;
   logic net_up;
   logic net_down;
-  logic pending_valid;
-  logic pending_up;
-  logic pending_down;
-  logic apply_up;
-  logic apply_down;
   logic net_valid;
   logic [STATE_BITS-1:0] raised;
   logic [STATE_BITS-1:0] lowered;
@@ -105,10 +100,6 @@ module cdr_level_tracker
   assign triple_low_up = up_saturated ? 9'(3 * LEVEL_MAX - 1) : triple_low + 9'(3 * rise);
   assign triple_low_down = down_saturated ? 9'(3 * LEVEL_MIN - 1) : triple_low - 9'(3 * fall);
 
-  // update owed by a word parked over a gap
-  assign apply_up = pending_valid && pending_up;
-  assign apply_down = pending_valid && pending_down;
-
   // The net vote of the word just sliced arrives last, so every other choice
   // is settled first and the net picks among three ready values at the end.
   assign net_valid = word_valid && slice && !flush;
@@ -116,10 +107,6 @@ module cdr_level_tracker
   always_comb begin
     if (flush) begin
       held = {ACC_RESET, LEVEL_RESET - 1'b1, 9'(3 * LEVEL_RESET), 9'(3 * LEVEL_RESET - 1)};
-    end else if (slice && !word_valid && apply_up) begin
-      held = raised;
-    end else if (slice && !word_valid && apply_down) begin
-      held = lowered;
     end else begin
       held = {acc, level_low, level_triple, triple_low};
     end
@@ -135,21 +122,6 @@ module cdr_level_tracker
       {acc, level_low, level_triple, triple_low} <= lowered;
     end else begin
       {acc, level_low, level_triple, triple_low} <= held;
-    end
-  end
-
-  always_ff @(posedge rclk) begin
-    if (flush || slice) begin
-      pending_valid <= 1'b0;
-    end else if (word_valid) begin
-      pending_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge rclk) begin
-    if (word_valid) begin
-      pending_up <= net_up;
-      pending_down <= net_down;
     end
   end
 
