@@ -282,7 +282,7 @@ it writes.
 =====  ========================================================================  ==============================================================================  ===============================  ====  =======
 Level  From                                                                      To                                                                              Kind                             func  shift
 =====  ========================================================================  ==============================================================================  ===============================  ====  =======
-lane   ``scan_en``                                                               any                                                                             scan enable                      3695  not set
+lane   ``scan_en``                                                               any                                                                             scan enable                      3692  not set
 lane   ``phy_rst_n``                                                             ``u_rst_rclk.stage*``                                                           reset synchronizer               2     not set
 lane   ``core_rst_n``                                                            ``u_rst_core.stage*``                                                           reset synchronizer               2     not set
 lane   ``core_rst_n``                                                            ``u_rst_event.stage*``                                                          reset synchronizer               2     not set
