@@ -10,15 +10,16 @@ and parasitics of both levels. The ports and registers are specified in *Dalat-C
 constraints, with the reason for each crossing exception, in *Dalat-CDR
 constraints*.
 
-The hand-off design is release 1.6, a re-spin of the source into which ECO
-2 was merged, with clock gates on the SRAM clock pins, the crosstalk queues
-and the register file that cut the block's power on the workload. Both
-levels passed their whole sign-off runs in run 25, and the README gives the
-figures and whether the release is signed off. Release 1.5 (ECO 2 on release
-1.4's routed top, run 22) is rebuilt with ``make signoff`` in a clone of
-commit 2d9c1dc, and release 1.3 in a clone of commit 2879d43. The outline and
-pins below are release 1.2's, which every later release keeps. The other
-figures in the sections below still come from the layout of release 1.2,
+The hand-off design is release 1.6.1: release 1.6, with clock gates on the
+SRAM clock pins, the crosstalk queues and the register file that cut the
+block's power on the workload, and with the lane's start and control after a
+lane reset mended. Both levels passed their whole sign-off runs in run 28,
+and the README gives the figures and whether the release is signed off.
+Release 1.6 is rebuilt with ``make signoff`` in a clone of commit 985534c,
+release 1.5 (ECO 2 on release 1.4's routed top, run 22) in a clone of
+commit 2d9c1dc, and release 1.3 in a clone of commit 2879d43. The outline,
+the pins, the clocks, the scan chains and the drop below are those of run
+28. The other figures in the sections below still come from the layout of release 1.2,
 which the whole sign-off runs 13L (lane) and 13T (top) judged, and from the
 project's reports on it (run R5), unless a section names a later run. Each
 section names the ``make`` target that measures its figures again on a new
@@ -27,8 +28,8 @@ layout.
 Outline and pins
 ================
 
-The block is an L whose bounding box is 266.60 by 163.62 um. The north-east
-corner, from x = 156.38 um and y = 105.84 um to the box's corner, is left to
+The block is an L whose bounding box is 266.60 by 163.08 um. The north-east
+corner, from x = 156.38 um and y = 105.30 um to the box's corner, is left to
 the management controller. The lanes sit in a row along the south edge,
 facing the PHY, and the SRAMs in a row along the north of the west part.
 
@@ -52,8 +53,8 @@ south        lane 2 pins and ``rclk2``                   M5     x = 137.1 to 156
 south        ``test_mode``, ``scan_out[0:51]``           M5     x = 196.5 to 202.3, channel
                                                                 between lanes 2 and 3
 south        lane 3 pins and ``rclk3``                   M5     x = 203.2 to 222.5 and 232.52
-west         ``mimo_valid``, ``mimo_data``               M4/M6  y = 75.71 to 135.06, table below
-notch, west  register port, ``clk_cfg``, ``rst_cfg_n``   M4     y = 106.22 to 133.74, table below
+west         ``mimo_valid``, ``mimo_data``               M4/M6  y = 75.18 to 134.48, table below
+notch, west  register port, ``clk_cfg``, ``rst_cfg_n``   M4     y = 105.66 to 133.21, table below
 ===========  ==========================================  =====  =================================
 
 Each lane's PHY pins stand straight below the lane pins that they reach, so
@@ -66,22 +67,22 @@ MIMO bus
 The MIMO bus leaves on the west edge in the canceller's bit order, from south
 to north: ``mimo_valid`` first, then ``mimo_data[0]`` to ``mimo_data[767]``.
 Even bits are on M4 and odd bits on M6, about 0.08 um apart, and the bus
-ends at the SRAM row's foot (y = 135.07 um). Lane ``n``'s
+ends at the SRAM row's foot (y = 134.50 um). Lane ``n``'s
 sample ``k`` is ``mimo_data[192n+8k+7:192n+8k]``, and sample 0 of each lane is
 the earliest in time.
 
 ========================  ======  ========  =================  ====================
 Bits                      Lane    Samples   y, first bit (um)  y, last bit (um)
 ========================  ======  ========  =================  ====================
-``mimo_valid``                              75.71
-``mimo_data[191:0]``      0       0 to 23   75.76              90.51
-``mimo_data[383:192]``    1       0 to 23   90.59              105.36
-``mimo_data[575:384]``    2       0 to 23   105.42             120.21
-``mimo_data[767:576]``    3       0 to 23   120.25             135.06
+``mimo_valid``                              75.18
+``mimo_data[191:0]``      0       0 to 23   75.23              90.00
+``mimo_data[383:192]``    1       0 to 23   90.06              104.78
+``mimo_data[575:384]``    2       0 to 23   104.89             119.63
+``mimo_data[767:576]``    3       0 to 23   119.68             134.48
 ========================  ======  ========  =================  ====================
 
-For example, lane 0's sample 1 is ``mimo_data[15:8]``, from y = 76.38 um
-(bit 8, M4) to 76.94 um (bit 15, M6).
+For example, lane 0's sample 1 is ``mimo_data[15:8]``, from y = 75.85 um
+(bit 8, M4) to 76.43 um (bit 15, M6).
 
 Register port
 -------------
@@ -93,14 +94,14 @@ south.
 ===================  ===================
 Pins                 y (um)
 ===================  ===================
-``cfg_ack``          106.22
-``cfg_req``          106.57
-``cfg_we``           106.91
-``cfg_addr[9:0]``    107.29 to 110.46
-``cfg_rdata[31:0]``  110.80 to 121.74
-``cfg_wdata[31:0]``  122.12 to 133.07
-``clk_cfg``          133.40
-``rst_cfg_n``        133.74
+``cfg_ack``          105.66
+``cfg_req``          106.04
+``cfg_we``           106.38
+``cfg_addr[9:0]``    106.72 to 109.93
+``cfg_rdata[31:0]``  110.27 to 121.21
+``cfg_wdata[31:0]``  121.55 to 132.49
+``clk_cfg``          132.88
+``rst_cfg_n``        133.21
 ===================  ===================
 
 Clocks
@@ -120,15 +121,14 @@ tree.
 ==============  ==================  ==============================  ==============================  ===============
 Clock           Entry pin           SS: range, skew (ps)            FF: range, skew (ps)            Limit (ps)
 ==============  ==================  ==============================  ==============================  ===============
-``clk_core``    south, x = 134.32   235.4 to 283.0, 47.5            139.1 to 166.7, 27.6            600 / 100
-``rclk{n}``     south, under lane   196.0 to 217.0, 20.7 each       106.9 to 125.8, 18.7 each       350 / 80
-``clk_cfg``     notch               74.7 to 88.0 at the reference   40.1 to 47.0 at the reference   none
+``clk_core``    south, x = 134.32   233.6 to 282.8, 49.2            138.9 to 166.3, 27.5            600 / 100
+``rclk{n}``     south, under lane   206.7 to 228.4, 21.4 each       112.5 to 129.7, 17.0 each       350 / 80
+``clk_cfg``     notch               73.8 to 88.2 at the reference   40.1 to 47.7 at the reference   none
 ==============  ==================  ==============================  ==============================  ===============
 
-Inside ``clk_core``, the top's 5,463 registers take 235.4 to 283.0 ps at SS and
-each lane's 305 registers 276.7 to 281.0 ps (155.1 to 159.5 ps at FF), so the
-lanes sit inside the top's spread. These are the figures of run 13 (commit
-625dd10). The ``clk_cfg`` figures are the early and late arrival at the
+Inside ``clk_core``, the top's 5,496 registers take 233.6 to 282.8 ps at SS and
+each lane's 308 registers 268.2 to 274.8 ps (150.0 to 155.2 ps at FF), so the
+lanes sit inside the top's spread. The ``clk_cfg`` figures are the early and late arrival at the
 register that the port budgets count from.
 
 From release 1.6 the top also gates ``clk_core`` inside the block: each
@@ -209,22 +209,26 @@ clocks         as above                   every clock at 100 MHz
 ``scan_en`` and ``test_mode`` change only with the clocks stopped. The block
 has 52 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no
 chain crosses a clock domain. The synchronizer stages are on no chain.
-ASAP7's scan flop has only an inverted output, so a chain's output is its
-input inverted where the table says so (``make sim-scan``, run 13).
+ASAP7's scan flop has only an inverted output, so a chain of odd length
+gives its input inverted, as the table says for run 28 (``make sim-scan``).
 
-==============  ==========  ================  ======  ==========
-Bits            Level       Clock             Flops   Output
-==============  ==========  ================  ======  ==========
-10n to 10n+7    lane n      ``rclk{n}``       426     true
-10n+8           lane n      ``clk_core``      144     true
-10n+9           lane n      ``clk_core``      143     inverted
-40 to 50        top         ``clk_core``      495     inverted
-51              top         ``clk_cfg``       66      true
-==============  ==========  ================  ======  ==========
+==========================  ==========  ================  ======  ==========
+Bits                        Level       Clock             Flops   Output
+==========================  ==========  ================  ======  ==========
+10n, 10n+1, 10n+3, 10n+4    lane n      ``rclk{n}``       426     true
+and 10n+6
+10n+2, 10n+5, 10n+7         lane n      ``rclk{n}``       425     inverted
+10n+8                       lane n      ``clk_core``      144     true
+10n+9                       lane n      ``clk_core``      143     inverted
+40-42, 44-46, 48, 49        top         ``clk_core``      495     inverted
+43, 47, 50                  top         ``clk_core``      494     true
+51                          top         ``clk_cfg``       66      true
+==========================  ==========  ================  ======  ==========
 
-The chains hold all 20,292 scan flops. Each clock gate's flops stay together
+The chains hold all 20,276 scan flops. Each clock gate's flops stay together
 on one chain in location order, and the ungated flops fill the chains to an
-even length, so the lengths can change by a few flops with each layout. The
+even length, so the lengths, and with them the outputs' polarity, can change
+by a few flops with each layout. The
 stitching record of each level gives them for the layout at hand.
 
 Power
@@ -236,8 +240,8 @@ them from M8. Inside, both levels have M1 and M2 rails under M5 and M6 straps
 at a 5.4 um pitch. Each lane's supply pins are its M6 straps, which the top's
 M7 straps land on. M5 straps cross the SRAMs' M4 supply pins.
 
-On the testbench's workload at TT the block draws 156.6 mW with its lanes
-(run 25; release 1.5 164.8 mW), of which sign-off counts 2 mW for each SRAM
+On the testbench's workload at TT the block draws 156.7 mW with its lanes
+(run 28; release 1.6 156.6 mW), of which sign-off counts 2 mW for each SRAM
 beside its Liberty figure.
 
 The static drop is shared between the levels, since a lane's drop adds to the
@@ -249,12 +253,12 @@ top of them.
 =========  ======  =======  ========  ========  =====
 Level      Rail    Drop     mV        Share     Run
 =========  ======  =======  ========  ========  =====
-lane       VDD     0.65%    4.6       1%        13L
-lane       VSS     0.57%    4.0       1%        13L
-top        VDD     1.80%    12.6      2%        13T
-top        VSS     1.79%    12.5      2%        13T
-sum        VDD     2.45%              3%
-sum        VSS     2.36%              3%
+lane       VDD     0.38%    2.6       1%        28L
+lane       VSS     0.37%    2.6       1%        28L
+top        VDD     1.67%    11.7      2%        28T
+top        VSS     1.66%    11.6      2%        28T
+sum        VDD     2.05%              3%
+sum        VSS     2.03%              3%
 =========  ======  =======  ========  ========  =====
 
 Spare cells
@@ -279,7 +283,7 @@ Hand-off views
 ==============
 
 ``make handoff-lane`` writes the lane's views into ``build/cdr_lane/handoff``
-and ``make handoff-top`` those of the hand-off top, release 1.6, into
+and ``make handoff-top`` those of the hand-off top, release 1.6.1, into
 ``build/cdr_top/handoff``; ``make signoff`` makes both. The views are
 generated, so none is kept in the repository.
 

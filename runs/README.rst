@@ -128,6 +128,11 @@ R11  985534c  both, flat                own reports      +4.7      0         +7.
 27T  29863cc  top at 1.2 GHz (27)       sign-off, slack  +34.4     0         +0.23      36        n/a    n/a
 27T  29863cc  top at base (27)          sign-off, slack  +88.3     0         +0.23      36        n/a    n/a
 27F  29863cc  both, flat, 1.2 GHz       own report       -19.6     -745      +8.4       n/a       n/a    n/a
+28a  d69adef  lane, first make signoff  sign-off, whole  +15.9     0         +7.9       n/a       0      2,371
+28   5b8bcf0  both, clean make signoff  sign-off, whole  +16.0     0         +1.11      0         0      6,165
+28L  5b8bcf0  lane (28's build)         sign-off, whole  +24.2     0         +8.3       0         0      2,353
+28T  5b8bcf0  top (28's build)          sign-off, whole  +16.0     0         +1.11      0         0      6,165
+R12  5b8bcf0  both, flat                own reports      +12.3     0         +8.6       0         n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -199,4 +204,8 @@ release 1.6's routed design timed with the 1.2 GHz constraints, and 26S a
 trial copy of its lane with cells swapped to SLVT (runs/26-grade-timing.rst). Run 27 is
 the first layout of the 1.2 GHz grade, from 29863cc with the registers'
 SLVT bar that landed with its record (runs/27-grade-attempt1.rst); its
-overflow is the global-route stage's.
+overflow is the global-route stage's. Run 28 is release 1.6.1
+(runs/28-release.rst); run 28a was a first ``make signoff`` of d69adef, the
+same design with the level tracker's unreachable update over a gap, stopped
+during the top's sign-off once the lane had passed. The overflow of 28, 28T
+and R12 is one whole global route of the final netlist.

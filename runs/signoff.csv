@@ -1,34 +1,34 @@
 name,figure,value
 cdr_lane,bench_loop_latency_cycles,17
 cdr_lane,bench_mimo_valid_pct,98.43
-cdr_lane,cell_area_um2,2361.45
-cdr_lane,core_area_um2,4143.34
-cdr_lane,die_area_um2,4284.07
-cdr_lane,excepted_endpoints,8534
+cdr_lane,cell_area_um2,2353.17
+cdr_lane,core_area_um2,4111.47
+cdr_lane,die_area_um2,4251.62
+cdr_lane,excepted_endpoints,8528
 cdr_lane,exceptions,45
-cdr_lane,hold_slack_ns,0.008859
+cdr_lane,hold_slack_ns,0.008289
 cdr_lane,max_delays_ns,1.8889
 cdr_lane,period_ns,0.8889
-cdr_lane,power_mw,9.36023
-cdr_lane,setup_slack_ns,0.018896
-cdr_lane,synth_cells,10991
-cdr_lane,timed_endpoints,19349
-cdr_lane,wire_length_um,75618.3
+cdr_lane,power_mw,9.35221
+cdr_lane,setup_slack_ns,0.024154
+cdr_lane,synth_cells,11023
+cdr_lane,timed_endpoints,19334
+cdr_lane,wire_length_um,75215
 cdr_top,bench_loop_latency_cycles,17
 cdr_top,bench_mimo_valid_pct,98.43
-cdr_top,cell_area_um2,6155.56
-cdr_top,core_area_um2,43157.3
-cdr_top,die_area_um2,43620.8
-cdr_top,excepted_endpoints,11634
+cdr_top,cell_area_um2,6165.33
+cdr_top,core_area_um2,43013.9
+cdr_top,die_area_um2,43476.8
+cdr_top,excepted_endpoints,11626
 cdr_top,exceptions,49
-cdr_top,hold_slack_ns,0.000889
+cdr_top,hold_slack_ns,0.001111
 cdr_top,max_delays_ns,0.8889
 cdr_top,period_ns,0.8889
-cdr_top,power_mw,156.571
-cdr_top,setup_slack_ns,0.019048
-cdr_top,synth_cells,34944
-cdr_top,timed_endpoints,31715
-cdr_top,wire_length_um,439642
+cdr_top,power_mw,156.716
+cdr_top,setup_slack_ns,0.015964
+cdr_top,synth_cells,35131
+cdr_top,timed_endpoints,31703
+cdr_top,wire_length_um,435879
 cdr_top_eco2,bench_loop_latency_cycles,17
 cdr_top_eco2,bench_mimo_valid_pct,98.43
 cdr_top_eco2,cell_area_um2,6151.43
