@@ -57,6 +57,27 @@ bounds.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF,
 clocks and scan ports included.
 
+Speed grades
+------------
+
+Each mode's file serves two speed grades, chosen by ``CDR_GRADE`` (a Tcl
+variable set by the caller, else the environment): ``base``, the default,
+is the mission's 1.125 GHz above, and ``1200`` the 1.2 GHz grade of the
+specification's speed grades. The grades differ only in these values (ps):
+
+==============================================  ========  ========
+Value                                           base      1200
+==============================================  ========  ========
+``clk_core`` period                             888.9     833.3
+``rclk`` period                                 903.2     846.7
+``clk_core`` setup uncertainty                  26.7      25.0
+``rclk`` setup uncertainty                      27.1      25.4
+bound on crossings and asynchronous inputs      888.9     833.3
+==============================================  ========  ========
+
+Hold uncertainty, derates, port budgets and every exception's reason are the
+same at both grades. Any other value of ``CDR_GRADE`` stops the file.
+
 Top port budgets
 ================
 
