@@ -176,6 +176,16 @@ the record check, whose excepted endpoints moved by 8 (11,634 recorded,
 11,626 read), and every project report once the two make faults above were
 mended.
 
+After the run, the ``registers`` case was given a rotation over 23 on lane
+0, which no run had sent (341c0e3): writes of 31, 27 and 31 to a lane
+streaming at 23 must not restart it, and 9 must restart it once. It fails on
+two copies of the lane with a broken clamp. Run B2, ``signoff run --only
+lock,design,bench,coverage,mutants,gatesim`` of both levels on run 28's
+build at that commit, passed: lane coverage 100% of lines and branches, top
+99.4% and 99.4%, mutants lane 29 of 30 and 19 of 20, top 28 of 30 and 20 of
+20, gate-level runs 24 of 24 at each level. Every run list passes at
+``PD_SYMBOLS`` 8, 16 and 24.
+
 Not run: any check of reset-domain crossings (the core reset now clears the
 lanes' ``lane_ctrl`` copies while their pipelines run, which rests on
 reasoning); the 1.2 GHz levels, whose configurations and pending rows are

@@ -133,6 +133,7 @@ R11  985534c  both, flat                own reports      +4.7      0         +7.
 28L  5b8bcf0  lane (28's build)         sign-off, whole  +24.2     0         +8.3       0         0      2,353
 28T  5b8bcf0  top (28's build)          sign-off, whole  +16.0     0         +1.11      0         0      6,165
 R12  5b8bcf0  both, flat                own reports      +12.3     0         +8.6       0         n/a    n/a
+B2   341c0e3  both, bench, 28's build   testbench        n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -208,4 +209,6 @@ overflow is the global-route stage's. Run 28 is release 1.6.1
 (runs/28-release.rst); run 28a was a first ``make signoff`` of d69adef, the
 same design with the level tracker's unreachable update over a gap, stopped
 during the top's sign-off once the lane had passed. The overflow of 28, 28T
-and R12 is one whole global route of the final netlist.
+and R12 is one whole global route of the final netlist. B2 is ``signoff run
+--only lock,design,bench,coverage,mutants,gatesim`` of both levels at 341c0e3
+on run 28's build, after the ``registers`` case took a rotation over 23.
