@@ -986,3 +986,35 @@ expected near 10%, and the power goals were derived again with the measured
 swap counts and a draw allowance, at the 2% bound. R15-2's SLVT delay cells
 on the PHY inputs and R15-9's leaf balance are the second attempt's, and
 R15-10's lane budgets are in the timing table.
+
+Lane control across resets (R-16)
+=================================
+
+A review that had no part in the change worked release 1.6.1's lane control
+and lane start through: the lane's ``lane_ctrl`` copy, acknowledge and toggle
+synchronizer in the core reset, the top sending only after a write, streaming
+from the first word in, and the level tracker without its update over a gap.
+It worked core resets of one and two core periods with ``rclk`` running and
+stopped and the PHY reset high and low, a core reset over a send in flight,
+PHY resets with writes during them, scan mode, every restart cause with the
+new streaming rule and ``PD_SYMBOLS`` 24's use of the previous word, and ran
+two such core-reset cases on the testbench at ``PD_SYMBOLS`` 16 and 24. It
+ran no gate-level, four-state or scan simulation and estimated no MTBF.
+
+=======  ========  ==============================================  ==========================================  ============================
+ID       Severity  Failing case                                    Fix                                         Test or run
+=======  ========  ==============================================  ==========================================  ============================
+R16-1    minor     A core reset near an ``rclk`` edge clears the   None in release 1.6.1. Every outcome        None: RTL simulation cannot
+                   toggle synchronizer and ``ctrl_ack``            without metastability is harmless (one      show it, and no check of
+                   asynchronously, so ``capture`` can glitch into  more restart, or the restart that           reset-domain crossings was
+                   ``ctrl_restart``, which the PHY reset alone     ``rd_hold`` forces). The register's paths   run. Listed as open in the
+                   clears. If that register goes metastable and    to every register it feeds have at least    README.
+                   resolves late, ``armed`` can fall while         248 ps of slack at SS (run 28's lane), the
+                   ``wr_hold`` stays low; ``write_clear`` then     time it has to resolve. A later release
+                   never fires and the read side can take stale    can qualify its input with the copy's
+                   entries after the hold.                         reset, or list the crossing with an MTBF.
+=======  ========  ==============================================  ==========================================  ============================
+
+The other cases showed no fault. The specification's ``lane_ctrl`` crossing
+states R16-1; the comment in ``cdr_lane.sv`` still names only the pipeline
+as what the early assertion can disturb.

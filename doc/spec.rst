@@ -272,8 +272,11 @@ reset returns both ends to the defaults, and a lane reset leaves the copy as
 it was, so a lane always leaves its hold on the register's last value. For
 example, a lane disabled through ``LANE_CTRL`` stays in restart through a
 ``phy{n}_rst_n`` pulse, and an enabled lane at rotation 9 comes back once, at
-rotation 9. The copy feeds the pipeline, which the early assertion of a core
-reset can disturb only before ``rd_hold`` restarts the lane and flushes it.
+rotation 9. The copy feeds the pipeline and the restart compare, which the early
+assertion of a core reset can disturb only before ``rd_hold`` restarts the
+lane and flushes it. A restart compare that goes metastable then has the
+slack of its paths to resolve, at least 248 ps at SS in run 28 (design
+review R16-1).
 
 Phase code
 ----------
