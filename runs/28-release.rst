@@ -192,4 +192,5 @@ reasoning); the 1.2 GHz levels, whose configurations and pending rows are
 unchanged and which ``make signoff`` runs only for a layout built with
 ``LAYOUT_GRADE=1200``; the congestion map of the top's global-route stage.
 ``.ci/run`` passed on clean clones of d69adef (753 s) and 5b8bcf0 (796 s)
-with an empty HOME, each beside a ``make signoff``.
+with an empty HOME, each beside a ``make signoff``, and on 9485f1f, with the
+bench's rotation check, in 696 s. Later commits change only documents.
