@@ -329,7 +329,7 @@ MIMO bus
 canceller's bit order. ``mimo_valid`` is high on about 98% of cycles once the
 delays are committed, because the core clock outruns the lane word rate.
 
-The pins leave on the west edge between the lanes' north edge (y = 75.6 um)
-and the SRAM row's foot (y = 135.07 um), in bit order from south to north,
-``mimo_valid`` first, then ``mimo_data[0]`` to ``mimo_data[767]``. Even bits
-take M4 and odd bits M6.
+The pins leave on the west edge between the lanes' north edge and the SRAM
+row's foot, in bit order from south to north, ``mimo_valid`` first, then
+``mimo_data[0]`` to ``mimo_data[767]``. Even bits take M4 and odd bits M6.
+Their places in the hand-off layout are in Dalat-CDR integration, MIMO bus.

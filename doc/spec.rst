@@ -635,9 +635,10 @@ placeable area is 17,025 um2 and the top sits at 52%. The top came out at
 about twice its planned cell count, so the west block is 88.0 um tall, not
 the 48 um that the MIMO pins alone need.
 
-The MIMO pins take the west edge from the lanes' north edge (y = 75.6 um) to
-the SRAM row's foot (y = 135.07 um) in bit order, so each SRAM's 64 read-data
-bits leave as one run of pins about 5 um tall. Each run's MIMO registers stand
+The MIMO pins take the west edge from the lanes' north edge to the SRAM row's
+foot in bit order (Dalat-CDR integration, MIMO bus, gives the hand-off
+layout's places), so each SRAM's 64 read-data bits leave as one run of pins
+about 5 um tall. Each run's MIMO registers stand
 in a fence on the west edge that spans the run, with the inverter behind each
 register's QN and the port buffer, about 11.5 um wide at 55% density. Every
 read-data wire can then turn west at the height of its own pins. Pins beside
