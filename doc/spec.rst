@@ -547,20 +547,23 @@ No port accepts a transfer while the logic behind it is in reset.
 Floorplan
 =========
 
+The floorplan scripts derive every size from the synthesized area, apart
+from the top's notch and west block, which are held (below). The figures in
+this section are those of the hand-off layout (run 28 in runs/).
+
 The die is an L: a wide rectangle whose north-east corner is cut out for the
-management controller. Its bounding box is 266.60 by 163.62 um, and the L
-holds 37,253 um2 (the box less the 110.21 by 57.78 um notch). The lanes
+management controller. Its bounding box is 266.60 by 163.08 um, and the L
+holds 37,109 um2 (the box less the 110.21 by 57.78 um notch). The lanes
 stand on whole M5 pitches, so that their M5 pins lie on the top's tracks,
 and the SRAM row on an M4 track for the same reason. The register port's M4
 pins stand on the notch's west edge below the SRAM row, and each ends two M4
 pitches (96 nm) short of the edge, since the router takes the notch as a wide
-obstruction, from which M4 keeps 72 nm. The lanes sit in a row on the south edge facing the
-PHY. The floorplan scripts derive every size below from the synthesized area,
-so the figures are those of the trial synthesis (run 02 in runs/).
+obstruction, from which M4 keeps 72 nm. The lanes sit in a row on the south
+edge facing the PHY.
 
 The lane's outline holds its cells at 56% after a 6% allowance for placement
-growth (2,174 um2 of cells, 2,304 um2 with growth), which gives a core of
-59.02 by 70.20 um in a die of 60.10 by 71.28 um. Its sample, valid, reset,
+growth (2,172 um2 of cells, 2,302 um2 with growth), which gives a core of
+59.02 by 69.66 um in a die of 60.10 by 70.74 um. Its sample, valid, reset,
 ``rclk`` and phase-code pins are on the south edge, and its top-facing pins
 and ``clk_core`` on the north edge.
 
@@ -570,14 +573,14 @@ Region                      x (um)               y (um)            Holds
 south strip                 0 to 266.60          0 to 4.32         port buffers for the lane
                                                                    pins, the ``clk_core``
                                                                    port buffer
-lanes 0 to 3                from 4.03, 70.18,    4.32 to 75.60     four ``cdr_lane``
+lanes 0 to 3                from 4.03, 70.18,    4.32 to 75.06     four ``cdr_lane``
                             136.32, 202.46;
                             60.10 wide
-west block                  0 to 156.38          75.60 to 163.62   SRAM row, deskew, MIMO
+west block                  0 to 156.38          75.06 to 163.08   SRAM row, deskew, MIMO
                                                                    registers, register file
-strip under the notch       156.38 to 266.60     75.60 to 105.84   crosstalk and loop filter,
+strip under the notch       156.38 to 266.60     75.06 to 105.30   crosstalk and loop filter,
                                                                    lane 2 and 3 buses
-notch                       156.38 to 266.60     105.84 to 163.62  outside the block
+notch                       156.38 to 266.60     105.30 to 163.08  outside the block
 ==========================  ===================  ================  ==========================
 
 The channels between the lanes are 6.04 um and hold no cells, nor do the 4 um
@@ -606,7 +609,7 @@ slew at every pin of such a net    100 ps
 wire over one lane or SRAM         75 um
 =================================  ==========
 
-The run bound is the lane's height (71.3 um) and a pin's reach, so a net may
+The run bound is the lane's height (70.7 um) and a pin's reach, so a net may
 cross a lane once, as the scan inputs do from the south edge to the lanes'
 north pins, but no net runs along over a block. The slew bound follows from
 the drivers on such a run. Across a whole lane on M7, a BUFx4 gives 30 to 36
@@ -627,20 +630,22 @@ held, and ``make reports`` judges the routed top against it.
 
 Top utilization is counted as top cells and SRAMs over the area where the top
 can place: the L-shaped core less the four lane outlines and the cell-free
-channels, margins and SRAM pin channels. The top's cells came to 5,296 um2 at
-synthesis (6,037 um2 with a 14% allowance for growth) and the SRAMs to 2,809
-um2. With the strip under the notch held at 30 um for the crossing nets, the
-notch's west edge and the height of the west block were set so that the
-placeable area is 17,025 um2 and the top sits at 52%. The top came out at
-about twice its planned cell count, so the west block is 88.0 um tall, not
-the 48 um that the MIMO pins alone need.
+channels, margins and SRAM pin channels. With the strip under the notch held
+at 30 um for the crossing nets, the notch's west edge (x = 156.38 um) and the
+west block's height (88.0 um) were set at release 1.2 for a top at 52%, and
+the floorplan holds them, so that the outline does not follow each synthesis.
+The top's cells came to 5,237 um2 at synthesis (5,970 um2 with a 14%
+allowance for growth) and the SRAMs to 2,809 um2, over a placeable area of
+16,855 um2: 52.1%. The top came out at about twice its planned cell count,
+so the west block is 88.0 um tall, not the 48 um that the MIMO pins alone
+need.
 
 The MIMO pins take the west edge from the lanes' north edge to the SRAM row's
 foot in bit order (Dalat-CDR integration, MIMO bus, gives the hand-off
 layout's places), so each SRAM's 64 read-data bits leave as one run of pins
-about 5 um tall. Each run's MIMO registers stand
-in a fence on the west edge that spans the run, with the inverter behind each
-register's QN and the port buffer, about 11.5 um wide at 55% density. Every
+about 5 um tall. Each run's MIMO registers stand in a fence on the west edge
+that spans the run, with the inverter behind each register's QN and the port
+buffer, about 11.5 um wide at 55% density. Every
 read-data wire can then turn west at the height of its own pins. Pins beside
 the SRAM row would send their read data west over the row, where only M6 is
 free, and registers left to the placer drew the read data of half the row
