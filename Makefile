@@ -1024,6 +1024,7 @@ check-scripts-selftest: sim-workload
 	$(call scan_hookup,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v,$(LANE_STITCH_LOG))
 	$(call scan_build,$(SELFTEST)/scan,$(SELFTEST)/scan/swapped.v)
 	SPARE_DB=$(call newest_db,cdr_lane) SPARE_BROKEN_DB=$(SELFTEST)/spare_broken.odb \
+	  SPARE_CLOCK_BROKEN_DB=$(SELFTEST)/spare_clock_broken.odb \
 	  $(REPORT_SCRIPT) scripts/spare_break.tcl > $(SELFTEST)/spare_break.log 2>&1 || { tail -5 $(SELFTEST)/spare_break.log; false; }
 	sed 's/^congestion overflow: .*/congestion overflow: 3.0 tracks in 3 gcells/' $(TOP)/grt.log > $(SELFTEST)/grt_overflow.log
 	echo 'spare_core_0_inv0 spare_core_0_inv0' > $(SELFTEST)/spares_unused.txt
@@ -1051,6 +1052,7 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,$(call scan_run,$(SELFTEST)/scan); cat $(SELFTEST)/scan/sim.log; grep -q 'SCAN PASS' $(SELFTEST)/scan/sim.log,scan); \
 	$(call expect_fail,$(call block_nets,$(SELFTEST)/block_nets/weak.def,$(SELFTEST)/block_nets/weak,$(SELFTEST)/block_nets/weak.def,selftest,$(LANE_LEFS) $(SRAM_LEF) $(LANE)/cdr_lane.lef),block_nets); \
 	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_session.log 2>&1; ! grep -h '^FAIL: tie inputs' $(SELFTEST)/spares_session.log,spares); \
+	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_clock_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares_clock.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_clock_session.log 2>&1; ! grep -h '^FAIL: flop clocks.*inverted by' $(SELFTEST)/spares_clock_session.log,spares_clock); \
 	$(call expect_fail,SPARE_USED=$(SELFTEST)/spares_unused.txt SPARE_DB=$(call newest_db,cdr_top) SPARE_PLAN=$(TOP_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares_used.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_used_session.log 2>&1; ! grep -h '^FAIL: used' $(SELFTEST)/spares_used_session.log,spares_used); \
 	$(call expect_fail,scripts/route_overflow.sh $(SELFTEST)/grt_overflow.log selftest $(SELFTEST)/overflow.txt,overflow); \
 	$(call expect_fail,MISMATCH_DB=$(TOP)/cdr_top.final.odb MISMATCH_OUT=$(SELFTEST)/copy_mismatch.odb $(LAYOUT_SCRIPT) tests/gate_copy_mismatch.tcl > $(SELFTEST)/copy_mismatch_make.log 2>&1 && FOLD_GATE_COPIES=1 PLACED_DB=$(SELFTEST)/copy_mismatch.odb PLACED_NETLIST=$(SELFTEST)/copy_mismatch.v EQUIVALENCE_NETLIST=$(SELFTEST)/copy_mismatch_eq.v REMOVED_PORTS="$(TOP_SCAN_OUTPUTS)" $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl,gate_copies); \
