@@ -186,11 +186,19 @@ build at that commit, passed: lane coverage 100% of lines and branches, top
 20, gate-level runs 24 of 24 at each level. Every run list passes at
 ``PD_SYMBOLS`` 8, 16 and 24.
 
+Run S1, ``make check-scripts-selftest`` at 2a92cf6 on a copy of run 28's
+build (the workload bench rebuilt, the layout read as it was), exited 0 in
+340 s: all 19 selftests failed as expected, among them the new
+``spares_clock``, a copy of the routed lane with one CKINVDCx5p33 in front
+of ``spare_lane_0_dff0/CLK``, which the spare report fails with
+``spare_lane_0_dff0/CLK inverted by 1 inverters``.
+
 Not run: any check of reset-domain crossings (the core reset now clears the
 lanes' ``lane_ctrl`` copies while their pipelines run, which rests on
 reasoning); the 1.2 GHz levels, whose configurations and pending rows are
 unchanged and which ``make signoff`` runs only for a layout built with
-``LAYOUT_GRADE=1200``; the congestion map of the top's global-route stage.
+``LAYOUT_GRADE=1200``. The top's global-route-stage congestion report was
+read afterwards (README, open items); no fix was tried.
 ``.ci/run`` passed on clean clones of d69adef (753 s) and 5b8bcf0 (796 s)
 with an empty HOME, each beside a ``make signoff``, and on 9485f1f, with the
 bench's rotation check, in 696 s. Later commits change only documents.
