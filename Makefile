@@ -693,11 +693,11 @@ clean:
 
 include tools/reports.mk
 
-.PHONY: reports report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions sim-workload \
+.PHONY: reports report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-resets sim-workload \
         sim-xcheck sim-scan check-scripts-selftest
 
 REPORTS = $(BUILD)/reports
-REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-cells \
+REPORT_STEPS = report-gray report-latency report-vt report-clocks report-flat report-ir report-exceptions report-resets report-cells \
                report-block-nets report-spares report-overflow-final report-power report-activity \
                sim-xcheck sim-scan
 
@@ -873,6 +873,21 @@ report-exceptions:
 	cat $(REPORTS)/exceptions_*.txt > $(REPORTS)/exceptions.txt; grep -h '^FAIL' $(REPORTS)/exceptions.log >> $(REPORTS)/exceptions.txt; \
 	grep -E '^(design|mode|exceptions)|FAIL' $(REPORTS)/exceptions.txt; exit $$status
 
+# reset-domain crossings of both levels, and the table of them that the
+# specification holds
+reset_rows = RESET_DB=$(1) RESET_LEVEL=$(2) RESET_ROWS=$(3).rows $(REPORT_SCRIPT) scripts/reset_crossings.tcl > $(3).log 2>&1 \
+  || { grep -h '^FAIL' $(3).log || echo "FAIL: reset crossings of $(2) stopped ($(3).log)"; false; }
+reset_table = python3 scripts/reset_table.py --rows $(1) --spec $(2) --out $(3)
+
+report-resets:
+	@mkdir -p $(REPORTS)
+	@status=0; rm -f $(REPORTS)/resets*; \
+	$(foreach level,cdr_lane cdr_top,$(call reset_rows,$(call newest_db,$(level)),$(level),$(REPORTS)/resets_$(level)) || status=1;) \
+	$(call reset_table,$(REPORTS)/resets_cdr_lane.rows $(REPORTS)/resets_cdr_top.rows,doc/spec.rst,$(REPORTS)/resets.rst) \
+	  > $(REPORTS)/resets.txt 2>&1 || status=1; \
+	grep -h '^reset crossings' $(REPORTS)/resets_cdr_lane.log $(REPORTS)/resets_cdr_top.log; \
+	grep -E '^(reset crossings|FAIL)' $(REPORTS)/resets.txt; exit $$status
+
 # the top's nets over the lanes and SRAMs against the floorplan's bound, at SS
 # with extracted parasitics, with the bound that the flow's repair takes
 block_nets = python3 scripts/block_nets.py runs --def $(1) --lef $(LANE)/cdr_lane.lef --lef $(SRAM_LEF) --out $(2).runs \
@@ -1026,6 +1041,8 @@ check-scripts-selftest: sim-workload
 	SPARE_DB=$(call newest_db,cdr_lane) SPARE_BROKEN_DB=$(SELFTEST)/spare_broken.odb \
 	  SPARE_CLOCK_BROKEN_DB=$(SELFTEST)/spare_clock_broken.odb \
 	  $(REPORT_SCRIPT) scripts/spare_break.tcl > $(SELFTEST)/spare_break.log 2>&1 || { tail -5 $(SELFTEST)/spare_break.log; false; }
+	RESET_DB=$(call newest_db,cdr_lane) RESET_BROKEN_DB=$(SELFTEST)/reset_broken.odb \
+	  $(REPORT_SCRIPT) scripts/reset_break.tcl > $(SELFTEST)/reset_break.log 2>&1 || { tail -5 $(SELFTEST)/reset_break.log; false; }
 	sed 's/^congestion overflow: .*/congestion overflow: 3.0 tracks in 3 gcells/' $(TOP)/grt.log > $(SELFTEST)/grt_overflow.log
 	echo 'spare_core_0_inv0 spare_core_0_inv0' > $(SELFTEST)/spares_unused.txt
 	printf 'instance\tcell\tclass\tunit\tinternal_w\tswitching_w\tleakage_w\tclock_pin_w\n' > $(SELFTEST)/power_one.tsv
@@ -1054,6 +1071,7 @@ check-scripts-selftest: sim-workload
 	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_session.log 2>&1; ! grep -h '^FAIL: tie inputs' $(SELFTEST)/spares_session.log,spares); \
 	$(call expect_fail,SPARE_DB=$(SELFTEST)/spare_clock_broken.odb SPARE_PLAN=$(LANE_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares_clock.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_clock_session.log 2>&1; ! grep -h '^FAIL: flop clocks.*inverted by' $(SELFTEST)/spares_clock_session.log,spares_clock); \
 	$(call expect_fail,SPARE_USED=$(SELFTEST)/spares_unused.txt SPARE_DB=$(call newest_db,cdr_top) SPARE_PLAN=$(TOP_SPARE_PLAN) REPORT_OUT=$(SELFTEST)/spares_used.txt $(REPORT_SCRIPT) scripts/spare_report.tcl > $(SELFTEST)/spares_used_session.log 2>&1; ! grep -h '^FAIL: used' $(SELFTEST)/spares_used_session.log,spares_used); \
+	$(call expect_fail,$(call reset_rows,$(SELFTEST)/reset_broken.odb,cdr_lane,$(SELFTEST)/resets_cdr_lane) && $(call reset_rows,$(call newest_db,cdr_top),cdr_top,$(SELFTEST)/resets_cdr_top) && $(call reset_table,$(SELFTEST)/resets_cdr_lane.rows $(SELFTEST)/resets_cdr_top.rows,doc/spec.rst,$(SELFTEST)/resets.rst),resets); \
 	$(call expect_fail,scripts/route_overflow.sh $(SELFTEST)/grt_overflow.log selftest $(SELFTEST)/overflow.txt,overflow); \
 	$(call expect_fail,MISMATCH_DB=$(TOP)/cdr_top.final.odb MISMATCH_OUT=$(SELFTEST)/copy_mismatch.odb $(LAYOUT_SCRIPT) tests/gate_copy_mismatch.tcl > $(SELFTEST)/copy_mismatch_make.log 2>&1 && FOLD_GATE_COPIES=1 PLACED_DB=$(SELFTEST)/copy_mismatch.odb PLACED_NETLIST=$(SELFTEST)/copy_mismatch.v EQUIVALENCE_NETLIST=$(SELFTEST)/copy_mismatch_eq.v REMOVED_PORTS="$(TOP_SCAN_OUTPUTS)" $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl,gate_copies); \
 	$(call expect_fail,python3 scripts/power_table.py --cells $(SELFTEST)/power_cut.tsv --report $(SELFTEST)/power_report.json --title selftest --out $(SELFTEST)/power_cut.txt,power_fields); \

@@ -272,11 +272,14 @@ reset returns both ends to the defaults, and a lane reset leaves the copy as
 it was, so a lane always leaves its hold on the register's last value. For
 example, a lane disabled through ``LANE_CTRL`` stays in restart through a
 ``phy{n}_rst_n`` pulse, and an enabled lane at rotation 9 comes back once, at
-rotation 9. The copy feeds the pipeline and the restart compare, which the early
-assertion of a core reset can disturb only before ``rd_hold`` restarts the
-lane and flushes it. A restart compare that goes metastable then has the
-slack of its paths to resolve, at least 248 ps at SS in run 28 (design
-review R16-1).
+rotation 9. The copy feeds the pipeline, the restart compare and, through its
+enable, the release of ``wr_hold``. The early assertion of a core reset can
+disturb these only before ``rd_hold`` restarts the lane and flushes it. A
+restart compare that goes metastable then has the slack of its paths to
+resolve, at least 248 ps at SS in run 28 (design review R16-1). The top's
+clear of ``lane_ctrl`` can reach the same register in a cycle that captures
+``lane_ctrl``, up to one core period before the lane's copy clears, with the
+same outcome. The enable's path is harmless (reset-domain crossings below).
 
 Phase code
 ----------
@@ -436,10 +439,13 @@ holds it inactive as it does the others. The copy holds the port's take, send
 and acknowledge from the first edge after the fall, so no request is taken and
 no ``cfg_ack`` rises while the core is in reset. It is the one foreign reset
 that acts on a running domain without a synchronizer, because the port must
-stop at once. Each decision that it holds is made in one flop (``pending`` for
-the take, ``cfg_ack`` for the acknowledge), and the request fields and the read
-data load on terms without it, so an edge that sees the fall half-way can
-neither lose nor double a request. ``pending``, ``sent`` and ``wait_low``
+stop at once. The acknowledge is decided in one flop (``cfg_ack``). The take
+reaches ``pending``, ``sent`` and ``req_toggle`` at the same edge, and an edge
+that sees the fall half-way can leave them in any mix. Every mix serves the
+request once, because the core side's own reset asserts before a flip at that
+edge passes its synchronizer, and the request is then sent again from
+``pending`` or taken again from the held ``cfg_req``. The request fields and
+the read data load on terms without the copy. ``pending``, ``sent`` and ``wait_low``
 follow the registered ``cfg_ack`` one edge later. Three stages are needed
 because ``core_up`` can stay high up to the third edge after a short reset
 pulse, and the copy must not release the port before it has fallen.
@@ -543,6 +549,118 @@ Reset              Effect
 =================  =====================================================
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Reset-domain crossings
+----------------------
+
+A reset asserts at once, whatever the clock, so a register outside that reset
+that samples one of its registers can take a changing value or go
+metastable. ``make report-resets`` lists every such path in the routed
+netlists of both levels: from each register with an asynchronous reset,
+through logic, to a register, clock-gate enable, block pin or output port
+outside that reset. A reset goes by its synchronizer. In the lane
+``u_rst_rclk`` is ``phy{n}_rst_n`` on ``rclk``, ``u_rst_event`` is
+``rst_core_n`` on ``rclk`` and ``u_rst_core`` is ``rst_core_n`` on
+``clk_core``. In the top ``u_rst_core`` is ``rst_core_n`` on ``clk_core``
+and ``u_rst_cfg`` is ``rst_cfg_n`` on ``clk_cfg``, and ``rst_core_n`` names a
+synchronizer's last stage where it drives logic itself. Registers without a
+reset, clock gates and SRAM pins are given by unit. Scan inputs and the
+spare cells are left out. The report fails unless this table is the one that
+it writes for the layout, here that of run 28:
+
+=====  ===========  ======================  ====================================  ================================================
+Level  Domain       Reaches                 From                                  To
+=====  ===========  ======================  ====================================  ================================================
+lane   u_rst_core   output ports            phy_phase, u_eb.read_valid,           lane_ctrl_ack, lane_status, lane_up,
+                                            u_read_control.lane_up,               lane_valid, phy_phase
+                                            u_sync_ctrl_ack.q, u_sync_status.q
+lane   u_rst_core   registers without a     u_eb, u_read_control, u_sync_wr_hold  u_eb
+                    reset
+lane   u_rst_core   u_rst_rclk registers    u_read_control.rd_hold                u_sync_rd_hold.stage1
+lane   u_rst_event  registers without a     u_control                             u_rotate, u_slicer
+                    reset
+lane   u_rst_event  u_rst_core registers    u_control.ctrl_ack,                   u_sync_ctrl_ack.stage1,
+                                            u_control.loss_event,                 u_sync_status.stage1
+                                            u_control.overflow_event
+lane   u_rst_event  u_rst_rclk registers    u_control.ctrl, u_control.ctrl_ack,   u_control.ctrl_restart,
+                                            u_sync_ctrl_toggle.q                  u_control.wr_hold
+lane   u_rst_rclk   clock gates             u_control, u_eb, u_input,             u_eb.g_entry.u_clock_gate.u_icg
+                                            u_sync_rd_hold
+lane   u_rst_rclk   registers without a     u_control, u_eb, u_input,             u_control, u_eb, u_rotate, u_slicer,
+                    reset                   u_sync_rd_hold                        u_timing_error
+lane   u_rst_rclk   u_rst_core registers    u_control.wr_hold                     u_sync_wr_hold.stage1
+lane   u_rst_rclk   u_rst_event registers   u_control.loss_pulse,                 u_control.loss_event,
+                                            u_control.overflow_pulse              u_control.overflow_event
+top    rst_core_n   clock gates             u_rst_core                            u_regfile.u_lane_ctrl_gate.u_icg,
+                                                                                  u_regfile.u_settings_gate.u_icg
+top    rst_core_n   u_rst_cfg registers     u_rst_core_cfg.stage3                 u_cfg_port.cfg_ack,
+                                                                                  u_cfg_port.pending,
+                                                                                  u_cfg_port.req_toggle,
+                                                                                  u_cfg_port.sent
+top    u_rst_cfg    output ports            u_cfg_port.cfg_ack,                   cfg_ack, cfg_rdata
+                                            u_cfg_port.cfg_rdata
+top    u_rst_cfg    registers without a     u_cfg_port                            u_cfg_port
+                    reset
+top    u_rst_cfg    u_rst_core registers    u_cfg_port.cfg_state,                 u_regfile.u_sync_cfg_state.stage1,
+                                            u_cfg_port.req_toggle                 u_regfile.u_sync_req.stage1
+top    u_rst_core   cdr_lane pins           u_loop_filter.phase_acc,              lane_ctrl, lane_ctrl_toggle,
+                                            u_regfile.lane_ctrl,                  phase_code
+                                            u_regfile.lane_ctrl_toggle
+top    u_rst_core   clock gates             in_up, in_valid, strip_valid,         u_deskew.g_line.u_line.g_ram.u_read_gate.u_icg,
+                                            u_deskew, u_regfile, u_xtalk          u_deskew.g_line.u_line.g_ram.u_write_gate.u_icg,
+                                                                                  u_regfile.u_access_gate.u_icg,
+                                                                                  u_regfile.u_lane_ctrl_gate.u_icg,
+                                                                                  u_regfile.u_settings_gate.u_icg,
+                                                                                  u_xtalk.g_lane.u_queue.u_entry_gate.u_icg
+top    u_rst_core   fakeregfile_64x64 pins  in_up, in_valid, strip_up,            raddr_in, ren_in, waddr_in, wen_in
+                                            strip_valid, u_deskew, u_regfile
+top    u_rst_core   output ports            u_deskew.lead, u_deskew.mimo_valid,   mimo_valid, scan_out
+                                            u_deskew.write_addr
+top    u_rst_core   registers without a     in_up, in_valid, u_deskew,            u_loop_filter, u_regfile, u_xtalk
+                    reset                   u_loop_filter, u_regfile, u_xtalk
+top    u_rst_core   u_rst_cfg registers     u_regfile.ack_toggle,                 u_cfg_port.u_sync_ack.stage1,
+                                            u_regfile.core_state                  u_cfg_port.u_sync_core_state.stage1
+=====  ===========  ======================  ====================================  ================================================
+
+Most of these are the design's own crossings. Every path into a
+synchronizer's first stage carries a hold, toggle or state that the
+synchronizer exists for, and both of its ends clear with the same reset pin
+or the hold outlasts the reset. Registers without a reset are flushed or
+qualified before anything reads them. The lane's pipeline is flushed while
+``armed`` is low or ``rd_hold`` restarts it, the elastic buffer's read side
+is qualified by ``read_valid`` and its pointers are cleared by the restart
+protocol, and the top's units are qualified by valid bits that are in the
+core reset (``mean_valid``, ``path_valid``, ``term_valid``,
+``corrected_valid``, ``access_valid``). The output ports change at their
+reset's assertion, as the interface states.
+
+A clock gate whose enable changes at a reset's assertion can give a runt or
+late edge if the change meets the gate's latch at a rising edge. The
+register file's settings and ``lane_ctrl`` gates open on their reset (the
+``rst_core_n`` rows), and the registers behind them are cleared by the same
+reset and hold their value until then. The queue entries, access fields and
+SRAM words behind the other top gates are written again or ignored until
+then, because ``count``, ``ready``, ``access_valid`` and the deskew's restart
+are in the core reset. The lane's elastic-buffer entry gates are the
+exception (design review R17-1).
+
+Four paths need more than that.
+
+- The lane's ``lane_ctrl`` copy into ``ctrl_restart`` is design review
+  R16-1 (``lane_ctrl`` crossing above).
+- Its enable bit into ``wr_hold`` changes only from 0 to 1, when a core reset
+  meets a disabled lane. In that state every load of ``wr_hold`` but its
+  synchronizer takes the same value either way, so the lane leaves its hold
+  one cycle earlier or later.
+- A PHY reset can only clear the loss and overflow pulses. An event toggle
+  that samples the clear resolves flipped or not, which is the boundary of
+  the interface's rule for an event before a lane reset.
+- The core reset's copy on ``clk_cfg`` into the register port is the copy's
+  clear, which the register port section describes.
+
+The read pointer's clear in the lane is formed from registers that the core
+reset sets together, and depends on which of them changes first (design
+review R17-2).
 
 Floorplan
 =========
