@@ -1005,10 +1005,10 @@ ran no gate-level, four-state or scan simulation and estimated no MTBF.
 ID       Severity  Failing case                                    Fix                                         Test or run
 =======  ========  ==============================================  ==========================================  ============================
 R16-1    minor     A core reset near an ``rclk`` edge clears the   None in release 1.6.1. Every outcome        None: RTL simulation cannot
-                   toggle synchronizer and ``ctrl_ack``            without metastability is harmless (one      show it, and no check of
-                   asynchronously, so ``capture`` can glitch into  more restart, or the restart that           reset-domain crossings was
-                   ``ctrl_restart``, which the PHY reset alone     ``rd_hold`` forces). The register's paths   run. Listed as open in the
-                   clears. If that register goes metastable and    to every register it feeds have at least    README.
+                   toggle synchronizer and ``ctrl_ack``            without metastability is harmless (one      show it. The reset-crossing
+                   asynchronously, so ``capture`` can glitch into  more restart, or the restart that           report lists its path
+                   ``ctrl_restart``, which the PHY reset alone     ``rd_hold`` forces). The register's paths   (review R-17). Listed as
+                   clears. If that register goes metastable and    to every register it feeds have at least    open in the README.
                    resolves late, ``armed`` can fall while         248 ps of slack at SS (run 28's lane), the
                    ``wr_hold`` stays low; ``write_clear`` then     time it has to resolve. A later release
                    never fires and the read side can take stale    can qualify its input with the copy's
@@ -1018,3 +1018,66 @@ R16-1    minor     A core reset near an ``rclk`` edge clears the   None in relea
 The other cases showed no fault. The specification's ``lane_ctrl`` crossing
 states R16-1; the comment in ``cdr_lane.sv`` still names only the pipeline
 as what the early assertion can disturb.
+
+Reset-domain crossings (R-17)
+=============================
+
+A review that had no part in the RTL took each row of the reset-crossing table
+of run 28's netlists (the specification's reset-domain crossings) and worked
+through what happens when that reset asserts at any time against the
+target's clock, with a metastable target and a pulse shorter than a clock
+cycle. It read the RTL, the documents and the routed lane netlist, ran no
+simulation or timer, and estimated no MTBF. It found the report following
+the scan muxes' scan inputs, which added two scan-only targets to the lane's
+row into ``u_rst_rclk`` registers. The report now leaves them out.
+
+=======  ========  ==============================================  ==========================================  ============================
+ID       Severity  Failing case                                    Fix                                         Test or run
+=======  ========  ==============================================  ==========================================  ============================
+R17-1    minor     A PHY reset clears the registers that form the  None in release 1.6.1. A timing check on    None: RTL simulation cannot
+                   lane's ``write`` at any time. If the change     the routed lane that rules out the overlap  show it, and no such timing
+                   meets the elastic-buffer entry gates' latches   of the two capture windows, or a later      check exists. Listed as open
+                   at a rising edge, the entry can load a mix of   release that lets the PHY reset reach       in the README.
+                   words while the write pointer still steps, and  ``write`` only at ``rclk`` edges.
+                   if the Gray bit reaches ``clk_core`` an edge
+                   before ``wr_hold`` does, the read side reads
+                   that entry once. One corrupted ``lane_word``
+                   then reaches the top with ``lane_valid`` and
+                   ``lane_up`` high. It disturbs the crosstalk
+                   stage and the loop filter once (under 0.01
+                   code of phase) and never the MIMO bus.
+R17-2    minor     The lane's ``read_clear`` is formed from        None in release 1.6.1. A later release      None: no check guards the
+                   ``rd_hold`` and ``settle_count``, which the     forms the clear in one register, whose      cell order. Listed as open
+                   core reset sets together. If ``rd_hold``        only change at a reset is from 1 to 0 with  in the README.
+                   changes first, the clear pulses and can clear   the pointer already 0.
+                   several bits of the Gray read pointer at once,
+                   and the write side can then see a full buffer
+                   and set a false overflow flag after a short
+                   core reset. In run 28's netlist one more
+                   inverter on ``rd_hold``'s side makes the race
+                   go the safe way, which rests on the
+                   synthesized cells.
+R17-3    minor     The documents did not say which outputs change  The interface names the outputs that        Document review. The low
+                   at a reset's assertion, the integration notes   change at any time when their reset         times stay open in the
+                   said that the gates cannot glitch, and no       asserts, and the integration notes limit    README.
+                   minimum low time is given for ``phy{n}_rst_n``  the gates' claim to their timed enables.
+                   and ``rst_cfg_n``.                              The minimum low times are left open.
+R17-4    minor     The specification said that the register        The specification names the three flops     Document review.
+                   port's take is decided in one flop. It reaches  and why every mix serves the request once,
+                   ``pending``, ``sent`` and ``req_toggle``,       and the interface names the read data that
+                   which can resolve differently, and one mix      ``cfg_rdata`` can take.
+                   lets ``cfg_rdata`` take the last served
+                   access's read data during a core reset without
+                   ``cfg_ack``.
+R17-5    minor     The specification named only the pipeline and   The ``lane_ctrl`` crossing names both. The  Document review.
+                   the restart compare as what a core reset's      ``wr_hold`` path is harmless and the other
+                   early assertion reaches through the             has R16-1's outcome.
+                   ``lane_ctrl`` copy. The copy's enable also
+                   reaches ``wr_hold``, and the top's clear of
+                   ``lane_ctrl`` reaches the restart compare in a
+                   capture cycle.
+=======  ========  ==============================================  ==========================================  ============================
+
+The other rows showed no fault. Not established: whether the two capture
+windows of R17-1 can overlap, the margin of R17-2's race, and how the SRAM
+model behaves on a runt clock.

@@ -135,8 +135,10 @@ From release 1.6 the top also gates ``clk_core`` inside the block: each
 SRAM clock pin has a gate of its own, and the crosstalk queues and the
 register file's settings, access fields and lane control sit behind gates
 that open only when they load. The gates are latch-based, so they cannot
-glitch, and their enables are timed by the block's own constraints at both
-corners. Nothing at the pins changes, and the gates open in ``shift`` with
+glitch on their enables, which the block's own constraints time at both
+corners. A reset's assertion changes some enables at any time, and the
+registers behind such a gate are then in reset or flushed before use (the
+specification's reset-domain crossings). Nothing at the pins changes, and the gates open in ``shift`` with
 ``scan_en``.
 
 What the chip must match:

@@ -156,8 +156,19 @@ After a core reset the port reopens on the fourth or fifth edge after
 ``rst_core_n`` rises, so a request waiting then is taken zero to two cycles
 later than in release 1.2. During a core reset, ``cfg_rdata`` can take the read
 data of the access that the reset interrupted before that access's single
-``cfg_ack``, which comes after the reset. ``cfg_rdata`` is valid with
-``cfg_ack``, so a controller that takes it then never sees the change.
+``cfg_ack``, which comes after the reset, or, after an earlier ``rst_cfg_n``,
+the read data of the last access that the register file served.
+``cfg_rdata`` is valid with ``cfg_ack``, so a controller that takes it then
+never sees the change.
+
+Each reset clears its registers as soon as it asserts, whatever the clock, so
+these outputs can change at any time when their reset asserts:
+``phy{n}_phase`` and ``mimo_valid`` at ``rst_core_n``, and ``cfg_ack`` and
+``cfg_rdata`` at ``rst_cfg_n`` (``cfg_rdata`` also during a core reset, as
+above). ``phy{n}_phase`` can pass through one other code on its way to
+``8'h00``. A receiver that is not in the same reset must take these changes
+as asynchronous. The release of every reset is synchronous to the output's
+clock.
 
 The port answers through a copy of the core reset on ``clk_cfg``, which falls
 with ``rst_core_n``. Its path to the port's flops runs through a flop's
