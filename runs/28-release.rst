@@ -193,12 +193,21 @@ build (the workload bench rebuilt, the layout read as it was), exited 0 in
 of ``spare_lane_0_dff0/CLK``, which the spare report fails with
 ``spare_lane_0_dff0/CLK inverted by 1 inverters``.
 
-Not run: any check of reset-domain crossings (the core reset now clears the
-lanes' ``lane_ctrl`` copies while their pipelines run, which rests on
-reasoning); the 1.2 GHz levels, whose configurations and pending rows are
+Run R13, ``make report-resets`` at 2115dab on the same copy, traced the
+reset-domain crossings of both routed levels: 68 registers with an
+asynchronous reset in 5 domains in the lane and 819 in 4 in the top, 21
+kinds of crossing, which the specification's table holds. Design review
+R-17 worked each through and found five minor points (R17-1 and R17-2 open
+in the design). Run S2, ``make check-scripts-selftest`` at the same commit,
+exited 0 in 306 s with 20 of 20 selftests failing as expected, ``resets``
+among them (a copy of the lane with ``u_input.valid`` on the event reset).
+
+Not run: the 1.2 GHz levels, whose configurations and pending rows are
 unchanged and which ``make signoff`` runs only for a layout built with
 ``LAYOUT_GRADE=1200``. The top's global-route-stage congestion report was
 read afterwards (README, open items); no fix was tried.
 ``.ci/run`` passed on clean clones of d69adef (753 s) and 5b8bcf0 (796 s)
 with an empty HOME, each beside a ``make signoff``, and on 9485f1f, with the
-bench's rotation check, in 696 s. Later commits change only documents.
+bench's rotation check, in 696 s, and on 873f693 (778 s) and 29cc212
+(829 s) after the document and selftest changes. The reset-crossing report
+and the selftests are not part of ``.ci/run``.

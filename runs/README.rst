@@ -135,6 +135,8 @@ R11  985534c  both, flat                own reports      +4.7      0         +7.
 R12  5b8bcf0  both, flat                own reports      +12.3     0         +8.6       0         n/a    n/a
 B2   341c0e3  both, bench, 28's build   testbench        n/a       n/a       n/a        n/a       n/a    n/a
 S1   2a92cf6  both, selftests, 28's      own selftests    n/a       n/a       n/a        n/a       n/a    n/a
+R13  2115dab  both, reset crossings     own report       n/a       n/a       n/a        n/a       n/a    n/a
+S2   2115dab  both, selftests, 28's      own selftests    n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
