@@ -110,7 +110,7 @@
       "+test=workload",
       "+test=workload_slow",
       "+test=registers",
-      "+test=reset_core,core_reset_access",
+      "+test=reset_core,core_reset_access,core_reset_request",
       "+test=reset_cfg,unlisted_address",
       "+test=reset_phy,reset_status,loss_reset_edge,overflow_reset_edge,lane_ctrl_phy_reset",
       "+test=lane_reset_edge",
