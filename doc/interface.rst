@@ -154,7 +154,9 @@ either reset ends
 
 After a core reset the port reopens on the fourth or fifth edge after
 ``rst_core_n`` rises, so a request waiting then is taken zero to two cycles
-later than in release 1.2. During a core reset, ``cfg_rdata`` can take the read
+later than in release 1.2. A core reset that holds no ``clk_cfg`` rising edge
+reaches the ``clk_cfg`` side only through the core side's state after the
+rise, and the port then reopens on the sixth edge. During a core reset, ``cfg_rdata`` can take the read
 data of the access that the reset interrupted before that access's single
 ``cfg_ack``, which comes after the reset, or, after an earlier ``rst_cfg_n``,
 the read data of the last access that the register file served.
