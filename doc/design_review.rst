@@ -223,12 +223,18 @@ R11-8  none      A fall inside the window of a take edge or  None needed: every 
 R11-9  none      A core reset pulse that ends before E1,     None needed: three stages, as proposed. The     ``core_reset_access`` with
                  while ``core_state``'s fall is caught only  copy is low up to E3 and ``core_up`` is low     pulses of the minimum low
                  at E2, leaves ``core_up`` high at E3. A     from E4, because the core's fall reaches its    time and 5, 10, 20 and 100
-                 copy of two stages would be high there      synchronizer in under 3 ns. After a long reset  ns. A fall caught one edge
-                 too, and with the clearing of R11-3 the     a request is taken at F4 or F5, zero to two     late cannot arise in a
-                 access would be acknowledged at E3.         cycles after release 1.2. After a pulse of up   zero-delay simulation, and
-                                                             to about two cycles the handshake of the reset  a two-stage copy passes
-                                                             states sets the reopening, as before.           the bench, so the third
-                                                                                                             stage rests on reasoning.
+                 copy of two stages would be high there      synchronizer in under 3 ns. After a long reset  ns, and
+                 too, and with the clearing of R11-3 the     a request is taken at F4 or F5, zero to two     ``core_reset_request``. A
+                 access would be acknowledged at E3.         cycles after release 1.2. After a pulse of up   fall caught one edge late
+                                                             to about two cycles the handshake of the reset  cannot arise in a
+                                                             states sets the reopening, as before.           zero-delay simulation. A
+                                                                                                             two-stage copy fails
+                                                                                                             ``core_reset_request``
+                                                                                                             only by reopening the port
+                                                                                                             one edge early after a
+                                                                                                             long reset, so the hazard
+                                                                                                             behind the third stage
+                                                                                                             rests on reasoning.
 =====  ========  ==========================================  ==============================================  ==========================
 
 Spare cells (R-12)
