@@ -137,6 +137,7 @@ B2   341c0e3  both, bench, 28's build   testbench        n/a       n/a       n/a
 S1   2a92cf6  both, selftests, 28's      own selftests    n/a       n/a       n/a        n/a       n/a    n/a
 R13  2115dab  both, reset crossings     own report       n/a       n/a       n/a        n/a       n/a    n/a
 S2   2115dab  both, selftests, 28's      own selftests    n/a       n/a       n/a        n/a       n/a    n/a
+B3   86cd0f9  both, bench, 28's build   testbench        n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
