@@ -1063,11 +1063,12 @@ R17-2    minor     The lane's ``read_clear`` is formed from        None in relea
                    inverter on ``rd_hold``'s side makes the race
                    go the safe way, which rests on the
                    synthesized cells.
-R17-3    minor     The documents did not say which outputs change  The interface names the outputs that        Document review. The low
-                   at a reset's assertion, the integration notes   change at any time when their reset         times stay open in the
-                   said that the gates cannot glitch, and no       asserts, and the integration notes limit    README.
-                   minimum low time is given for ``phy{n}_rst_n``  the gates' claim to their timed enables.
-                   and ``rst_cfg_n``.                              The minimum low times are left open.
+R17-3    minor     The documents did not say which outputs change  The interface names the outputs that        Document review.
+                   at a reset's assertion, the integration notes   change at any time when their reset
+                   said that the gates cannot glitch, and no       asserts and gives every reset a minimum
+                   minimum low time was given for                  low time of one period of its own clock,
+                   ``phy{n}_rst_n`` and ``rst_cfg_n``.             and the integration notes limit the gates'
+                                                                   claim to their timed enables.
 R17-4    minor     The specification said that the register        The specification names the three flops     Document review.
                    port's take is decided in one flop. It reaches  and why every mix serves the request once,
                    ``pending``, ``sent`` and ``req_toggle``,       and the interface names the read data that

@@ -138,8 +138,8 @@ that open only when they load. The gates are latch-based, so they cannot
 glitch on their enables, which the block's own constraints time at both
 corners. A reset's assertion changes some enables at any time, and the
 registers behind such a gate are then in reset or flushed before use (the
-specification's reset-domain crossings). Nothing at the pins changes, and the gates open in ``shift`` with
-``scan_en``.
+specification's reset-domain crossings). Nothing at the pins changes, and
+the gates open in ``shift`` with ``scan_en``.
 
 What the chip must match:
 
@@ -166,8 +166,9 @@ a two-flop reset synchronizer, asserted at once and released on the second
 edge of its own clock after the pin rises, so the clock must run for a reset
 to end, and ``rclk{n}`` may stop only while ``phy{n}_rst_n`` is low. No
 sequence is required: any reset may be asserted or released at any time, alone
-or with the others. In ``shift`` mode, ``test_mode`` holds every reset
-synchronizer inactive.
+or with the others, and each must stay low for one period of its own clock
+(the interface's top ports). In ``shift`` mode, ``test_mode`` holds every
+reset synchronizer inactive.
 
 What a reset of one domain alone does:
 

@@ -40,6 +40,10 @@ port. The output budgets are 450 ps on the phase codes, 310 ps on the MIMO
 bus and 5 ns on the register port. All count from the mean clock arrival at
 the port registers.
 
+Each reset must stay low for at least one period of its own clock:
+``clk_core`` for ``rst_core_n``, ``rclk{n}`` for ``phy{n}_rst_n`` and
+``clk_cfg`` for ``rst_cfg_n``.
+
 Lane ports
 ==========
 
@@ -122,10 +126,9 @@ adaptation and the filter at different words. An access takes about eight
 Resets at the port
 ------------------
 
-``rst_core_n`` must stay low for at least one ``clk_core`` period. The outcomes
-below are those of releases 1.3, 1.4 and 1.5, whose register port handshake is
-the same. Edges are ``clk_cfg`` rising edges, counted from the fall or the rise
-of ``rst_core_n``.
+The outcomes below are those of releases 1.3, 1.4 and 1.5, whose register
+port handshake is the same. Edges are ``clk_cfg`` rising edges, counted from
+the fall or the rise of ``rst_core_n``.
 
 ==================================  ==========================================
 Case                                Outcome
