@@ -564,8 +564,9 @@ outside that reset. A reset goes by its synchronizer. In the lane
 ``clk_core``. In the top ``u_rst_core`` is ``rst_core_n`` on ``clk_core``
 and ``u_rst_cfg`` is ``rst_cfg_n`` on ``clk_cfg``, and ``rst_core_n`` names a
 synchronizer's last stage where it drives logic itself. Registers without a
-reset, clock gates and SRAM pins are given by unit. Scan inputs and the
-spare cells are left out. The report fails unless this table is the one that
+reset, clock gates and SRAM pins are given by unit, and the report lists
+every register-to-pin path behind each row apart. Scan inputs and the spare
+cells are left out. The report fails unless this table is the one that
 it writes for the layout, here that of run 28:
 
 =====  ===========  ======================  ====================================  ================================================

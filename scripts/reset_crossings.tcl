@@ -157,6 +157,7 @@ proc reach {net} {
 # in the same reset domain. A reset pin whose domain the source itself names
 # is the reset's own tree.
 set rows [dict create]
+set paths {}
 dict for {name entry} $domain {
   lassign $entry from roots
   set inst [$block findInst $name]
@@ -196,6 +197,8 @@ dict for {name entry} $domain {
           set shown [lindex [split [register $to] .] 0]
         }
       }
+      set target [expr {$to eq "port" ? "port $pin" : "[register $to]/$pin"}]
+      lappend paths [join [list $from $kind [register $name] $target] "\t"]
       set source [register $name]
       if {$kind eq "registers without a reset" || $kind eq "clock gates" || [string match "fakeregfile* pins" $kind]} {
         set source [lindex [split $source .] 0]
@@ -217,5 +220,10 @@ dict for {key pairs} $rows {
   }
   puts $file [join [list $::env(RESET_LEVEL) $from $kind [join [lsort -unique $sources] ", "] [join [lsort -unique $targets] ", "]] "\t"]
 }
+close $file
+
+# every register and pin behind the rows, for review
+set file [open [file rootname $::env(RESET_ROWS)].pairs w]
+puts $file [join [lsort -unique $paths] "\n"]
 close $file
 puts "reset crossings: $::env(RESET_LEVEL), $flops registers with an asynchronous reset in [llength [lsort -unique [lmap {name entry} $domain {lindex $entry 0}]]] domains, [dict size $rows] kinds of crossing"
