@@ -221,6 +221,7 @@ unchanged and which ``make signoff`` runs only for a layout built with
 read afterwards (README, open items); no fix was tried.
 ``.ci/run`` passed on clean clones of d69adef (753 s) and 5b8bcf0 (796 s)
 with an empty HOME, each beside a ``make signoff``, and on 9485f1f, with the
-bench's rotation check, in 696 s, and on 873f693 (778 s) and 29cc212
-(829 s) after the document and selftest changes. The reset-crossing report
+bench's rotation check, in 696 s, on 873f693 (778 s) and 29cc212 (829 s)
+after the document and selftest changes, and on 30334a6, with
+``core_reset_request`` and the new ``start_gap``, in 1,024 s. The reset-crossing report
 and the selftests are not part of ``.ci/run``.
