@@ -215,6 +215,32 @@ same copy at 86cd0f9, passed: lane coverage 100% and 100%, top 99.4% and
 99.4%, mutants lane 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20,
 gate-level runs 24 of 24 at each level (262 s and 664 s on 8 threads).
 
+``lane_rate`` then gained a second pass: after the first overflow's restart
+the delays are committed for the new start and the case waits for that
+pass's overflow too, with every MIMO word checked. A copy of the deskew
+whose restart sets each lane's lead to all ones, not zero, passed every run
+list before; it fails the new pass ("mimo_data unknown while mimo_valid is
+high") at ``PD_SYMBOLS`` 8, 16 and 24, and the RTL passes at all three. The
+check at a deskew start now takes the lanes' words 0 in receive time, not by
+slot number, where the lanes' rates differ; a copy of the top that passes
+lane 0 to the deskew through three more registers fails it (4.69 words
+apart). A copy whose lines count a lane as written only from a lead of 2,
+so that each common read waits one word longer, still passes every run
+list at ``PD_SYMBOLS`` 16 (README, known weaknesses).
+
+Run B4, ``signoff run --only lock,design,bench,coverage,mutants,gatesim``
+of both levels at 51500f2, ran on a rebuild of run 28's layout: ``make`` in
+a clean clone of 36041e2 (exit 0), whose flow's final report gives the clock
+gate enables +24.8 ps at SS and +112.1 ps at FF and whose spare reports give
+reaches of 41.0 um at the top and 33.9 um in a lane, as run 28's did. It
+passed (392 s and 618 s on 8 threads)::
+
+  cdr_lane  bench 16 of 16, coverage 100% / 100%, gatesim 24 of 24,
+            mutants 29 of 30 and 19 of 20 (survivors 17 and 94)
+  cdr_top   bench 20 of 20, coverage 99.418% / 99.375%, gatesim 24 of 24,
+            mutants 28 of 30 and 20 of 20 (survivors 5 and 15)
+  figures   bench_loop_latency_cycles=17 bench_mimo_valid_pct=98.43
+
 Not run: the 1.2 GHz levels, whose configurations and pending rows are
 unchanged and which ``make signoff`` runs only for a layout built with
 ``LAYOUT_GRADE=1200``. The top's global-route-stage congestion report was

@@ -138,6 +138,7 @@ S1   2a92cf6  both, selftests, 28's      own selftests    n/a       n/a       n/
 R13  2115dab  both, reset crossings     own report       n/a       n/a       n/a        n/a       n/a    n/a
 S2   2115dab  both, selftests, 28's      own selftests    n/a       n/a       n/a        n/a       n/a    n/a
 B3   86cd0f9  both, bench, 28's build   testbench        n/a       n/a       n/a        n/a       n/a    n/a
+B4   51500f2  both, bench, 28 rebuilt   testbench        n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ========================  ===============  ========  ========  =========  ========  =====  ===============
 
 Records: 01-first-synthesis.rst, 02-trial-placement.rst, 03-lane-routed.rst,
@@ -216,3 +217,5 @@ during the top's sign-off once the lane had passed. The overflow of 28, 28T
 and R12 is one whole global route of the final netlist. B2 is ``signoff run
 --only lock,design,bench,coverage,mutants,gatesim`` of both levels at 341c0e3
 on run 28's build, after the ``registers`` case took a rotation over 23.
+S1, R13, S2, B3 and B4 are recorded in runs/28-release.rst; B4 ran on a
+rebuild of run 28's layout, made with ``make`` in a clone of 36041e2.
