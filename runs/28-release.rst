@@ -249,5 +249,13 @@ read afterwards (README, open items); no fix was tried.
 with an empty HOME, each beside a ``make signoff``, and on 9485f1f, with the
 bench's rotation check, in 696 s, on 873f693 (778 s) and 29cc212 (829 s)
 after the document and selftest changes, and on 30334a6, with
-``core_reset_request`` and the new ``start_gap``, in 1,024 s. The reset-crossing report
+``core_reset_request`` and the new ``start_gap``, in 1,024 s. On this
+session's machine ``.ci/run`` passed on a clean clone of 51500f2 (the second
+``lane_rate`` pass) in 1,395 s with exit 0, over the 20-minute aim: the
+top's mutants took 402 s, its bench 86 s and coverage 109 s, the grade's
+early check of the top 161 s; ``lane_rate``'s run is 0.65 s of the bench's
+56 s of runs, and the largest are ``reset_core,core_reset_access,
+core_reset_request`` (13.2 s) and the ``reset_phy`` list (11.1 s). No
+earlier commit was timed on this machine, so how much of the rise from
+1,024 s is the machine was not measured. The reset-crossing report
 and the selftests are not part of ``.ci/run``.
