@@ -255,7 +255,11 @@ session's machine ``.ci/run`` passed on a clean clone of 51500f2 (the second
 top's mutants took 402 s, its bench 86 s and coverage 109 s, the grade's
 early check of the top 161 s; ``lane_rate``'s run is 0.65 s of the bench's
 56 s of runs, and the largest are ``reset_core,core_reset_access,
-core_reset_request`` (13.2 s) and the ``reset_phy`` list (11.1 s). No
-earlier commit was timed on this machine, so how much of the rise from
-1,024 s is the machine was not measured. The reset-crossing report
+core_reset_request`` (13.2 s) and the ``reset_phy`` list (11.1 s). A clean
+clone of 36041e2, the commit before, passed on the same machine in 1,182 s
+(exit 0), with the top's mutants at 326 s: the mutants that ``lane_rate``
+caught there are caught by ``deskew_limits`` at 51500f2, and the step took
+76 s more; which part of that the order of the runs makes was not measured.
+The other steps differ by up to 22 s each either way between the two
+runs. The reset-crossing report
 and the selftests are not part of ``.ci/run``.
